@@ -130,8 +130,10 @@ module hbm_dcc
   logic noc_clr_req;
   logic noc_clr_ack;
   logic ctl_accepting;
-  logic ctl_fifo_clear;
-  logic noc_fifo_clear;
+  logic ctl_fifo_rclear;
+  logic ctl_fifo_wclear;
+  logic noc_fifo_rclear;
+  logic noc_fifo_wclear;
   logic flush;
   logic inflight_idle;
   logic victim_resend;
@@ -152,7 +154,8 @@ module hbm_dcc
     .ctl_clr_ack    (ctl_clr_ack),
     .inflight_idle  (inflight_idle),
     .resend_done    (resend_done),
-    .fifo_clear     (ctl_fifo_clear),
+    .fifo_rclear    (ctl_fifo_rclear),
+    .fifo_wclear    (ctl_fifo_wclear),
     .hold           (ctl_hold),
     .flush          (flush),
     .victim_resend  (victim_resend),
@@ -169,7 +172,8 @@ module hbm_dcc
     .ctl_accepting    (ctl_accepting),
     .ingress_idle     (ingress_idle),
     .egress_idle      (egress_idle),
-    .fifo_clear       (noc_fifo_clear),
+    .fifo_rclear      (noc_fifo_rclear),
+    .fifo_wclear      (noc_fifo_wclear),
     .drain            (noc_drain),
     .accept_en        (noc_accept_en),
     .freelist_rebuild (freelist_rebuild)
@@ -207,61 +211,61 @@ module hbm_dcc
   rslot_ret_t rslot_rdata;
   logic       rslot_empty;
 
-  logic [3:0] req_wfree;
-  logic [3:0] wslot_wfree;
-  logic [3:0] rslot_wfree;
-
   dcc_async_fifo #(.WIDTH($bits(req_hdr_t)), .DEPTH_LOG2(3)) u_req_fifo (
+    .scan_en (scan_en),
     .wclk   (noc_clk_tree),
-    .wclear (noc_fifo_clear),
+    .wclear (noc_fifo_wclear),
     .push   (req_push),
     .wdata  (req_wdata),
     .full   (req_full),
-    .wfree  (req_wfree),
+    .wfree  (),
     .rclk   (ctl_clk),
-    .rclear (ctl_fifo_clear),
+    .rclear (ctl_fifo_rclear),
     .pop    (req_pop),
     .rdata  (req_rdata),
     .empty  (req_empty)
   );
 
   dcc_async_fifo #(.WIDTH($bits(rsp_hdr_t)), .DEPTH_LOG2(4)) u_rsp_fifo (
+    .scan_en (scan_en),
     .wclk   (ctl_clk),
-    .wclear (ctl_fifo_clear),
+    .wclear (ctl_fifo_wclear),
     .push   (rsp_push),
     .wdata  (rsp_wdata),
     .full   (rsp_full),
     .wfree  (rsp_wfree),
     .rclk   (noc_clk_tree),
-    .rclear (noc_fifo_clear),
+    .rclear (noc_fifo_rclear),
     .pop    (rsp_pop),
     .rdata  (rsp_rdata),
     .empty  (rsp_empty)
   );
 
   dcc_async_fifo #(.WIDTH(WSLOT_W), .DEPTH_LOG2(3)) u_wslot_fifo (
+    .scan_en (scan_en),
     .wclk   (ctl_clk),
-    .wclear (ctl_fifo_clear),
+    .wclear (ctl_fifo_wclear),
     .push   (wslot_push),
     .wdata  (wslot_wdata),
     .full   (wslot_full),
-    .wfree  (wslot_wfree),
+    .wfree  (),
     .rclk   (noc_clk_tree),
-    .rclear (noc_fifo_clear),
+    .rclear (noc_fifo_rclear),
     .pop    (wslot_pop),
     .rdata  (wslot_rdata),
     .empty  (wslot_empty)
   );
 
   dcc_async_fifo #(.WIDTH($bits(rslot_ret_t)), .DEPTH_LOG2(3)) u_rslot_fifo (
+    .scan_en (scan_en),
     .wclk   (noc_clk_tree),
-    .wclear (noc_fifo_clear),
+    .wclear (noc_fifo_wclear),
     .push   (rslot_push),
     .wdata  (rslot_wdata),
     .full   (rslot_full),
-    .wfree  (rslot_wfree),
+    .wfree  (),
     .rclk   (ctl_clk),
-    .rclear (ctl_fifo_clear),
+    .rclear (ctl_fifo_rclear),
     .pop    (rslot_pop),
     .rdata  (rslot_rdata),
     .empty  (rslot_empty)
@@ -294,10 +298,13 @@ module hbm_dcc
   // --------------------------------------------------------------------------
   // Response RAM: 64 lines of read or victim data
   // --------------------------------------------------------------------------
+  // Macros 0 to 3 hold flit 0 and macros 4 to 7 flit 1. Each half has its
+  // own read enable, so the egress can reread one half while the other
+  // still holds a flit for the port.
   logic               rsram_wen;
   logic [RSLOT_W-1:0] rsram_waddr;
   logic [LINE_W-1:0]  rsram_wdata;
-  logic               rsram_ren;
+  logic [1:0]         rsram_ren;
   logic [RSLOT_W-1:0] rsram_raddr;
   logic [LINE_W-1:0]  rsram_rdata;
 
@@ -309,7 +316,7 @@ module hbm_dcc
       .wdata (rsram_wdata[64*m +: 64]),
       .wmask ({64{1'b1}}),
       .rclk  (noc_clk_tree),
-      .ren   (rsram_ren),
+      .ren   (rsram_ren[m / 4]),
       .raddr (rsram_raddr),
       .rdata (rsram_rdata[64*m +: 64])
     );
@@ -368,6 +375,7 @@ module hbm_dcc
   noc_egress u_noc_egress (
     .clk            (noc_clk_tree),
     .rst            (noc_rst),
+    .scan_en        (scan_en),
     .noc_rsp_valid  (noc_rsp_valid),
     .noc_rsp_ready  (noc_rsp_ready),
     .noc_rsp_last   (noc_rsp_last),
@@ -491,18 +499,23 @@ module hbm_dcc
     .idle            (mshr_idle)
   );
 
-  logic [NBANK*BANK_QUEUE_DEPTH-1:0]          bq_q_valid;
-  logic [NBANK*BANK_QUEUE_DEPTH*MSHR_W-1:0]   bq_q_entry;
-  logic [NBANK*BANK_QUEUE_DEPTH*ROW_W-1:0]    bq_q_row;
-  logic [NBANK*BANK_QUEUE_DEPTH*COL_W-1:0]    bq_q_col;
-  logic [NBANK*BANK_QUEUE_DEPTH-1:0]          bq_q_rmw;
-  logic [NBANK*BANK_QUEUE_DEPTH*STAMP_W-1:0]  bq_q_stamp;
-  logic                                       bq_empty;
+  localparam int BQ_SLOT_W = $clog2(BANK_QUEUE_DEPTH);
 
-  logic                         bq_issue_valid;
-  logic [BANK_W-1:0]            bq_issue_bank;
-  logic [$clog2(BANK_QUEUE_DEPTH)-1:0] bq_issue_slot;
-  logic [NBANK-1:0]             bq_flush_done;
+  logic [NBANK-1:0]             bank_open;
+  logic [NBANK*ROW_W-1:0]       open_row;
+  logic [NBANK-1:0]             cand_col_valid;
+  logic [NBANK*BQ_SLOT_W-1:0]   cand_col_slot;
+  logic [NBANK*MSHR_W-1:0]      cand_col_entry;
+  logic [NBANK*COL_W-1:0]       cand_col_col;
+  logic [NBANK-1:0]             cand_col_rmw;
+  logic [NBANK*NBANK-1:0]       cand_col_older;
+  logic [NBANK-1:0]             cand_row_valid;
+  logic [NBANK*ROW_W-1:0]       cand_row_addr;
+  logic [NBANK*NBANK-1:0]       cand_row_older;
+  logic                         bq_empty;
+  logic                         bq_pop_valid;
+  logic [BANK_W-1:0]            bq_pop_bank;
+  logic [BQ_SLOT_W-1:0]         bq_pop_slot;
 
   bank_queue #(.DEPTH(BANK_QUEUE_DEPTH)) u_bank_queue (
     .clk             (ctl_clk),
@@ -512,15 +525,20 @@ module hbm_dcc
     .push_valid      (bq_push_valid),
     .push_ready      (bq_push_ready),
     .push            (bq_push),
-    .q_valid         (bq_q_valid),
-    .q_entry         (bq_q_entry),
-    .q_row           (bq_q_row),
-    .q_col           (bq_q_col),
-    .q_rmw           (bq_q_rmw),
-    .q_stamp         (bq_q_stamp),
-    .pop_valid       (bq_issue_valid),
-    .pop_bank        (bq_issue_bank),
-    .pop_slot        (bq_issue_slot),
+    .bank_open       (bank_open),
+    .open_row        (open_row),
+    .pop_valid       (bq_pop_valid),
+    .pop_bank        (bq_pop_bank),
+    .pop_slot        (bq_pop_slot),
+    .col_valid       (cand_col_valid),
+    .col_slot        (cand_col_slot),
+    .col_entry       (cand_col_entry),
+    .col_col         (cand_col_col),
+    .col_rmw         (cand_col_rmw),
+    .col_older       (cand_col_older),
+    .row_valid       (cand_row_valid),
+    .row_addr        (cand_row_addr),
+    .row_older       (cand_row_older),
     .empty           (bq_empty)
   );
 
@@ -541,20 +559,26 @@ module hbm_dcc
     .dfi_ready           (dfi_ready),
     .sched_idle          (sched_idle),
     .inflight_idle       (inflight_idle),
-    .q_valid             (bq_q_valid),
-    .q_entry             (bq_q_entry),
-    .q_row               (bq_q_row),
-    .q_col               (bq_q_col),
-    .q_rmw               (bq_q_rmw),
-    .q_stamp             (bq_q_stamp),
+    .bank_open           (bank_open),
+    .open_row            (open_row),
+    .col_valid           (cand_col_valid),
+    .col_slot            (cand_col_slot),
+    .col_entry           (cand_col_entry),
+    .col_col             (cand_col_col),
+    .col_rmw             (cand_col_rmw),
+    .col_older           (cand_col_older),
+    .row_valid           (cand_row_valid),
+    .row_addr            (cand_row_addr),
+    .row_older           (cand_row_older),
     .q_empty             (bq_empty),
-    .pop_valid           (bq_issue_valid),
-    .pop_bank            (bq_issue_bank),
-    .pop_slot            (bq_issue_slot),
+    .pop_valid           (bq_pop_valid),
+    .pop_bank            (bq_pop_bank),
+    .pop_slot            (bq_pop_slot),
     .rd_issued_valid     (rd_issued_valid),
     .rd_issued_entry     (rd_issued_entry),
     .wb_issued_valid     (wb_issued_valid),
     .wb_issued_entry     (wb_issued_entry),
+    .read_done_valid     (read_done_valid),
     .burst_push          (burst_push),
     .burst               (burst),
     .dp_burst_ok         (dp_burst_ok),
