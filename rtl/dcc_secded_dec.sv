@@ -1,0 +1,75 @@
+// ============================================================================
+// dcc_secded_dec.sv : (144,135) SEC-DED syndrome and correction
+// ============================================================================
+module dcc_secded_dec (
+  input  logic [143:0] codeword,
+  output logic [8:0]   syndrome,
+  input  logic [8:0]   syndrome_q,
+  output logic [134:0] payload,
+  output logic         corrected,
+  output logic         uncorrectable
+);
+
+  // --------------------------------------------------------------------------
+  // Hamming positions
+  // --------------------------------------------------------------------------
+  function automatic logic [7:0] position(input int k);
+    int found;
+    position = '0;
+    found = 0;
+    for (int candidate = 3; candidate < 144; candidate++) begin
+      if ((candidate & (candidate - 1)) != 0) begin
+        if (found == k) begin
+          position = 8'(candidate);
+        end
+        found = found + 1;
+      end
+    end
+  endfunction
+
+  // Syndrome bit j covers check bit j and every payload bit whose position
+  // has bit j set.
+  function automatic logic [143:0] syndrome_mask(input int j);
+    logic [143:0] mask;
+    logic [7:0]   pos;
+    mask = '0;
+    for (int k = 0; k < 135; k++) begin
+      pos = position(k);
+      mask[k] = pos[j];
+    end
+    mask[135 + j] = 1'b1;
+    syndrome_mask = mask;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Syndrome
+  // --------------------------------------------------------------------------
+  for (genvar j = 0; j < 8; j++) begin : g_syndrome
+    localparam logic [143:0] MASK = syndrome_mask(j);
+    assign syndrome[j] = ^(codeword & MASK);
+  end
+
+  assign syndrome[8] = ^codeword;
+
+  // --------------------------------------------------------------------------
+  // Correction
+  // --------------------------------------------------------------------------
+  // The caller registers the syndrome between the two parts and holds the
+  // codeword for both cycles.
+  logic       parity;
+  logic [7:0] check;
+
+  assign parity = syndrome_q[8];
+  assign check  = syndrome_q[7:0];
+
+  for (genvar k = 0; k < 135; k++) begin : g_fix
+    localparam logic [7:0] POS = position(k);
+    assign payload[k] = codeword[k] ^ (parity & (check == POS));
+  end
+
+  // With odd parity, a syndrome above the last payload position (143) names
+  // no bit of the word.
+  assign uncorrectable = parity ? (check > 8'd143) : (check != 8'd0);
+  assign corrected     = parity & ~uncorrectable;
+
+endmodule
