@@ -68,13 +68,15 @@ module merge_path
   output logic [BEAT_W-1:0]    dfi_wrdata
 );
 
-  localparam int CW_W   = 144;
-  localparam int PL_W   = 135;
-  localparam int WORD_N = 2;
-  localparam int PFQ_W  = $clog2(WB_N);
-  localparam int HQ_N   = 8;
-  localparam int HQ_W   = $clog2(HQ_N);
-  localparam int RES_W  = 7;
+  localparam int CW_W     = 144;
+  localparam int PL_W     = 135;
+  localparam int WORD_N   = 2;
+  localparam int PFQ_W    = $clog2(WB_N);
+  localparam int HQ_N     = 8;
+  localparam int HQ_W     = $clog2(HQ_N);
+  localparam int RES_W    = 7;
+  localparam int RECORD_N = 16;
+  localparam int RECORD_W = 4;
 
   // The corrected flag, the burst's response slot (which arrives with the
   // read data) and the returned slot number are not needed here.
@@ -86,12 +88,13 @@ module merge_path
     logic [2:0]              rtype;
     logic [ADDR_W-1:0]       addr;
     logic [RSLOT_W-1:0]      rslot;
+    logic [4:0]              record;
     logic [MERGE_N*ID_W-1:0] ids;
     logic [2:0]              count;
     logic [2:0]              est;
     logic                    read;
     logic [MSHR_W-1:0]       entry;
-  } record_t;
+  } group_t;
 
   typedef enum logic [2:0] {
     RS_IDLE    = 3'd0,
@@ -297,6 +300,9 @@ module merge_path
   logic read_data;
   logic uses_slot;
   logic produce;
+  logic fill_ok;
+  logic fill_drop;
+  logic notice;
 
   assign rmw         = in.ctx.rmw;
   assign is_write    = info.op == OP_WRITE;
@@ -305,12 +311,73 @@ module merge_path
   assign hit         = in.hit;
   assign unc         = in.uncorrectable;
   assign other_dirty = in.meta[TAG_W] & in.meta[TAG_W+1] & ~hit & ~unc;
-  assign victim      = rmw & ~flush & full & other_dirty;
+  assign fill_drop   = is_fill & ((hit & ~unc) | ~fill_ok);
+  assign victim      = rmw & ~flush & full & other_dirty & ~fill_drop;
   assign wmiss       = is_write & ~full & ~hit & ~unc;
-  assign raw_mode    = flush | (is_write & ~full & (~hit | unc)) | (is_fill & hit & ~unc);
+  assign notice      = ~flush & ((~rmw & ~unc & ~hit) | wmiss);
+  assign raw_mode    = flush | (is_write & ~full & (~hit | unc)) | fill_drop;
   assign read_data   = ~rmw & ~flush & ~unc & hit;
   assign uses_slot   = read_data | victim;
   assign produce     = in_valid & victim;
+
+  // --------------------------------------------------------------------------
+  // Fill records
+  // --------------------------------------------------------------------------
+  // A FILL installs only while the record named in its id[3:0] is live and
+  // holds its line, so a FILL that returns after a newer write of the line
+  // is dropped. Records change at the end of the merge cycle, and the next
+  // burst reaches the merge stage two cycles later at the earliest.
+  logic [RECORD_N-1:0] record_live;
+  logic [RECORD_N-1:0] record_match;
+  logic [RECORD_N-1:0] record_clear;
+  logic [RECORD_W-1:0] record_ptr;
+  logic [RECORD_W-1:0] fill_record;
+  logic [ADDR_W-1:0]   line_addr;
+  logic                record_alloc;
+  logic                line_written;
+  logic                fill_used;
+
+  assign line_addr   = {info.tag, info.unit};
+  assign fill_record = info.ids[RECORD_W-1:0];
+
+  for (genvar k = 0; k < RECORD_N; k++) begin : g_record
+    logic addr_en;
+    logic addr_clk;
+
+    assign addr_en = record_alloc & (record_ptr == RECORD_W'(k));
+
+    dcc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (addr_en),
+      .scan_en (scan_en),
+      .gclk    (addr_clk)
+    );
+
+    logic [ADDR_W-1:0] addr_q;
+
+    always_ff @(posedge addr_clk) begin
+      addr_q <= line_addr;
+    end
+
+    assign record_match[k] = addr_q == line_addr;
+  end
+
+  assign fill_ok      = record_live[fill_record] & record_match[fill_record];
+  assign record_alloc = in_valid & notice;
+  assign line_written = in_valid & ~flush & is_write & (full | (hit & ~unc));
+  assign fill_used    = in_valid & ~flush & is_fill;
+  assign record_clear = ({RECORD_N{line_written}} & record_match)
+                        | ({RECORD_N{fill_used}} & (RECORD_N'(1) << fill_record));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_live <= '0;
+      record_ptr  <= '0;
+    end else begin
+      record_live <= (record_live & ~record_clear) | ({RECORD_N{record_alloc}} & (RECORD_N'(1) << record_ptr));
+      record_ptr  <= record_ptr + RECORD_W'(record_alloc);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Byte merge and new unit
@@ -340,38 +407,37 @@ module merge_path
   end
 
   // --------------------------------------------------------------------------
-  // Response record
+  // Header group
   // --------------------------------------------------------------------------
-  logic [ADDR_W-1:0] line_addr;
   logic [ADDR_W-1:0] victim_addr;
-  record_t           pipe_rec;
+  group_t            pipe_group;
 
-  assign line_addr   = {info.tag, info.unit};
   assign victim_addr = {in.meta[TAG_W-1:0], info.unit};
 
   always_comb begin
     if (unc)
-      pipe_rec.rtype = RSP_ERROR;
+      pipe_group.rtype = RSP_ERROR;
     else if (!rmw)
-      pipe_rec.rtype = hit ? RSP_DATA : RSP_MISS;
+      pipe_group.rtype = hit ? RSP_DATA : RSP_MISS;
     else if (victim)
-      pipe_rec.rtype = RSP_VICTIM;
+      pipe_group.rtype = RSP_VICTIM;
     else
-      pipe_rec.rtype = RSP_WMISS;
+      pipe_group.rtype = RSP_WMISS;
 
     if (flush)
-      pipe_rec.count = 3'd0;
+      pipe_group.count = 3'd0;
     else if (!rmw)
-      pipe_rec.count = info.nids;
+      pipe_group.count = info.nids;
     else
-      pipe_rec.count = {2'b00, unc | victim | wmiss};
+      pipe_group.count = {2'b00, unc | victim | wmiss};
 
-    pipe_rec.addr  = victim ? victim_addr : line_addr;
-    pipe_rec.rslot = in.ctx.rsp_slot;
-    pipe_rec.ids   = victim ? '0 : info.ids;
-    pipe_rec.est   = rmw ? 3'd1 : info.nids;
-    pipe_rec.read  = ~rmw;
-    pipe_rec.entry = in.ctx.entry;
+    pipe_group.addr   = victim ? victim_addr : line_addr;
+    pipe_group.rslot  = in.ctx.rsp_slot;
+    pipe_group.record = notice ? {1'b1, record_ptr} : 5'd0;
+    pipe_group.ids    = victim ? '0 : info.ids;
+    pipe_group.est    = rmw ? 3'd1 : info.nids;
+    pipe_group.read   = ~rmw;
+    pipe_group.entry  = in.ctx.entry;
   end
 
   // --------------------------------------------------------------------------
@@ -527,7 +593,6 @@ module merge_path
   // ==========================================================================
   logic rsram_load;
   logic rsram_clk;
-  logic vram_clk;
 
   assign rsram_load = (in_valid & uses_slot) | copy_capture;
 
@@ -551,7 +616,9 @@ module merge_path
   );
 
   // The resend copy passes the victim RAM output through this register's
-  // input mux, whose select is static for the copy.
+  // input mux, whose select is static for the copy. The register also feeds
+  // the victim RAM, because every victim is written to a response slot in the
+  // same cycle and the victim RAM writes only then.
   always_ff @(posedge rsram_clk) begin
     rsram_waddr <= copy_capture ? copy_slot : in.ctx.rsp_slot;
     rsram_wdata <= copy_capture ? vram_rdata : in.data;
@@ -563,16 +630,7 @@ module merge_path
     end
   end
 
-  dcc_clock_gate u_vram_gate (
-    .clk     (clk),
-    .en      (produce),
-    .scan_en (scan_en),
-    .gclk    (vram_clk)
-  );
-
-  always_ff @(posedge vram_clk) begin
-    vram_wdata <= in.data;
-  end
+  assign vram_wdata = rsram_wdata;
 
   // ==========================================================================
   // Encode and write-back buffer (cycle 5)
@@ -708,21 +766,21 @@ module merge_path
   end
 
   // ==========================================================================
-  // Response records and header expansion
+  // Header groups and expansion
   // ==========================================================================
-  // A record holds every header of one burst. Records wait in a two-place
+  // A group holds every header of one burst. Groups wait in a two-place
   // queue and are expanded one header a cycle into the header queue.
-  record_t                      copy_rec;
-  record_t                      st_wdata;
-  record_t [1:0]                st_rec;
-  record_t                      head;
+  group_t                       copy_group;
+  group_t                       st_wdata;
+  group_t [1:0]                 st_group;
+  group_t                       head;
   logic                         st_push;
   logic                         st_wsel;
   logic                         st_rsel;
   logic                         head_valid;
   logic [1:0]                   ex_idx;
   logic                         last_hdr;
-  logic                         rec_done;
+  logic                         group_done;
   logic                         hq_write;
   logic                         hq_pop;
   logic                         hq_room;
@@ -734,15 +792,15 @@ module merge_path
   rsp_hdr_t [HQ_N-1:0]          hq_store;
 
   always_comb begin
-    copy_rec       = '0;
-    copy_rec.rtype = RSP_VICTIM;
-    copy_rec.addr  = copy_addr;
-    copy_rec.rslot = copy_slot;
-    copy_rec.count = {2'b00, ~flush};
+    copy_group       = '0;
+    copy_group.rtype = RSP_VICTIM;
+    copy_group.addr  = copy_addr;
+    copy_group.rslot = copy_slot;
+    copy_group.count = {2'b00, ~flush};
   end
 
   assign st_push  = in_valid | copy_write;
-  assign st_wdata = copy_write ? copy_rec : pipe_rec;
+  assign st_wdata = copy_write ? copy_group : pipe_group;
 
   for (genvar e = 0; e < 2; e++) begin : g_stage
     logic st_en;
@@ -757,24 +815,24 @@ module merge_path
       .gclk    (st_clk)
     );
 
-    record_t rec_q;
+    group_t group_q;
 
     always_ff @(posedge st_clk) begin
-      rec_q <= st_wdata;
+      group_q <= st_wdata;
     end
 
-    assign st_rec[e] = rec_q;
+    assign st_group[e] = group_q;
   end
 
-  assign head       = st_rec[st_rsel];
+  assign head       = st_group[st_rsel];
   assign head_valid = st_count != 2'd0;
   assign hq_pop     = (hq_count != '0) & ~rsp_full & ~flush;
   assign hq_room    = (hq_count != (HQ_W + 1)'(HQ_N)) | hq_pop;
   assign hq_write   = head_valid & ~flush & (head.count != 3'd0) & hq_room;
   assign last_hdr   = {1'b0, ex_idx} == (head.count - 3'd1);
-  assign rec_done   = head_valid & (flush | (head.count == 3'd0) | (hq_write & last_hdr));
+  assign group_done = head_valid & (flush | (head.count == 3'd0) | (hq_write & last_hdr));
 
-  assign read_done_valid = rec_done & head.read;
+  assign read_done_valid = group_done & head.read;
   assign read_done_entry = head.entry;
 
   always_ff @(posedge clk) begin
@@ -784,10 +842,10 @@ module merge_path
       st_rsel  <= 1'b0;
       ex_idx   <= '0;
     end else begin
-      st_count <= st_count + 2'(st_push) - 2'(rec_done);
+      st_count <= st_count + 2'(st_push) - 2'(group_done);
       st_wsel  <= st_wsel ^ st_push;
-      st_rsel  <= st_rsel ^ rec_done;
-      ex_idx   <= rec_done ? 2'd0 : ex_idx + 2'(hq_write);
+      st_rsel  <= st_rsel ^ group_done;
+      ex_idx   <= group_done ? 2'd0 : ex_idx + 2'(hq_write);
     end
   end
 
@@ -799,6 +857,7 @@ module merge_path
   assign hq_wdata.id       = head_ids[ex_idx];
   assign hq_wdata.addr     = head.addr;
   assign hq_wdata.rslot    = head.rslot;
+  assign hq_wdata.record   = head.record;
   assign hq_wdata.last_use = (head.rtype == RSP_VICTIM) | ((head.rtype == RSP_DATA) & last_hdr);
 
   for (genvar e = 0; e < HQ_N; e++) begin : g_hq
@@ -844,29 +903,34 @@ module merge_path
   // Header reservation
   // ==========================================================================
   // A burst holds four header places from issue until its lookup, then its
-  // own count until its record is expanded. Places are the free header queue
+  // own count until its group is expanded. Places are the free header queue
   // entries and the response FIFO's free entries. One more place is kept
-  // back for the header written in the cycle its record completes.
+  // back for the header written in the cycle its group completes. With
+  // nothing reserved or queued the header queue alone has room for a burst,
+  // so the response FIFO's count is ignored then. This keeps its unknown
+  // value out of dp_burst_ok until the FIFO is first cleared after reset.
   logic [RES_W-1:0] reserved_next;
   logic [1:0]       multi;
   logic [1:0]       multi_next;
+  logic [4:0]       fifo_room;
   logic [7:0]       places;
   logic [7:0]       needed;
   logic             known_multi;
   logic             head_multi;
 
   assign known_multi   = known_valid & (known_est > 3'd1);
-  assign head_multi    = rec_done & (head.est > 3'd1);
+  assign head_multi    = group_done & (head.est > 3'd1);
   assign reserved_next = reserved
                          + (burst_push ? RES_W'(4) : RES_W'(0))
                          - (known_valid ? RES_W'(3'd4 - known_est) : RES_W'(0))
-                         - (rec_done ? RES_W'(head.est) : RES_W'(0));
+                         - (group_done ? RES_W'(head.est) : RES_W'(0));
   assign multi_next    = multi + 2'(known_multi) - 2'(head_multi);
-  assign places        = 8'(HQ_N) + 8'(rsp_wfree) - 8'(hq_count);
+  assign fifo_room     = ((hq_count != '0) | (reserved_next != '0)) ? rsp_wfree : 5'd0;
+  assign places        = 8'(HQ_N) + 8'(fifo_room) - 8'(hq_count);
   assign needed        = 8'(reserved_next) + 8'd5;
 
   // While a burst with merged reads waits for expansion, no burst is let in,
-  // so at most one record can queue behind a four-header record.
+  // so at most one group can queue behind a four-header group.
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved    <= '0;
@@ -889,7 +953,7 @@ module merge_path
       a_word     : assert (!consume || (word_busy[use_sel]
                                         && !(wdram_ren && fetch1_sel == use_sel)
                                         && !(fetch2_valid && fetch2_sel == use_sel)));
-      a_staging  : assert (!st_push || st_count != 2'd2 || rec_done);
+      a_staging  : assert (!st_push || st_count != 2'd2 || group_done);
       a_ring     : assert (!produce || (write_ptr ^ (VSLOT_W + 1)'(VSLOT_N)) != free_ptr);
       a_freed    : assert (!victim_freed || free_ptr != write_ptr);
       a_send     : assert (!wb_send_valid || !send_second);
