@@ -1,0 +1,394 @@
+.. ============================================================================
+.. interface.rst : ports, packets and registers of hbm_dcc
+.. ============================================================================
+
+###############################
+hbm_dcc interface specification
+###############################
+
+1 Overview
+==========
+
+hbm_dcc has a request port and a response port on the NoC side (``noc_clk``),
+a DFI command and data interface on the PHY side (``ctl_clk``), two resets and
+the scan pins. This document gives everything that can be seen at those ports
+and registers. Line format, address map and the outcome of each operation are
+defined in the Specification, sections 2 to 6, and are used here without
+repetition.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+==========  ===  =====  ========  ==================================================
+Port        Dir  Width  Clock     Meaning
+==========  ===  =====  ========  ==================================================
+hbm_a       in   1                PHY clock, 800 MHz (6.4 Gb/s)
+hbm_b       in   1                PHY clock, 600 MHz (4.8 Gb/s)
+noc_clk     in   1                NoC clock, 1.0 GHz
+scan_clk    in   1                tester shift clock, 100 MHz
+ctl_rst_n   in   1      async     ctl-domain reset, active low
+noc_rst_n   in   1      async     noc-domain reset, active low
+scan_en     in   1                scan shift enable, 0 in function
+scan_mode   in   1                scan test mode, 0 in function
+scan_in     in   16     scan_clk  chain inputs
+scan_out    out  16     scan_clk  chain outputs
+==========  ===  =====  ========  ==================================================
+
+2.2 Request port
+----------------
+
+The request port is listed below. All its signals are sampled on ``noc_clk``.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Meaning
+=============  ===  =====  ==================================================
+noc_req_valid  in   1      flit valid
+noc_req_ready  out  1      flit accepted when valid and ready are both 1
+noc_req_last   in   1      last flit of the packet
+noc_req_op     in   2      0 READ, 1 WRITE, 2 FILL, 3 CONFIG
+noc_req_id     in   8      requester id (FILL: fill record in [3:0])
+noc_req_addr   in   46     line address A (CONFIG: register index in [3:0])
+noc_req_be     in   32     byte enables of this flit's 32 bytes
+noc_req_data   in   256    flit data (CONFIG: value in [63:0])
+=============  ===  =====  ==================================================
+
+2.3 Response port
+-----------------
+
+The response port is listed below. All its signals are driven on ``noc_clk``.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Meaning
+=============  ===  =====  ==================================================
+noc_rsp_valid  out  1      flit valid
+noc_rsp_ready  in   1      flit taken when valid and ready are both 1
+noc_rsp_last   out  1      last flit of the packet
+noc_rsp_type   out  3      0 DATA, 1 MISS, 2 WMISS, 3 VICTIM, 4 ERROR
+noc_rsp_id     out  8      id of the request (VICTIM: 0)
+noc_rsp_addr   out  46     line address (VICTIM: the victim line)
+noc_rsp_data   out  256    flit data
+=============  ===  =====  ==================================================
+
+2.4 DFI
+-------
+
+The DFI ports are listed below. All are sampled or driven on ``ctl_clk``, and
+every one goes straight into or out of a port register.
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ==================================================
+dfi_row_valid      out  1      row command valid
+dfi_row_cmd        out  3      1 ACT, 2 PRE, 3 PREA, 4 REF, 5 SRE, 6 SRX
+dfi_row_bank       out  4      bank of ACT and PRE
+dfi_row_addr       out  14     row of ACT
+dfi_col_valid      out  1      column command valid
+dfi_col_cmd        out  1      0 RD, 1 WR
+dfi_col_bank       out  4      bank of RD and WR
+dfi_col_addr       out  4      unit slot within the open row
+dfi_rddata_en      out  1      read data expected (two cycles a burst)
+dfi_rddata         in   288    read beat
+dfi_rddata_valid   in   1      read beat valid
+dfi_wrdata_en      out  1      write beat valid
+dfi_wrdata         out  288    write beat
+dfi_init_start     out  1      initialization or frequency-change request
+dfi_frequency      out  2      0 for 6.4 Gb/s (hbm_a), 1 for 4.8 Gb/s (hbm_b)
+dfi_init_complete  in   1      PHY ready, falls to acknowledge dfi_init_start
+=================  ===  =====  ==================================================
+
+Command codes 0 and 7 of ``dfi_row_cmd`` are never driven. Fields of a command
+are meaningful only while its valid is 1.
+
+3 Packets
+=========
+
+3.1 Handshake
+-------------
+
+A flit moves when valid and ready are both 1 at a rising edge of ``noc_clk``.
+A sender must not withdraw a flit or change its payload while valid is 1 and
+ready is 0, and valid must not wait for ready. The block keeps the same rule
+on the response port. Idle cycles may appear between the flits of one packet
+on either port. ``noc_req_ready`` comes from a register and may fall at any
+cycle when the buffers fill.
+
+3.2 Request packets
+-------------------
+
+The length of a request packet is fixed by its operation. The request packets
+are listed below.
+
+=========  =====  ==============================================================
+Operation  Flits  Contents
+=========  =====  ==============================================================
+READ       1      op, id, addr. be and data are ignored.
+WRITE      2      op, id and addr on flit 0. Flit 0 carries line bytes 0 to 31
+                  with their byte enables, flit 1 bytes 32 to 63 with theirs.
+FILL       2      op and addr on flit 0, fill record in id[3:0]. Line bytes as
+                  for WRITE. be is ignored, and every FILL is a full line.
+CONFIG     1      op, register index in addr[3:0], value in data[63:0].
+=========  =====  ==============================================================
+
+``noc_req_last`` must be 1 on the last flit and 0 on the first flit of a
+two-flit packet. ``noc_req_op`` must be repeated on flit 1. id and addr are
+taken from flit 0, and on flit 1 they are ignored. Byte enable bit k of flit f
+covers line byte 32f + k. A WRITE is full when all 64 byte enables are 1, and
+partial otherwise. Unused high bits of id for a FILL, and every bit of addr
+above [3:0] for a CONFIG, are ignored.
+
+3.3 Response packets
+--------------------
+
+The response packets are listed below. type, id and addr are valid on every
+flit of a packet and equal on both flits of a two-flit packet.
+
+=========  =====  ===========================================  =================================
+Type       Flits  id, addr                                     Data
+=========  =====  ===========================================  =================================
+DATA       2      request id and address                       bytes 0 to 31, then 32 to 63
+MISS       1      request id and address                       data[4] = 1, data[3:0] = record
+WMISS      1      request id and address                       data[4] = 1, data[3:0] = record
+VICTIM     2      id 0, address {old tag, unit index}          victim bytes 0 to 31, then 32 to 63
+ERROR      1      request id and address                       0
+=========  =====  ===========================================  =================================
+
+Data bits not named in the table are 0. The record in a MISS or WMISS is the
+fill record of the Specification, section 6, and all MISS responses from one
+burst name the same record.
+
+4 Configuration registers
+=========================
+
+4.1 Register map
+----------------
+
+A CONFIG packet writes one 64-bit register. The registers cannot be read back,
+and writes to the indices not listed (3, 7 and 10 to 15) are ignored. The map
+is listed below.
+
+=====  ===========  ===========================================
+Index  Name         Content
+=====  ===========  ===========================================
+0      TIMING_A0    timing set A, row timing and latencies
+1      TIMING_A1    timing set A, column and refresh timing
+2      TIMING_A2    timing set A, refresh interval
+4      TIMING_B0    timing set B, as TIMING_A0
+5      TIMING_B1    timing set B, as TIMING_A1
+6      TIMING_B2    timing set B, as TIMING_A2
+8      CONTROL      rate select and enable
+9      INIT         row range and start of INIT
+=====  ===========  ===========================================
+
+4.2 Timing sets
+---------------
+
+Set A applies at 6.4 Gb/s and set B at 4.8 Gb/s, and every field is a count of
+ctl_clk cycles of that rate. The fields of TIMING_x0, TIMING_x1 and TIMING_x2
+and their reset values are listed below. The rule that each field sets is in
+the Specification, section 8.2.
+
+===========  =======  =====  =======  =======
+Register     Bits     Field  Reset A  Reset B
+===========  =======  =====  =======  =======
+TIMING_x0    [7:0]    tRCD   12       9
+TIMING_x0    [15:8]   tRP    12       9
+TIMING_x0    [23:16]  tRAS   27       20
+TIMING_x0    [31:24]  tRC    39       29
+TIMING_x0    [39:32]  tRRD   4        3
+TIMING_x0    [47:40]  tFAW   16       12
+TIMING_x0    [55:48]  tRL    16       12
+TIMING_x0    [63:56]  tWL    8        6
+TIMING_x1    [7:0]    tCCD   2        2
+TIMING_x1    [15:8]   tWR    13       10
+TIMING_x1    [23:16]  tRTP   6        5
+TIMING_x1    [31:24]  tWTR   8        6
+TIMING_x1    [39:32]  tRTW   10       8
+TIMING_x1    [51:40]  tRFC   280      210
+TIMING_x1    [63:52]  tXS    300      225
+TIMING_x2    [15:0]   tREFI  3120     2340
+TIMING_x2    [63:16]  none   0        0
+===========  =======  =====  =======  =======
+
+Reset values are restored by ``ctl_rst_n``. A new value applies to every
+command issued after the CONFIG has taken effect.
+
+4.3 CONTROL and INIT
+--------------------
+
+The CONTROL and INIT fields are listed below.
+
+========  =======  ======  =====  ==================================================
+Register  Bits     Field   Reset  Meaning
+========  =======  ======  =====  ==================================================
+CONTROL   [0]      rate    0      0 for 6.4 Gb/s on hbm_a, 1 for 4.8 Gb/s on hbm_b
+CONTROL   [1]      enable  0      1 starts the DFI, or switches to a new rate
+CONTROL   [63:2]   none    0
+INIT      [13:0]   first   0      first row
+INIT      [29:16]  last    0      last row
+INIT      [32]     go      0      1 starts INIT, which writes the all-zero unit
+INIT      others   none    0
+========  =======  ======  =====  ==================================================
+
+The effect of a CONTROL write is listed below.
+
+=============================  =============================================
+Write                          Effect
+=============================  =============================================
+enable 1, DFI not started      DFI initialization at the given rate
+enable 1, rate as current      none
+enable 1, rate different       rate-switch sequence to the given rate
+enable 0                       stored, no other effect
+=============================  =============================================
+
+INIT with go set writes the all-zero unit into every unit (all 16 slots) of
+rows first to last of every bank, and later requests start once the last unit
+is written. If first is greater than last, no unit is written. INIT with go 0
+only stores the fields.
+
+5 DFI timing
+============
+
+5.1 Commands and data
+---------------------
+
+A command is issued at cycle T when it is on the pins during cycle T. The data
+relations are listed below.
+
+=====================  ===================================================
+Signal                 Cycles on the pins
+=====================  ===================================================
+dfi_rddata_en          T + tRL and T + tRL + 1 after a RD at T
+dfi_wrdata_en          T + tWL and T + tWL + 1 after a WR at T
+dfi_wrdata beat 0      T + tWL
+dfi_wrdata beat 1      T + tWL + 1
+=====================  ===================================================
+
+The PHY must return the two beats of a burst in consecutive cycles with
+``dfi_rddata_valid`` set, beat 0 first, and the bursts in the order of their
+RD commands. Beat 0 is ``{cw1, cw0}`` and beat 1 ``{cw3, cw2}``, with cw0 and cw2
+on bits [143:0].
+
+5.2 Command rules
+-----------------
+
+The block keeps every rule of the Specification, sections 8.2 to 8.4, with the
+timing set of the current rate. A DRAM model that checks it must also hold the
+following: at most one row command and one column command a cycle, an ACT and
+a column command may share a cycle, REF only with every bank precharged, and
+no PRE, PREA, ACT or REF to a bank between the RD and the WR of one
+read-modify-write.
+
+5.3 Initialization handshake
+----------------------------
+
+The DFI initialization and the frequency change use one handshake, listed
+below in order.
+
+=====  ==========================================================================
+Step   Pins
+=====  ==========================================================================
+1      dfi_frequency takes the rate, then dfi_init_start rises
+2      the PHY drops dfi_init_complete
+3      dfi_init_start falls
+4      (rate switch only) the clock mux moves to the new source
+5      the PHY raises dfi_init_complete on the new clock
+=====  ==========================================================================
+
+For an initialization at 4.8 Gb/s the clock mux is moved to ``hbm_b`` before
+step 1, so every step runs on the clock of the selected rate. In a rate switch
+steps 1 to 3 run on the old clock, between SRE and SRX, with every bank
+precharged. SRX follows step 5, and the next command waits tXS of the new set.
+
+6 Meeting requests
+==================
+
+6.1 One unit
+------------
+
+Requests to one unit take effect in arrival order, and the responses for one
+unit leave in request order. The cases where requests meet on one unit are
+listed below. X and W are lines of one unit with different tags.
+
+=============================================  ===============================================
+Case                                           Outcome
+=============================================  ===============================================
+READ X, then READ X before the first's DRAM    merged if the first is the newest access of the
+read issues                                    unit and holds fewer than 4 requests. Both get
+                                               DATA (or MISS) from one burst, in arrival order.
+READ X, then READ X after the read issues      a second access. It reads the unit again.
+READ X, partial WRITE X, READ X                the second READ waits and sees the write's bytes.
+WRITE X, then READ X                           the READ sees the write (DATA, or MISS if a
+                                               partial write missed).
+WRITE X, then WRITE X                          applied in arrival order, the later bytes win.
+WRITE X, then WRITE W (full, X dirty)          W installed dirty, VICTIM of X, X absent.
+WRITE X, WRITE W, READ X                       VICTIM of X leaves before the MISS of X.
+partial WRITE X missing, then FILL X           FILL installs if its record is live, then a
+                                               repeated partial WRITE hits.
+READ X missing, then FILL X                    installs clean if the record is live and holds X.
+READ X missing, WRITE X, then FILL X           FILL dropped. The write cleared the record.
+FILL X, then FILL X with the same record       the first decides and clears it, the second is
+                                               dropped.
+FILL X with a record overwritten by 16 newer   dropped.
+notices
+FILL X over dirty W                            X installed clean, VICTIM of W.
+FILL X with X present                          dropped, unit unchanged.
+any request to an uncorrectable unit           as the Specification, section 4. ERROR keeps
+                                               its place in the unit's order.
+=============================================  ===============================================
+
+6.2 Other resources
+-------------------
+
+Requests of different units meet only on common resources. Those cases are
+listed below.
+
+=============================================  ===============================================
+Case                                           Outcome
+=============================================  ===============================================
+requests to different units                    order free, responses in any order
+row hits to one bank passing an older request  at most 8 pass it, then it is served
+two units in one row, one read-modify-write    the row stays open until the write-back issues
+in flight                                      (write-pending), order between the units free
+refresh due during traffic                     REF waits for pending write-backs, at most 8
+                                               intervals, and is invisible at the NoC ports
+response buffer, write-data buffer, victim     a full buffer stalls the request port
+buffer or miss-status file full                (noc_req_ready low), no request is lost
+response port stalled                          responses wait, DRAM reads that need a slot
+                                               wait, the request port fills and stalls
+CONFIG among other requests                    earlier requests complete, then the CONFIG
+                                               takes effect, then later requests start
+INIT among other requests                      as CONFIG, later requests wait for its last
+                                               write
+CONTROL rate switch                            as CONFIG. The request port keeps accepting
+                                               into the buffers.
+requests before the DFI initialization         only CONFIG is processed, others wait
+=============================================  ===============================================
+
+6.3 Resets
+----------
+
+The cases where a reset meets traffic are listed below. The reset behaviour
+itself is in the Specification, section 10.
+
+=============================================  ===============================================
+Case                                           Outcome
+=============================================  ===============================================
+ctl_rst_n during a two-flit response           the response packet is finished
+ctl_rst_n during a two-flit request            the rest of the packet is accepted and dropped
+requests accepted before ctl_rst_n             no response
+noc_rst_n during any packet                    partial packets are dropped at both ends
+requests not issued to DRAM at noc_rst_n       dropped, no response
+read-modify-write issued at noc_rst_n          unit written back as read, the request has no
+                                               effect
+victims not reported sent at noc_rst_n         sent again in original order, before
+                                               noc_req_ready rises. Repeats are possible.
+READ of a victim line after noc_rst_n          its MISS follows the repeated VICTIM
+both resets together                           as both, DRAM contents lost
+a flit in the first cycle with noc_req_ready   accepted
+shorter than 20 ns                             not supported
+=============================================  ===============================================

@@ -1,0 +1,822 @@
+.. ============================================================================
+.. spec.rst : specification of the hbm_dcc DRAM-cache controller
+.. ============================================================================
+
+#####################
+hbm_dcc specification
+#####################
+
+1 Design
+========
+
+hbm_dcc is the DRAM-cache controller for one HBM3 pseudo-channel. The
+pseudo-channel's DRAM holds a direct-mapped cache in front of LPDDR5X capacity
+memory. Requests arrive on a 256-bit valid/ready NoC channel, and read data,
+miss notices and victim writebacks leave on a second one. Towards the PHY the
+block drives a DFI command, write and read interface of 288 bits a beat.
+
+A DRAM row holds 1 KB of data on the 32 DQ pins, or 1,152 bytes with the ECC
+pins, and is divided into 16 cache units of 72 bytes. Each unit holds one
+64-byte line together with its tag, valid and dirty bits and ECC, so one read
+burst of two DFI beats returns everything needed to answer a request.
+
+The block is one flat level in ASAP7 with about 50,000 standard cells and 19
+SRAM macros. It runs at 800 MHz for a 6.4 Gb/s part and at 600 MHz for a
+4.8 Gb/s part on one layout. The port-level contract is the Interface
+specification, and chip-level requirements are in the Integration notes.
+
+The main figures are listed below.
+
+=================================  ============================================
+Figure                             Value
+=================================  ============================================
+Line data per unit                 64 bytes (512 bits)
+Unit size                          72 bytes, 576 bits, two 288-bit DFI beats
+Units per row                      16
+Cache capacity                     2^22 units, 256 MiB of line data
+Peak line rate (row-hit stream)    one unit every 2 ctl_clk cycles
+Peak line bandwidth                25.6 GB/s at 800 MHz, 19.2 GB/s at 600 MHz
+Miss-status entries                32, up to 4 READs merged in one
+Bank queues                        16 banks by BANK_QUEUE_DEPTH (3 to 6, 4)
+Write-data buffer                  128 lines
+Response buffer                    64 lines
+Victim buffer                      64 lines
+=================================  ============================================
+
+The bandwidth figure is 64 bytes every 2.5 ns at 800 MHz, and every 3.333 ns
+at 600 MHz.
+
+2 Line format
+=============
+
+2.1 Unit layout
+---------------
+
+A unit is four SEC-DED (144,135) codewords. Their 540 payload bits carry 512
+data bits, 26 metadata bits and 2 zero bits, and their 36 check bits take the
+rest of the 576. The metadata is ``meta[25:0] = {dirty, valid, tag[23:0]}``.
+
+The metadata is split 13 and 13 between codewords 0 and 1, which both travel in
+beat 0, so the tag check can start on beat 0. The split also puts exactly 256
+data bits on each half of the DFI data pins, which matches the 256-bit victim
+macros. The codeword payloads (bit 0 first) are given in the table below.
+
+========  ======================================  ==========================
+Codeword  Payload[134:0]                          Beat and pins
+========  ======================================  ==========================
+cw0       {meta[12:0], data[121:0]}               beat 0, bits [143:0]
+cw1       {meta[25:13], data[377:256]}            beat 0, bits [287:144]
+cw2       {1'b0, data[255:122]}                   beat 1, bits [143:0]
+cw3       {1'b0, data[511:378]}                   beat 1, bits [287:144]
+========  ======================================  ==========================
+
+A codeword is ``{ecc[8:0], payload[134:0]}``. Data byte k of the line is
+``data[8k+7:8k]``. The west half of the pins (cw0 and cw2) therefore carries
+data[255:0] and the east half data[511:256]. Each half carries 13 metadata
+bits, 256 data bits, 1 zero bit and 18 check bits.
+
+2.2 SEC-DED code
+----------------
+
+Payload bit k (k = 0 to 134) sits at Hamming position pos(k), the (k+1)-th
+integer from 3 upward that is not a power of two. Thus pos(0) = 3, pos(1) = 5,
+pos(2) = 6, pos(3) = 7, pos(4) = 9, and pos(134) = 143, because the range 3 to
+143 holds 141 integers of which six (4, 8, 16, 32, 64, 128) are powers of two.
+
+Check bit ecc[j] for j = 0 to 7 is the XOR of every payload[k] whose pos(k)
+has bit j set. ecc[8] is the XOR of payload[134:0] and ecc[7:0], so the
+codeword has even overall parity.
+
+2.3 Decode
+----------
+
+The receiver forms the syndrome s[7:0] as the received ecc[7:0] XOR the check
+bits recomputed from the received payload, and p as the XOR of all 144
+received bits. The outcomes are listed below.
+
+=================================  ==========================================
+Condition                          Outcome
+=================================  ==========================================
+s = 0, p = 0                       clean
+s = 0, p = 1                       ecc[8] flipped, payload good
+s = 2^j, p = 1                     ecc[j] flipped, payload good
+s = pos(k), p = 1                  payload[k] flipped and corrected
+p = 0 and s != 0                   uncorrectable
+s in 144 to 255, p = 1             uncorrectable
+=================================  ==========================================
+
+A unit is uncorrectable when any of its codewords is. The all-zero unit is a
+valid encoding of an invalid, clean line of zeros, and INIT writes exactly
+this value.
+
+3 Address map
+=============
+
+A request carries the line address A, and its fields are shown below. A stream
+of consecutive lines hits one open row 16 times before it moves to the next
+bank.
+
+=========  ===========  ===================================================
+Field      Bits of A    Use
+=========  ===========  ===================================================
+slot       A[3:0]       unit within the row (DFI column address)
+bank       A[7:4]       one of 16 banks
+row        A[21:8]      one of 16,384 rows
+tag        A[45:22]     24-bit tag stored in the unit
+unit       A[21:0]      the cache set
+=========  ===========  ===================================================
+
+Lines with the same unit index compete for one unit, so A and A + 2^22 evict
+each other. Hazards are therefore tracked per unit and never per line.
+
+4 Operations and outcomes
+=========================
+
+A request is decided on the unit as read from DRAM, after correction. It hits
+when the unit is valid and its tag equals the request's tag. A unit is a dirty
+victim when it is valid and dirty and holds another tag. The outcomes are
+listed below.
+
+=============  ==================  ====================  ==============  =================
+Operation      Hit                 Miss, dirty victim    Miss, other     Uncorrectable
+=============  ==================  ====================  ==============  =================
+READ           DATA per request    MISS                  MISS            ERROR
+WRITE full     bytes merged,       install dirty,        install dirty   install dirty,
+               dirty               VICTIM                                ERROR
+WRITE partial  bytes merged,       WMISS, unit           WMISS, unit     ERROR, unit
+               dirty               unchanged             unchanged       unchanged
+FILL           unit unchanged      install clean,        install clean   install clean,
+                                   VICTIM                                ERROR
+=============  ==================  ====================  ==============  =================
+
+A WRITE is full when all 64 byte enables are set. A FILL always carries a full
+line, and it installs only under the conditions of section 6. WRITE and FILL
+are fused read-modify-writes. Every one of them writes the unit back in the same
+open row, and "unit unchanged" means the 576 bits exactly as read, so an
+uncorrectable unit stays uncorrectable until a full-line install.
+
+A VICTIM carries the old line and its address ``{old tag, unit}``. WRITE and
+FILL send no response on success. ERROR carries the request's id and address.
+CONFIG packets are described in section 7.
+
+5 Ordering
+==========
+
+Requests to one unit take effect in arrival order, and their responses leave
+in that order. Responses of different units may leave in any order. The rules
+that give this order are listed below.
+
+* A READ merges into the newest access of its unit only if that access is a
+  READ of the same tag, its DRAM read has not issued and it holds fewer than 4
+  requests. Otherwise the READ becomes a new access behind the newest one.
+* WRITE and FILL never merge. Each queues behind the newest access of its unit.
+* The DRAM read of an access issues only after the previous access to its unit
+  has completed. A READ completes when its responses are handed to the egress,
+  and a read-modify-write when its write-back has issued.
+* The miss-status entry of a unit is held until any VICTIM that it produced has
+  been handed to the egress. A later request for the victim line maps to the
+  same unit, so its MISS can never overtake the VICTIM.
+* All READs answered from one burst share one response slot. The slot is
+  reserved when the DRAM read issues, written once and read by the egress once
+  for each merged request.
+
+The full list of cases where requests meet on one unit or resource, with the
+outcome or the statement that the order is free, is in the Interface
+specification, section 6.
+
+6 Fill records
+==============
+
+A FILL answers an earlier MISS or WMISS. To keep a late FILL from installing
+data older than a write that reached the unit in the meantime, every MISS and
+WMISS names a fill record, and the FILL names it back.
+
+* The block holds 16 records, each with a line address and a live bit. A MISS
+  or WMISS takes the next record round-robin, overwriting the oldest one, and
+  sets it live for its line. All MISS responses from one burst share one
+  record.
+* A FILL installs (line absent) only if its record is live and holds the
+  FILL's line address. Otherwise it is dropped like a FILL to a present line,
+  and the unit is written back unchanged. A FILL whose record matches clears
+  the live bit, whatever the outcome.
+* A WRITE that changes line X (a merge on a hit or a full-line install) clears
+  the live bit of every record that holds X.
+* Records are read and changed at the merge stage in burst order, so they
+  follow the per-unit arrival order.
+
+The record number alone can be reused for the same line while an old FILL is
+still in flight. Section 18 describes the case and the open change that adds a
+generation to each record.
+
+7 Configuration
+===============
+
+CONFIG packets write the registers listed in the Interface specification,
+section 4. There are two DRAM timing sets (A for 6.4 Gb/s, B for 4.8 Gb/s), a
+CONTROL register with the rate select and an enable, and an INIT register.
+A CONFIG takes effect after every earlier request has completed, and later
+requests start only after it has taken effect. CONFIG sends no response.
+
+After ``ctl_rst_n`` the timing sets hold their defaults (section 8.2), and the
+controller waits for CONTROL with enable set before it starts the DFI. Until
+the DFI initialization has completed, only CONFIG packets are processed. Other
+requests wait in the buffers, and ``noc_req_ready`` falls when the buffers
+fill. CONTROL is accepted before the DFI initialization, so a 4.8 Gb/s part is
+initialized directly at its own rate.
+
+INIT with go set writes the all-zero unit into every unit of rows first to
+last of every bank. The DRAM contents are not trusted after ``ctl_rst_n``
+until INIT has covered them. The normal bring-up is therefore: write the timing
+sets if the defaults do not fit the part, write CONTROL with the part's rate
+and enable set, then write INIT over the rows in use.
+
+8 DRAM interface
+================
+
+8.1 Command abstraction
+-----------------------
+
+The DFI is abstracted into a row channel and a column channel. Each cycle
+carries at most one row command and one column command, and an activate can
+issue in the same cycle as a column command. The commands are listed below.
+
+===========  ======================================================
+Command      Meaning
+===========  ======================================================
+ACT          open a row of one bank
+PRE          close one bank
+PREA         close every bank
+REF          all-bank refresh
+SRE, SRX     self-refresh entry and exit
+RD           read one unit (two beats) from the open row
+WR           write one unit (two beats) into the open row
+===========  ======================================================
+
+A command is issued at cycle T when it is on the pins during cycle T. Read data
+is expected tRL cycles after RD, and write data is driven tWL cycles after WR.
+The exact pin timing is in the Interface specification, section 5.
+
+8.2 Timing parameters
+---------------------
+
+Every timing value is a count of ctl_clk cycles of its own rate. The rules and
+the reset defaults of both sets are listed below. The nanosecond figures are
+the defaults multiplied by 1.25 ns (set A) and 1.6667 ns (set B), which shows
+that both sets describe the same part.
+
+=======  ====================================  =========  =========  =========
+Name     Rule                                  A, cycles  B, cycles  Time (ns)
+=======  ====================================  =========  =========  =========
+tRCD     ACT to RD or WR, same bank            12         9          15
+tRP      PRE to ACT, same bank                 12         9          15
+tRAS     ACT to PRE, same bank                 27         20         33.8/33.3
+tRC      ACT to ACT, same bank                 39         29         48.8/48.3
+tRRD     ACT to ACT, any bank                  4          3          5
+tFAW     window holding at most 4 ACT          16         12         20
+tRL      RD to first read beat                 16         12         20
+tWL      WR to first write beat                8          6          10
+tCCD     column to column                      2          2          2.5/3.3
+tWR      write data end to PRE                 13         10         16.3/16.7
+tRTP     RD to PRE                             6          5          7.5/8.3
+tWTR     write data end to RD                  8          6          10
+tRTW     RD to WR                              10         8          12.5/13.3
+tRFC     REF to any command                    280        210        350
+tXS      SRX to any command                    300        225        375
+tREFI    refresh interval                      3120       2340       3900
+=======  ====================================  =========  =========  =========
+
+Counted from the WR command, WR to PRE is at least tWL + 2 + tWR, and WR to RD
+at least tWL + 2 + tWTR, because the write data ends two cycles after it
+starts. REF needs every bank precharged.
+
+8.3 Scheduling
+--------------
+
+The open-row policy keeps a row open until a miss needs the bank or a refresh
+needs every bank. Each cycle the column channel takes a write-back waiting in
+the write-back buffer first, and otherwise the oldest row hit among the banks
+whose timers allow it. The row channel issues PRE or ACT for the oldest request
+whose bank has no row hit queued ahead of it.
+
+Each bank-queue entry carries an 8-bit arrival stamp, and the oldest-first pick
+compares the stamps of the 16 bank candidates. A request can be passed by at
+most 8 younger row hits to its bank, after which the bank serves it next. This
+bound keeps every request from waiting without limit and keeps the live stamps
+within half of the 8-bit range of each other.
+
+A bank whose fused read has issued keeps a write-pending flag until its
+write-back WR issues. While the flag is set, no PRE, PREA, ACT or REF goes to
+that bank, and a PREA or REF waits until no bank has the flag. Without it, a
+refresh or a row miss could close the row between the read and the write-back
+of a read-modify-write.
+
+8.4 Refresh
+-----------
+
+One REF is due every tREFI. A REF may be postponed while a write-back is
+pending, by at most 8 intervals. With the defaults, refresh takes 280 of every
+3120 cycles, or 9.0% of the DRAM time.
+
+9 Initialization and rate switch
+================================
+
+9.1 DFI initialization
+----------------------
+
+The first CONTROL with enable set starts the DFI at the selected rate. For the
+4.8 Gb/s rate the clock mux is first moved to ``hbm_b`` and the switch is
+confirmed by the mux status, so the initialization runs on the clock of the
+part's own rate. The block then drives ``dfi_frequency`` with the rate and
+asserts ``dfi_init_start``. It waits for ``dfi_init_complete`` to fall as the
+acknowledgement, deasserts ``dfi_init_start`` and waits for
+``dfi_init_complete`` to rise. The PHY may hold ``dfi_init_complete`` low from
+reset.
+
+9.2 Rate switch
+---------------
+
+A CONTROL with enable set and a rate different from the current one runs the
+controller's own sequence:
+
+1. Drain every access in flight and wait until every write-back has issued.
+2. Issue PREA, then SRE.
+3. On the old clock, drive ``dfi_frequency`` with the new rate and assert
+   ``dfi_init_start``. Wait for ``dfi_init_complete`` to fall, then deassert
+   ``dfi_init_start``.
+4. Change the clock mux select and wait for the mux to report the new source.
+5. Wait for ``dfi_init_complete`` to rise on the new clock.
+6. Issue SRX, wait tXS of the new timing set and resume with that set.
+
+The request port keeps accepting flits into the buffers during the switch.
+Because the PHY is told of the change on the old clock before the mux moves,
+no DFI output is launched by one clock while the PHY captures on the other.
+The glitch-free mux stops the clock between the two sources, which keeps every
+ctl_clk high and low phase at least as long as the shorter source phase
+(625 ps). The rate-switch simulation checks this against the 500 ps limit, and
+its figure is not yet measured.
+
+10 Resets
+=========
+
+10.1 Behaviour
+--------------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in every domain that it touches, and every register
+behind it uses a synchronous reset. A reset of either domain clears both sides
+of every crossing FIFO through a clear-request and acknowledge handshake. The
+side in reset latches the request, and the ctl side is held until the noc side
+acknowledges, so a stalled response packet cannot leave the crossing FIFOs half
+cleared. No port accepts a transfer while the logic behind it is in reset. What
+each reset does is listed below.
+
+================  ===========================================================
+Reset             Effect
+================  ===========================================================
+ctl_rst_n alone   The noc side reaches a packet boundary. It finishes a
+                  response packet in progress, accepts and discards the rest
+                  of a request packet that has started, then holds
+                  noc_req_ready low and rebuilds the write-slot free list.
+                  Requests accepted earlier get no response. The clock mux
+                  returns to hbm_a, the DRAM contents are lost (dirty lines
+                  included), and the controller waits for CONTROL and INIT.
+noc_rst_n alone   The noc ports drop partial packets, and the router port
+                  must be reset with them. Queued requests not yet issued to
+                  DRAM are dropped. A read-modify-write whose read has issued
+                  writes the unit back exactly as read, with no merge, no
+                  victim and no read of the write-data buffer. Victims not yet
+                  reported sent are sent again in their original order before
+                  noc_req_ready rises. Dirty data in DRAM is kept.
+Both together     Both of the above. The DRAM contents are lost.
+================  ===========================================================
+
+The promise that no NoC packet is cut holds for ``ctl_rst_n`` alone.
+``noc_rst_n`` resets the NoC ports themselves, so both ends drop their partial
+packets. ``noc_req_ready`` is low while either side is in reset or in the
+handshake, and it rises in the first cycle in which the request port can take
+a flit.
+
+10.2 Minimum length
+-------------------
+
+Either reset must be asserted for at least 20 ns. The handshake between the
+domains runs after release and does not add to this figure. For ``ctl_rst_n``
+the worst case is ctl_clk running from ``hbm_b``, the slowest clock, when the
+reset arrives. The steps it must clear are counted below in ``hbm_b`` cycles
+(1.6667 ns), with ``hbm_a`` steps counted at the ``hbm_b`` period for margin.
+
+=====================================================  =======
+Step                                                   Cycles
+=====================================================  =======
+unknown phase of the assertion                         1
+mux select register reset on a ctl_clk edge            1
+leg b enable synchronizer clears (2 stages)            2
+leg b clock gate closes                                1
+leg a enable synchronizer sets (2 stages)              2
+leg a clock gate opens                                 1
+ctl registers see two edges of the new clock           2
+ctl data synchronizers flush their two stages          2
+Total                                                  12
+=====================================================  =======
+
+Twelve cycles of ``hbm_b`` are 20.0 ns. For ``noc_rst_n`` the slowest clock
+that it must clear is ``noc_clk`` (1 ns). One edge for its registers and the
+latched clear request, two for its data synchronizers and one for the unknown
+phase make 4 cycles, and the same 20 ns figure
+(20 cycles) is specified so that one length serves both resets. A shorter
+reset is not supported.
+
+11 Clocking
+===========
+
+The clocks are listed below.
+
+==========  =====================  =================  ================================
+Clock       Source                 Period             Use
+==========  =====================  =================  ================================
+hbm_a       PHY pin, south         1.250 ns           6.4 Gb/s rate
+hbm_b       PHY pin, south         1.6667 ns          4.8 Gb/s rate, async to hbm_a
+ctl_clk     mux of hbm_a, hbm_b    1.250 or 1.6667    controller, DFI ports
+noc_clk     fabric, north          1.000 ns           NoC ports, async to all
+scan_clk    tester, west           10 ns              scan shift only
+==========  =====================  =================  ================================
+
+The ctl_clk mux (``u_clock_mux``) has two legs built and routed alike. Each leg
+is an integrated clock gate (``u_icg_a``, ``u_icg_b``) whose enable comes from a
+two-stage synchronizer clocked by that leg's own clock. Leg a's synchronizer
+takes ``sel_a`` and not ``b_on``, and leg b's takes not ``sel_a`` and not
+``a_on``, where ``a_on`` and ``b_on`` are the last synchronizer stages. The
+gated clocks are ORed (``u_or``), and a test mux (``u_scan_mux``) then selects
+``scan_clk`` when ``scan_mode`` is 1. The select register is in the ctl domain
+and resets to ``hbm_a``, and ``a_on`` and ``b_on`` return to the ctl domain
+through synchronizers. ``noc_clk`` has its own test mux
+(``u_noc_clock_mux/u_scan_mux``). Both PHY clocks run in both functional modes.
+
+The three modes are listed below.
+
+============  ===================================================
+Mode          Clocks
+============  ===================================================
+func_6400     ctl_clk from hbm_a at 800 MHz, noc_clk at 1 GHz
+func_4800     ctl_clk from hbm_b at 600 MHz, noc_clk at 1 GHz
+scan_shift    scan_clk at 100 MHz on every scan flop
+============  ===================================================
+
+``func_4800`` also serves the thermal-throttle state. ctl_clk is a generated
+clock on the mux output with ``hbm_a`` or ``hbm_b`` as master. Everything after
+the mux is common to both rates, so the 20 ps match between the ``hbm_a`` and
+``hbm_b`` latencies at the DFI port registers depends only on the two legs. One
+tree serves both rates and shift, so hold is repaired and checked in all three
+modes at the fast corner.
+
+The clock targets are listed below.
+
+==================================  ===================================
+Target                              Limit
+==================================  ===================================
+Skew per domain and mode            80 ps
+Insertion, PHY pin through the mux  420 ps
+Insertion, noc_clk                  350 ps
+hbm_a and hbm_b latency match       20 ps at the DFI port registers
+==================================  ===================================
+
+12 Units and pipeline
+=====================
+
+12.1 Units
+----------
+
+The units, their clocks and a first estimate of their size are listed below.
+
+===============  =======  ============================================  ===========
+Unit             Clock    Job                                           Cells (est.)
+===============  =======  ============================================  ===========
+noc_ingress      noc      port registers, flit assembly, free list,     3,000
+                          write-data buffer writes
+noc_egress       noc      header pop, response buffer reads, flits      2,000
+crossing FIFOs   both     four Gray-pointer FIFOs                       1,500
+req_decode       ctl      address fields, CONFIG registers              1,500
+mshr             ctl      32 entries, per-unit lists, merging           11,000
+bank_queue       ctl      16 banks, row-hit flags, arrival stamps       7,000
+scheduler        ctl      timers, pick and issue, refresh, sequences    8,000
+read_path        ctl      DFI read registers, decoders, tag check       9,000
+merge_path       ctl      merge, encoders, DFI write registers          9,000
+clocks, resets   all      clock muxes, synchronizers                    500
+Total                                                                   52,500
+===============  =======  ============================================  ===========
+
+The estimate totals 52,500 cells at depth 4, and each step of
+``BANK_QUEUE_DEPTH`` moves it by about 1,500 cells. The first synthesis
+replaces the estimate, and the depth is then set within 3 to 6 to bring the
+total nearest 50,000. Synthesized figures are not yet measured.
+
+12.2 Read path
+--------------
+
+The path from a DFI read beat at the port to the line written into the
+response buffer takes at most 6 ctl_clk cycles without contention, because the
+write-back of a fused read-modify-write is scheduled against it. The stages are
+listed below.
+
+=====  ========================================================
+Cycle  Work
+=====  ========================================================
+0      beat 0 registered at the port
+1      beat 1 registered, beat 0 syndromes
+2      beat 0 corrected, tag checked, beat 1 syndromes
+3      beat 1 corrected
+4      merge with the write data, victim select
+5      response and victim buffer writes, encode
+6      unit in the write-back buffer, ready for its WR
+=====  ========================================================
+
+A DRAM read issues only with a response slot reserved for its burst, and for
+WRITE and FILL also a write-back buffer entry and a victim credit. The
+scheduler picks and issues one command a cycle across the 16 queues. Its
+candidates, row-hit flags, timer flags and the 16 x 16 stamp comparison are
+registered one cycle ahead. The miss-status file compares a request against
+every entry in one cycle and acts in the next, with a bypass for a request to
+the unit changed by the one ahead of it.
+
+13 Memories
+===========
+
+All macros are the kit's and sit behind wrappers. They have typical timing
+views only, so sign-off applies a 10% derate and their figures are estimates.
+The macros are listed below.
+
+=================  ==================  =====  ============  ====================  ================
+Use                Macro               Count  Size (um)     Clocks                Contents
+=================  ==================  =====  ============  ====================  ================
+Write data         fakeregfile_128x64  9      8.36 x 33.6   write noc, read ctl   128 x {be, data}
+Responses          fakeregfile_64x64   8      8.36 x 28.0   write ctl, read noc   64 x 512 bits
+Victims            fakeram7_64x256     2      33.25 x 46.8  ctl                   64 x 512 bits
+=================  ==================  =====  ============  ====================  ================
+
+The write-data word is 576 bits, ``{be[63:0], data[511:0]}``, which fills the
+9 x 64 bits exactly. The macro area is 9 x 280.9 + 8 x 234.1 + 2 x 1,556.1,
+or 7,513 um2. Pins are on the left edge on M4, M1 to M4 are blocked over each
+macro, and each macro input needs about 50 ps of hold at every corner.
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The outline is an L: a bounding box W x H with a southeast notch of
+W/4 x H/3 removed for the PHY's clock generator and calibration block. No shape
+of the block enters the notch on any layer. The core area is therefore
+11/12 of W x H.
+
+The first outline follows from an estimated 8,500 um2 of cells and 7,513 um2
+of macros at 53% utilization. That needs (8,500 + 7,513) / 0.53 = 30,213 um2
+of L-shaped core, or a 32,960 um2 bounding box. The width is set by the south
+edge, where the DFI pins have only the west three quarters. The first outline
+is 245 x 135 um (33,075 um2, core 30,319 um2, 52.8%), with a notch of
+61.25 x 45 um. It is recomputed from the first synthesis and frozen at RTL
+freeze.
+
+14.2 Pins
+---------
+
+The pin groups and their edges are listed below.
+
+============================  ========================================  =====
+Edge                          Group                                     Pins
+============================  ========================================  =====
+South, west three quarters    dfi_rddata, dfi_wrdata, enables, valid    579
+South, east end               row and column commands, init, frequency  45
+South, by the notch           hbm_a, hbm_b                              2
+North, west half              noc_req_*                                 350
+North, east half              noc_rsp_*                                 320
+North, centre                 noc_clk, noc_rst_n                        2
+West                          ctl_rst_n, scan_*                         36
+============================  ========================================  =====
+
+The 624 south pins share 183.75 um, a pitch of 0.29 um, and the 672 north pins
+share 245 um, a pitch of 0.36 um. The DFI data pins are ordered by DQ pin, each
+pin's read and write bits side by side, so that the read and write halves of a
+codeword slice sit over the same cells.
+
+14.3 Regions
+------------
+
+The regions follow the data flow from the DFI pins in the south to the NoC
+pins in the north. The floorplan script sizes each region from its units'
+synthesized area, and the figures below are first values.
+
+==================  =========================================  ==============================================
+Region              Place and size                             Contents
+==================  =========================================  ==============================================
+North band          full width, top 40 um                      NoC port registers, then one macro row
+South band          west of the notch, bottom 10 um            DFI port registers, command registers at the
+                                                               east end
+Datapath band       west of the notch, 35 um above the south   decoders, tag check, merge, encoders in two
+                                                               halves over their pins
+Victim and writers  west, between datapath and north band      both victim macros against the west edge
+Control             x = 110 um to the east edge, above the     mshr, bank queues, scheduler (about 4,300 um2
+                    notch                                      in about 7,000 um2)
+Notch corner        south edge at the notch                    clock mux, ctl_clk trunk towards the sinks
+==================  =========================================  ==============================================
+
+The north macro row holds the 9 write-data macros in the west half under the
+request pins and the 8 response macros in the east half under the response
+pins. The macros face each other in pairs across common pin channels of about
+6 um. The write row is 9 x 8.36 + 5 x 6 = 105 um wide within its 122.5 um, and
+the response row 8 x 8.36 + 4 x 6 = 91 um. The macros are 33.6 um tall, so the
+40 um band leaves about 6 um for the port registers. The two victim macros
+(66.5 x 46.8 um together) fit the 50 um between the datapath band (top at
+45 um) and the north band (bottom at 95 um). Macro orientation is R0 or MY only.
+
+15 Power grid
+=============
+
+The grid uses M1 and M2 rails under the standard cells, M5 straps over the
+macros to reach their M4 supply pins, M6 and M7 straps, and wide M8 and M9
+straps. Signals use M1 to M7 only. For the static IR analysis the block is fed
+at points on the M9 straps, one for each bump of the accelerator's flip-chip
+field, with each rail's bumps 50 um apart. Over the 245 x 135 um outline that
+is about 14 points per rail.
+
+The limit is 3% of the supply per rail, 18.9 mV at 0.63 V, at the workload's
+power. The macros add 2 x 2.0 + 9 x 1.0 + 8 x 0.7 = 18.6 mW. The workload
+power and the IR drop are not yet measured.
+
+16 Timing budget
+================
+
+16.1 Register to register
+-------------------------
+
+The budgets at the slow corner (SS, 0.63 V, 100 C) with 5% OCV are derived
+below. The setup uncertainty is 3% of the period, and a scan flop's
+clock-to-output and setup take about 90 ps.
+
+==============  ======  ===========  ====================  ===============
+Clock           Period  Uncertainty  Left after flop       Left after OCV
+==============  ======  ===========  ====================  ===============
+ctl_clk, 6400   1250    37.5         1122.5                1069
+ctl_clk, 4800   1666.7  50           1526.7                1454
+noc_clk         1000    30           880                   838
+==============  ======  ===========  ====================  ===============
+
+All figures are in ps, and the last column divides by 1.05. At 800 MHz about
+1,069 ps is some 30 cell delays with wire. The known long paths are pipelined
+from the start: the scheduler pick, the syndrome and the correction in separate
+stages, the miss-status compare with its action in the next cycle, and the
+merge to encode path.
+
+16.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay is not taken from them, but each port register's distance from
+the mean is. The budgets left inside the block are derived below.
+
+=============  ===========  ===========  ===========  =========
+Port group     Mode         External     Uncertainty  Internal
+=============  ===========  ===========  ===========  =========
+DFI inputs     func_6400    437.5 (35%)  37.5         775
+DFI outputs    func_6400    500 (40%)    37.5         712.5
+DFI inputs     func_4800    583.3 (35%)  50           1033.3
+DFI outputs    func_4800    666.7 (40%)  50           950
+NoC inputs     both         550          30           420
+NoC outputs    both         500          30           470
+=============  ===========  ===========  ===========  =========
+
+All figures are in ps. From the 470 ps of a NoC output are taken the port
+register's clock-to-output into the 10 fF load, its distance from the mean
+clock arrival (at most the 80 ps skew) and the wire to the pin. NoC port
+registers therefore sit within a few microns of their pins and drive the port
+through a buffer sized for the load. A macro read (218 ps, 240 ps derated) goes
+straight into a register. Hold uncertainty is 8 ps in every mode.
+
+17 Port drivers and loads
+=========================
+
+The port environment used for timing is listed below.
+
+==================  ================================================
+Ports               Environment
+==================  ================================================
+Every input         driven by a BUFx4 of the kit
+DFI outputs         3 fF load, the adjacent PHY
+NoC outputs         10 fF load, across the channel to the router
+==================  ================================================
+
+Every data port is registered at the block edge with no logic before or after
+the register, and every ready output comes from a register.
+
+18 Protocol model check
+=======================
+
+18.1 Models
+-----------
+
+The ordering and replay rules were model-checked in Murphi before the RTL of
+the miss-status file, bank queue and scheduler. ``make model`` builds both
+models into ``build/model`` and runs each with a limit of five minutes. The
+models are listed below.
+
+==============  ==============================================================
+Model           Scope
+==============  ==============================================================
+request.m       Request and response messages of one unit holding two lines,
+                with the capacity side, fill records, victims and noc_rst_n.
+                A response that the requester does not expect is an error.
+pipeline.m      The miss-status file (3 entries, stage 1 compare, stage 2
+                action and its bypass), one bank queue of depth 2, the
+                scheduler with write-pending, refresh and the row-hit bound
+                (1), response slots (2), one write-back entry, one victim
+                credit, the header queue (4) and the read stages 0 to 6,
+                cycle by cycle. Lines 0 and 1 share unit 0, line 2 is unit 1
+                in another row of the same bank.
+==============  ==============================================================
+
+Both check ownership and data (no dirty value is lost, every unit read and
+every DATA holds the newest value, every MISS is answered from capacity memory
+with the newest value), order (per-unit arrival order, response order, VICTIM
+before a later MISS of the same line, fill records) and deadlock. A deadlock is
+a state from which no rule changes the state. Rumur's liveness check was tried
+and ran past the limit, so it is not used.
+
+18.2 What they leave out
+------------------------
+
+The sizes were cut until each run finished within five minutes. The cuts and
+what they leave out are listed below.
+
+===========  ==================================================================
+Model        Left out
+===========  ==================================================================
+request.m    One request channel place, two accesses of two READs each, two
+             response channel places, two fill records, one FILL held by the
+             capacity side, two writes, one noc_rst_n pulse. ctl_rst_n, ECC
+             errors and CONFIG are not modelled. An access is decided in one
+             step at its completion.
+pipeline.m   Five requests and one refresh a run, two writes, one bank. FILL,
+             resets, ECC errors and CONFIG are not modelled (a FILL takes the
+             pipeline path of a full WRITE). DRAM timers are abstracted to
+             tCCD, tRCD and a one-cycle read latency.
+===========  ==================================================================
+
+18.3 Results
+------------
+
+The runs are listed below. The variants are the listed models with one
+constant changed.
+
+====================================  ==========  ===========================================
+Run                                   States      Result
+====================================  ==========  ===========================================
+request.m                             24,261,346  no error, 126 s on two threads
+pipeline.m                            5,073,763   no error, 81 s on two threads
+request.m, RECORD_GEN false           1,242,326   FILL installs old data (M1)
+request.m, EARLY_READY true           86,583      MISS answered with old data (M3)
+pipeline.m, LINK_BYPASS false         871,059     deadlock (M2)
+====================================  ==========  ===========================================
+
+The states of a failing run are those explored when the error was found.
+
+18.4 Findings and decisions
+---------------------------
+
+The counterexamples are kept as bench cases in the design review table (M1 to
+M3). The findings, and what the writer had to decide where this specification
+was silent, are listed below.
+
+* M1. A record number is reused for the same line while an old FILL is in
+  flight. A READ of X misses and the capacity side holds a FILL with the old
+  data. X is then written, evicted and written back to capacity memory, and two
+  more MISSes of X bring the round-robin pointer back to the same record, live
+  for X again. The old FILL installs stale data. The model passes with a
+  generation in each record, bumped at every use, returned in the MISS and
+  named by the FILL, and with the capacity side discarding a held FILL once a
+  later notice names the same record. The generation is an open change to the
+  port formats.
+* M2. A request that stage 2 links behind an entry in the cycle that entry
+  completes never becomes head, and its unit stalls. The model makes the new
+  entry head in that case. The RTL needs the same bypass.
+* M3. If ``noc_req_ready`` rises after ``noc_rst_n`` before the retained
+  victims are handed to the egress, a READ of a victim line gets its MISS
+  first and is answered from stale capacity memory. This confirms the rule of
+  section 10.1.
+* Stage 2 takes only the match vector from stage 1 and reads every other entry
+  field (valid, issued, request count, successor) from the current registers.
+  A freed entry is masked by its valid bit, and the only allocation between
+  the stages is stage 2's own, which the bypass covers.
+* A READ may merge in the cycle in which its entry's DRAM read issues. The ids
+  are read at the merge stage, so the merged request is answered from the
+  burst, and its header place was reserved at issue (4 for every burst).
+* The RD issue condition counts both the headers already queued and those
+  reserved by bursts in flight against the header queue.
+* A PRE for the oldest request waits while a younger row hit of the same bank
+  can issue, until the oldest has been passed the bound's number of times.
+* A partial WRITE that misses is not written around to capacity memory. The
+  capacity side answers a WMISS with a FILL and repeats the write, because a
+  write-around could be overwritten by an older FILL whose record is still
+  live.
+* A VICTIM sent again after ``noc_rst_n`` repeats a write that capacity memory
+  may already hold. The repeats come in the original order, so the last write
+  of each line is the newest.
