@@ -4,7 +4,7 @@
 module hbm_dcc
   import dcc_pkg::*;
 #(
-  parameter int BANK_QUEUE_DEPTH = 4
+  parameter int BANK_QUEUE_DEPTH = 3
 ) (
   input  logic                 hbm_a,
   input  logic                 hbm_b,

@@ -189,11 +189,8 @@ module scheduler
     init_complete <= dfi_init_complete;
   end
 
-  dcc_sync #(.WIDTH(2)) u_leg_sync (
-    .clk (clk),
-    .d   ({leg_b_on, leg_a_on}),
-    .q   (leg_on)
-  );
+  // The clock mux reports its legs already synchronized to ctl_clk.
+  assign leg_on = {leg_b_on, leg_a_on};
 
   // --------------------------------------------------------------------------
   // Decisions of this cycle
@@ -518,8 +515,24 @@ module scheduler
   logic               vcredit_ok;
   logic               inflight_ok;
 
+  // Headers dropped by a NoC reset never return their slots, so the pool is
+  // made whole in the first cycle after the flush, when nothing is in flight
+  // and the return FIFO has been cleared. No slot is taken in that cycle.
+  logic               flush_q;
+  logic               rebuild;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= flush;
+    end
+  end
+
+  assign rebuild = flush_q && !flush;
+
   assign rslot_pop    = !rslot_empty;
-  assign vs_alloc_gnt = vs_alloc_req && slot_avail;
+  assign vs_alloc_gnt = vs_alloc_req && slot_avail && !rebuild;
   assign vs_alloc_slot = slot_next;
   assign slot_take    = rd_go || vs_alloc_gnt;
 
@@ -547,7 +560,11 @@ module scheduler
       ret_valid  <= 1'b0;
       ret        <= '0;
     end else begin
-      if (slot_take) begin
+      if (rebuild) begin
+        slot_free  <= '1;
+        slot_next  <= '0;
+        slot_avail <= 1'b1;
+      end else if (slot_take) begin
         slot_free  <= slot_rest;
         slot_next  <= first64(slot_rest);
         slot_avail <= |slot_rest;
@@ -808,7 +825,7 @@ module scheduler
   end
 
   assign col_pick_bank = encode16(col_grant);
-  assign rd_allowed    = run && !init_active && !flush && !ref_pending && all_ok
+  assign rd_allowed    = run && !init_active && !flush && !flush_q && !ref_pending && all_ok
                       && ccd_ok && rd_ok && !wb_go && slot_avail && !vs_alloc_req
                       && dp_burst_ok && inflight_ok;
   assign rd_go         = rd_allowed && (|col_grant);
