@@ -105,7 +105,7 @@ package dcc_pkg;
     logic [ADDR_W-1:0]  addr;
     logic [RSLOT_W-1:0] rslot;
     logic               last_use;
-    logic [4:0]         record;
+    logic [8:0]         record;
   } rsp_hdr_t;
 
   typedef struct packed {

@@ -88,7 +88,7 @@ module merge_path
     logic [2:0]              rtype;
     logic [ADDR_W-1:0]       addr;
     logic [RSLOT_W-1:0]      rslot;
-    logic [4:0]              record;
+    logic [8:0]              record;
     logic [MERGE_N*ID_W-1:0] ids;
     logic [2:0]              count;
     logic [2:0]              est;
@@ -323,15 +323,19 @@ module merge_path
   // --------------------------------------------------------------------------
   // Fill records
   // --------------------------------------------------------------------------
-  // A FILL installs only while the record named in its id[3:0] is live and
-  // holds its line, so a FILL that returns after a newer write of the line
-  // is dropped. Records change at the end of the merge cycle, and the next
+  // A FILL installs only while the record named in its id[3:0] is live,
+  // holds its line and still has the generation in id[7:4], so a FILL that
+  // returns after a newer write of the line is dropped, also when its record
+  // has since been handed to the same line again. Records change at the end of the merge cycle, and the next
   // burst reaches the merge stage two cycles later at the earliest.
   logic [RECORD_N-1:0] record_live;
   logic [RECORD_N-1:0] record_match;
   logic [RECORD_N-1:0] record_clear;
   logic [RECORD_W-1:0] record_ptr;
   logic [RECORD_W-1:0] fill_record;
+  logic [RECORD_W-1:0] fill_gen;
+  logic [RECORD_W-1:0] record_gen [RECORD_N];
+  logic [RECORD_W-1:0] alloc_gen;
   logic [ADDR_W-1:0]   line_addr;
   logic                record_alloc;
   logic                line_written;
@@ -339,6 +343,8 @@ module merge_path
 
   assign line_addr   = {info.tag, info.unit};
   assign fill_record = info.ids[RECORD_W-1:0];
+  assign fill_gen    = info.ids[2*RECORD_W-1:RECORD_W];
+  assign alloc_gen   = record_gen[record_ptr] + RECORD_W'(1);
 
   for (genvar k = 0; k < RECORD_N; k++) begin : g_record
     logic addr_en;
@@ -360,9 +366,18 @@ module merge_path
     end
 
     assign record_match[k] = addr_q == line_addr;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        record_gen[k] <= '0;
+      end else if (addr_en) begin
+        record_gen[k] <= alloc_gen;
+      end
+    end
   end
 
-  assign fill_ok      = record_live[fill_record] & record_match[fill_record];
+  assign fill_ok      = record_live[fill_record] & record_match[fill_record]
+                        & (record_gen[fill_record] == fill_gen);
   assign record_alloc = in_valid & notice;
   assign line_written = in_valid & ~flush & is_write & (full | (hit & ~unc));
   assign fill_used    = in_valid & ~flush & is_fill;
@@ -433,7 +448,7 @@ module merge_path
 
     pipe_group.addr   = victim ? victim_addr : line_addr;
     pipe_group.rslot  = in.ctx.rsp_slot;
-    pipe_group.record = notice ? {1'b1, record_ptr} : 5'd0;
+    pipe_group.record = notice ? {alloc_gen, 1'b1, record_ptr} : 9'd0;
     pipe_group.ids    = victim ? '0 : info.ids;
     pipe_group.est    = rmw ? 3'd1 : info.nids;
     pipe_group.read   = ~rmw;

@@ -103,11 +103,11 @@ module noc_egress
   logic              notice;
   logic [FLIT_W-1:0] out_data;
 
-  // MISS and WMISS carry their fill record in data[4:0]
+  // MISS and WMISS carry their fill record in data[8:0]
   assign notice   = (head.rtype == RSP_MISS) | (head.rtype == RSP_WMISS);
   assign out_data = send_first ? rsram_rdata[FLIT_W-1:0]
                   : send_second ? rsram_rdata[LINE_W-1:FLIT_W]
-                  : FLIT_W'(notice ? head.record : 5'd0);
+                  : FLIT_W'(notice ? head.record : 9'd0);
 
   dcc_clock_gate u_out_gate (
     .clk     (clk),
