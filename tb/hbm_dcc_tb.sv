@@ -1,0 +1,1141 @@
+// ============================================================================
+// hbm_dcc_tb.sv : self-checking top-level testbench of hbm_dcc
+// ============================================================================
+`timescale 1ps/1fs
+module hbm_dcc_tb;
+  import dcc_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic hbm_a     = 1'b0;
+  logic hbm_b     = 1'b0;
+  logic noc_clk   = 1'b0;
+  logic scan_clk  = 1'b0;
+  logic ctl_rst_n = 1'b0;
+  logic noc_rst_n = 1'b0;
+
+  real  period_a  = 1250.0;
+  real  high_b    = 833.35;
+  real  offset_b  = 313.35;
+  real  offset_noc = 171.0;
+
+  initial begin
+    #1;
+    forever begin
+      hbm_a = 1'b1;
+      #(period_a / 2.0);
+      hbm_a = 1'b0;
+      #(period_a / 2.0);
+    end
+  end
+
+  initial begin
+    #(offset_b);
+    forever begin
+      hbm_b = 1'b1;
+      #(high_b);
+      hbm_b = 1'b0;
+      #(high_b);
+    end
+  end
+
+  initial begin
+    #(offset_noc);
+    forever begin
+      noc_clk = 1'b1;
+      #500;
+      noc_clk = 1'b0;
+      #500;
+    end
+  end
+
+  initial forever begin
+    #5000 scan_clk = ~scan_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design and models
+  // --------------------------------------------------------------------------
+  logic                 noc_req_valid;
+  logic                 noc_req_ready;
+  logic                 noc_req_last;
+  logic [1:0]           noc_req_op;
+  logic [ID_W-1:0]      noc_req_id;
+  logic [ADDR_W-1:0]    noc_req_addr;
+  logic [31:0]          noc_req_be;
+  logic [FLIT_W-1:0]    noc_req_data;
+  logic                 noc_rsp_valid;
+  logic                 noc_rsp_ready;
+  logic                 noc_rsp_last;
+  logic [2:0]           noc_rsp_type;
+  logic [ID_W-1:0]      noc_rsp_id;
+  logic [ADDR_W-1:0]    noc_rsp_addr;
+  logic [FLIT_W-1:0]    noc_rsp_data;
+  logic                 dfi_row_valid;
+  logic [2:0]           dfi_row_cmd;
+  logic [BANK_W-1:0]    dfi_row_bank;
+  logic [ROW_W-1:0]     dfi_row_addr;
+  logic                 dfi_col_valid;
+  logic                 dfi_col_cmd;
+  logic [BANK_W-1:0]    dfi_col_bank;
+  logic [COL_W-1:0]     dfi_col_addr;
+  logic                 dfi_rddata_en;
+  logic [BEAT_W-1:0]    dfi_rddata;
+  logic                 dfi_rddata_valid;
+  logic                 dfi_wrdata_en;
+  logic [BEAT_W-1:0]    dfi_wrdata;
+  logic                 dfi_init_start;
+  logic [1:0]           dfi_frequency;
+  logic                 dfi_init_complete;
+  logic [15:0]          scan_out;
+
+  hbm_dcc dut (
+    .hbm_a             (hbm_a),
+    .hbm_b             (hbm_b),
+    .noc_clk           (noc_clk),
+    .scan_clk          (scan_clk),
+    .ctl_rst_n         (ctl_rst_n),
+    .noc_rst_n         (noc_rst_n),
+    .scan_en           (1'b0),
+    .scan_mode         (1'b0),
+    .scan_in           (16'h0000),
+    .scan_out          (scan_out),
+    .noc_req_valid     (noc_req_valid),
+    .noc_req_ready     (noc_req_ready),
+    .noc_req_last      (noc_req_last),
+    .noc_req_op        (noc_req_op),
+    .noc_req_id        (noc_req_id),
+    .noc_req_addr      (noc_req_addr),
+    .noc_req_be        (noc_req_be),
+    .noc_req_data      (noc_req_data),
+    .noc_rsp_valid     (noc_rsp_valid),
+    .noc_rsp_ready     (noc_rsp_ready),
+    .noc_rsp_last      (noc_rsp_last),
+    .noc_rsp_type      (noc_rsp_type),
+    .noc_rsp_id        (noc_rsp_id),
+    .noc_rsp_addr      (noc_rsp_addr),
+    .noc_rsp_data      (noc_rsp_data),
+    .dfi_row_valid     (dfi_row_valid),
+    .dfi_row_cmd       (dfi_row_cmd),
+    .dfi_row_bank      (dfi_row_bank),
+    .dfi_row_addr      (dfi_row_addr),
+    .dfi_col_valid     (dfi_col_valid),
+    .dfi_col_cmd       (dfi_col_cmd),
+    .dfi_col_bank      (dfi_col_bank),
+    .dfi_col_addr      (dfi_col_addr),
+    .dfi_rddata_en     (dfi_rddata_en),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_frequency     (dfi_frequency),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  phy_model u_phy (
+    .hbm_a             (hbm_a),
+    .hbm_b             (hbm_b),
+    .ctl_rst_n         (ctl_rst_n),
+    .dfi_row_valid     (dfi_row_valid),
+    .dfi_row_cmd       (dfi_row_cmd),
+    .dfi_row_bank      (dfi_row_bank),
+    .dfi_row_addr      (dfi_row_addr),
+    .dfi_col_valid     (dfi_col_valid),
+    .dfi_col_cmd       (dfi_col_cmd),
+    .dfi_col_bank      (dfi_col_bank),
+    .dfi_col_addr      (dfi_col_addr),
+    .dfi_rddata_en     (dfi_rddata_en),
+    .dfi_rddata        (dfi_rddata),
+    .dfi_rddata_valid  (dfi_rddata_valid),
+    .dfi_wrdata_en     (dfi_wrdata_en),
+    .dfi_wrdata        (dfi_wrdata),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_frequency     (dfi_frequency),
+    .dfi_init_complete (dfi_init_complete)
+  );
+
+  noc_agent u_noc (
+    .noc_clk       (noc_clk),
+    .noc_rst_n     (noc_rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .noc_req_valid (noc_req_valid),
+    .noc_req_ready (noc_req_ready),
+    .noc_req_last  (noc_req_last),
+    .noc_req_op    (noc_req_op),
+    .noc_req_id    (noc_req_id),
+    .noc_req_addr  (noc_req_addr),
+    .noc_req_be    (noc_req_be),
+    .noc_req_data  (noc_req_data),
+    .noc_rsp_valid (noc_rsp_valid),
+    .noc_rsp_ready (noc_rsp_ready),
+    .noc_rsp_last  (noc_rsp_last),
+    .noc_rsp_type  (noc_rsp_type),
+    .noc_rsp_id    (noc_rsp_id),
+    .noc_rsp_addr  (noc_rsp_addr),
+    .noc_rsp_data  (noc_rsp_data)
+  );
+
+  ref_model u_ref ();
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  timing_t timing_a;
+  timing_t timing_b;
+  int      rate;
+  int      next_id;
+  int      init_writes;
+  int      rmw_writes;
+  int      bench_errors;
+  int      watchdog_ns;
+
+  // Loop bounds held in variables so that the loops stay loops
+  int bound_3;
+  int bound_4;
+  int bound_8;
+  int bound_16;
+  int bound_32;
+  int bound_36;
+  int bound_48;
+  int bound_96;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    $error("BENCH %0t: %s", $realtime, text);
+  endfunction
+
+  initial begin
+    test_name    = "workload";
+    seed         = 1;
+    rate         = 0;
+    next_id      = 16;
+    init_writes  = 0;
+    rmw_writes   = 0;
+    bench_errors = 0;
+    watchdog_ns  = 200000;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("resolve_wait=%d", resolve_wait))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.5 && period_ns < 2.0)
+      period_a = period_ns * 1000.0;
+    void'($urandom(seed));
+    bound_3 = 3;
+    bound_4 = 4;
+    bound_8 = 8;
+    bound_16 = 16;
+    bound_32 = 32;
+    bound_36 = 36;
+    bound_48 = 48;
+    bound_96 = 96;
+    offset_b   = 313.35 + real'($urandom_range(400));
+    offset_noc = 171.0 + real'($urandom_range(700));
+    u_phy.period_a = period_a;
+    u_phy.high_a   = period_a / 2.0;
+    u_phy.period_b = 2.0 * high_b;
+    u_phy.high_b   = high_b;
+
+    timing_a = '{t_rcd: 14, t_rp: 14, t_ras: 30, t_rc: 44, t_rrd: 5, t_faw: 20, t_rl: 18, t_wl: 9,
+                 t_ccd: 2, t_wr: 14, t_rtp: 7, t_wtr: 9, t_rtw: 12, t_rfc: 300, t_xs: 320,
+                 t_refi: 3120};
+    timing_b = '{t_rcd: 10, t_rp: 10, t_ras: 22, t_rc: 32, t_rrd: 4, t_faw: 14, t_rl: 13, t_wl: 7,
+                 t_ccd: 2, t_wr: 11, t_rtp: 6, t_wtr: 7, t_rtw: 9, t_rfc: 220, t_xs: 240,
+                 t_refi: 2340};
+  end
+
+  // --------------------------------------------------------------------------
+  // Transaction plumbing, once per noc_clk cycle after the monitors sample
+  // --------------------------------------------------------------------------
+  logic [1:0]   request_op;
+  logic [7:0]   request_id;
+  logic [45:0]  request_addr;
+  logic [63:0]  request_be;
+  logic [511:0] request_data;
+  logic [2:0]   response_type;
+  logic [7:0]   response_id;
+  logic [45:0]  response_addr;
+  logic [511:0] response_data;
+  logic [22:0]  write_event;
+
+  initial begin
+    forever begin
+      @(posedge noc_clk);
+      #950;
+      while (u_noc.accepted.size() > 0) begin
+        request_op   = u_noc.accepted[0].op;
+        request_id   = u_noc.accepted[0].id;
+        request_addr = u_noc.accepted[0].addr;
+        request_be   = u_noc.accepted[0].be;
+        request_data = u_noc.accepted[0].data;
+        void'(u_noc.accepted.pop_front());
+        if (request_op == OP_CONFIG) begin
+          if (request_addr[3:0] == CFG_INIT && request_data[32])
+            u_ref.accept_init(int'(request_data[13:0]), int'(request_data[29:16]));
+        end else
+          u_ref.accept(request_op, request_id, request_addr, request_be, request_data);
+      end
+      while (u_noc.received.size() > 0) begin
+        response_type = u_noc.received[0].rtype;
+        response_id   = u_noc.received[0].id;
+        response_addr = u_noc.received[0].addr;
+        response_data = u_noc.received[0].data;
+        void'(u_noc.received.pop_front());
+        u_ref.response(response_type, response_id, response_addr, response_data, u_noc.cycle);
+      end
+      while (u_phy.u_dram.write_events.size() > 0) begin
+        write_event = u_phy.u_dram.write_events.pop_front();
+        if (write_event[22]) begin
+          rmw_writes++;
+          u_ref.rmw_written(int'(write_event[21:0]), u_phy.u_dram.peek(int'(write_event[21:0])));
+        end else
+          init_writes++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request functions
+  // --------------------------------------------------------------------------
+  function automatic logic [45:0] line(int tag, int row, int bank, int slot);
+    /* verilator no_inline_task */
+    return {tag[23:0], row[13:0], bank[3:0], slot[3:0]};
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    /* verilator no_inline_task */
+    logic [511:0] v;
+    for (int i = 0; i < 16; i++)
+      v[32*i +: 32] = $urandom();
+    return v;
+  endfunction
+
+  function automatic logic [7:0] new_id();
+    next_id = (next_id + 1) % 256;
+    return next_id[7:0];
+  endfunction
+
+  function automatic void read(logic [45:0] addr);
+    u_noc.send(OP_READ, new_id(), addr, '0, '0);
+  endfunction
+
+  function automatic void write_full(logic [45:0] addr, logic [511:0] data);
+    u_noc.send(OP_WRITE, new_id(), addr, '1, data);
+  endfunction
+
+  function automatic void write_partial(logic [45:0] addr, logic [63:0] be, logic [511:0] data);
+    u_noc.send(OP_WRITE, new_id(), addr, be, data);
+  endfunction
+
+  function automatic void fill(logic [45:0] addr, int record);
+    fill_generation(addr, record, u_ref.record_generation[record]);
+  endfunction
+
+  function automatic void fill_generation(logic [45:0] addr, int record, int generation);
+    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, addr, '1, u_ref.capacity_read(addr));
+  endfunction
+
+  function automatic void config_write(logic [3:0] index, logic [63:0] value);
+    u_noc.send(OP_CONFIG, 8'd0, {42'd0, index}, '1, {448'd0, value});
+  endfunction
+
+  function automatic logic [63:0] timing_word(timing_t t, int word);
+    /* verilator no_inline_task */
+    case (word)
+      0: return {t.t_wl, t.t_rl, t.t_faw, t.t_rrd, t.t_rc, t.t_ras, t.t_rp, t.t_rcd};
+      1: return {t.t_xs, t.t_rfc, t.t_rtw, t.t_wtr, t.t_rtp, t.t_wr, t.t_ccd};
+      default: return {48'd0, t.t_refi};
+    endcase
+  endfunction
+
+  function automatic void step(string name);
+    $display("step %0.1f ns: %s", $realtime / 1000.0, name);
+  endfunction
+
+  task automatic noc_cycles(int n);
+    repeat (n) @(posedge noc_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (!u_noc.idle())
+      @(posedge noc_clk);
+    noc_cycles(2);
+  endtask
+
+  // Nothing queued, nothing expected, no column command for 64 cycles
+  task automatic wait_quiet(int limit_ns = 60000);
+    int waited = 0;
+    forever begin
+      @(posedge noc_clk);
+      waited++;
+      if (u_noc.idle() && u_ref.expected_count() == 0 && u_ref.pending.size() == 0 &&
+          u_phy.cycle - u_phy.u_dram.t_last_column > 64)
+        break;
+      if (waited > limit_ns) begin
+        fail($sformatf("no quiescence after %0d ns: %0d responses and %0d requests outstanding",
+                       limit_ns, u_ref.expected_count(), u_ref.pending.size()));
+        break;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bring-up: resets, timing sets, DFI initialisation, INIT of rows
+  // --------------------------------------------------------------------------
+  task automatic apply_resets();
+    ctl_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    #40000;
+    ctl_rst_n = 1'b1;
+    #3000;
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic configure(int new_rate, bit send_timing = 1);
+    int inits = u_phy.inits_done;
+    if (send_timing) begin
+      for (int w = 0; w < bound_3; w++)
+        config_write(4'(w), timing_word(timing_a, w));
+      for (int w = 0; w < bound_3; w++)
+        config_write(4'(4 + w), timing_word(timing_b, w));
+      u_phy.u_dram.timing[0] = timing_a;
+      u_phy.u_dram.timing[1] = timing_b;
+    end else
+      u_phy.u_dram.set_default_timing();
+    wait_sent();
+    u_phy.init_allowed = 1;
+    config_write(CFG_CONTROL, {62'd0, 1'b1, new_rate[0]});
+    wait_sent();
+    while (u_phy.inits_done == inits)
+      @(posedge noc_clk);
+    rate = new_rate;
+  endtask
+
+  task automatic init_rows(int first, int last);
+    int target = init_writes + 256 * (last - first + 1);
+    u_phy.u_dram.init_allowed = 1;
+    config_write(CFG_INIT, {31'd0, 1'b1, 2'd0, 14'(last), 2'd0, 14'(first)});
+    wait_sent();
+    while (init_writes < target)
+      @(posedge noc_clk);
+    noc_cycles(20);
+    u_phy.u_dram.init_allowed = 0;
+  endtask
+
+  task automatic bring_up(int new_rate, int first_row, int last_row);
+    apply_resets();
+    configure(new_rate);
+    init_rows(first_row, last_row);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Final checks
+  // --------------------------------------------------------------------------
+  task automatic finish_run();
+    int total;
+    wait_quiet();
+    foreach (u_ref.current[unit])
+      u_ref.check_unit(unit, u_phy.u_dram.peek(unit), u_phy.u_dram.present(unit));
+    if (u_phy.min_launch_gap < 1000.0)
+      fail($sformatf("DFI launches %0.1f ps apart, shorter than two 500 ps phases",
+                     u_phy.min_launch_gap));
+    total = bench_errors + u_ref.errors + u_phy.errors + u_phy.u_dram.errors + u_noc.errors;
+    $display("summary: test %s seed %0d, %0d requests, %0d responses checked, %0d write-backs",
+             test_name, seed, u_noc.request_flits, u_ref.responses_checked, rmw_writes);
+    $display("summary: ACT %0d PRE %0d REF %0d RD %0d WR %0d SRE %0d, min phase %0.1f ps",
+             u_phy.u_dram.count_act, u_phy.u_dram.count_pre, u_phy.u_dram.count_ref,
+             u_phy.u_dram.count_rd, u_phy.u_dram.count_wr, u_phy.u_dram.count_sre,
+             u_phy.min_phase);
+    $display("summary: outcomes err %0d rdhit %0d rdmiss %0d werr %0d whit %0d winstall %0d wmiss %0d fill %0d",
+             u_ref.outcome_count[0], u_ref.outcome_count[1], u_ref.outcome_count[2],
+             u_ref.outcome_count[3], u_ref.outcome_count[4], u_ref.outcome_count[5],
+             u_ref.outcome_count[6], u_ref.outcome_count[7]);
+    if (total != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    #(real'(watchdog_ns) * 1000.0);
+    fail($sformatf("watchdog after %0d ns", watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Common scenarios
+  // ==========================================================================
+  int random_units [$];
+  int random_tags  [$];
+  int flipped      [int];
+
+  function automatic void pick_units(int count, int first_row, int rows, int banks);
+    random_units.delete();
+    random_tags.delete();
+    while (random_units.size() < count) begin
+      int unit = ((first_row + $urandom_range(rows - 1)) << 8) | ($urandom_range(banks - 1) << 4) |
+                 $urandom_range(15);
+      bit seen_before = 0;
+      foreach (random_units[i])
+        if (random_units[i] == unit)
+          seen_before = 1;
+      if (!seen_before)
+        random_units.push_back(unit);
+    end
+    for (int i = 0; i < bound_3; i++)
+      random_tags.push_back($urandom_range(24'hffffff));
+  endfunction
+
+  function automatic logic [45:0] random_line_address();
+    int unit = random_units[$urandom_range(random_units.size() - 1)];
+    int tag  = random_tags[$urandom_range(random_tags.size() - 1)];
+    return {tag[23:0], unit[21:0]};
+  endfunction
+
+  function automatic bit unit_bad(int unit);
+    return u_ref.current.exists(unit) && u_ref.current[unit].bad;
+  endfunction
+
+  function automatic logic [63:0] random_partial_be();
+    /* verilator no_inline_task */
+    logic [63:0] be;
+    do be = {$urandom(), $urandom()} & {$urandom(), $urandom()};
+    while (be == '0 || be == '1);
+    return be;
+  endfunction
+
+  // One random request over the chosen units, within the fill-record budget
+  task automatic random_request(int max_pending, int epoch);
+    int choice;
+    logic [45:0] addr;
+    while (u_ref.pending.size() + u_noc.send_queue.size() >= max_pending)
+      @(posedge noc_clk);
+    if (epoch != traffic_epoch)
+      return;
+    choice = $urandom_range(99);
+    addr = random_line_address();
+    if (choice < 30) begin
+      if (u_ref.allocation_allowed())
+        read(addr);
+      else
+        write_full(addr, random_line());
+    end else if (choice < 50) begin
+      write_full(addr, random_line());
+    end else if (choice < 68) begin
+      if (u_ref.allocation_allowed())
+        write_partial(addr, random_partial_be(), random_line());
+      else
+        write_full(addr, random_line());
+    end else begin
+      int r = $urandom_range(15);
+      longint target = u_ref.record_line[r];
+      int unit = int'(target[21:0]);
+      if (u_ref.record_seen[r] && !unit_bad(unit) && u_ref.fill_is_safe(r, target))
+        fill(target, r);
+      else if (u_ref.record_seen[r] && !unit_bad(unit) && !u_ref.record_live(r, target) &&
+               !u_ref.has_pending(unit))
+        fill(target, r);
+      else if (!unit_bad(int'(addr[21:0])) && !u_ref.has_pending(int'(addr[21:0])) &&
+               !u_ref.record_live(r, addr) && $urandom_range(3) == 0)
+        fill(addr, r);
+      else if (u_ref.record_seen[r] && !unit_bad(unit) && !u_ref.has_pending(unit) &&
+               $urandom_range(3) == 0)
+        fill_generation(target, r, u_ref.record_generation[r] + 1 + $urandom_range(14));
+      else
+        read(addr);
+    end
+    // Sent through the queue at once, so the ref model sees the same order
+    wait_queue_below(1);
+  endtask
+
+  task automatic wait_queue_below(int n);
+    while (u_noc.send_queue.size() >= n)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic inject_error(bit double_error);
+    int unit = random_units[$urandom_range(random_units.size() - 1)];
+    int word = $urandom_range(3);
+    int first = word * 144 + $urandom_range(143);
+    int second;
+    if (u_ref.has_pending(unit) || flipped.exists(unit) || !u_phy.u_dram.present(unit) ||
+        unit_bad(unit))
+      return;
+    if (!u_ref.current.exists(unit))
+      void'(u_ref.unit_state(unit));
+    flipped[unit] = 1;
+    u_phy.u_dram.flip(unit, first);
+    if (double_error) begin
+      do second = word * 144 + $urandom_range(143);
+      while (second == first);
+      u_phy.u_dram.flip(unit, second);
+      u_ref.current[unit].bad = 1;
+      u_ref.current[unit].raw = u_phy.u_dram.peek(unit);
+    end
+  endtask
+
+  int traffic_epoch = 0;
+  int home_rate = 0;
+  int resolve_wait = 200;
+
+  task automatic random_traffic(int count, int max_pending, bit ecc);
+    int epoch = traffic_epoch;
+    for (int n = 0; n < count && epoch == traffic_epoch; n++) begin
+      random_request(max_pending, epoch);
+      if (ecc && n % 25 == 12)
+        inject_error(n % 50 == 37);
+      if ($urandom_range(40) == 0)
+        noc_cycles($urandom_range(200));
+    end
+  endtask
+
+  // Fill units with dirty data so reads hit
+  task automatic write_units(int first_row, int last_row, int tag);
+    for (int row = first_row; row <= last_row; row++)
+      for (int bank = 0; bank < bound_16; bank++)
+        for (int slot = 0; slot < bound_16; slot++)
+          write_full(line(tag, row, bank, slot), random_line());
+    wait_quiet();
+  endtask
+
+  // Response pool exhausted, then a four-way READ merge inside a row-hit stream
+  task automatic merge_under_stall(int row, int tag, int extra_reads, int hold_ns);
+    u_noc.hold_ready_low = 1;
+    for (int i = 0; i < extra_reads; i++)
+      read(line(tag, row, (i + 4) % 16, (i / 16) % 16));
+    for (int slot = 0; slot < bound_16; slot++) begin
+      read(line(tag, row, 3, slot));
+      if (slot == 6)
+        repeat (3) read(line(tag, row, 3, slot));
+    end
+    noc_cycles(hold_ns);
+    if (u_noc.idle())
+      $display("stall: every request was accepted while responses were held");
+    else
+      $display("stall: request port blocked with %0d requests waiting", u_noc.send_queue.size());
+    u_noc.hold_ready_low = 0;
+    wait_quiet();
+  endtask
+
+  // Busy-wait on the PHY's cycle counter
+  task automatic ctl_cycles(int n);
+    longint target = u_phy.cycle + n;
+    while (u_phy.cycle < target)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic wait_dram_idle(int cycles, int limit_ns = 40000);
+    int waited = 0;
+    while (!(u_noc.idle() && u_phy.cycle - u_phy.u_dram.t_last_column > cycles &&
+             noc_req_ready === 1'b1)) begin
+      @(posedge noc_clk);
+      waited++;
+      if (waited > limit_ns) begin
+        fail("controller never went idle after the reset");
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic pulse_reset(bit ctl, bit noc);
+    #($urandom_range(900) * 1.0);
+    if (noc)
+      u_ref.noc_reset();
+    if (ctl)
+      ctl_rst_n = 1'b0;
+    if (noc)
+      noc_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+  endtask
+
+  // After the reset: first-cycle access, recovery, and a resolved reference model
+  task automatic recover(bit ctl, bit noc, bit send_timing, int first_row, int last_row,
+                         logic [45:0] probe);
+    longint release_cycle = u_noc.cycle;
+    if (ctl) begin
+      u_ref.ctl_reset();
+      fork
+        begin
+          noc_cycles(25);
+          u_ref.drop_optional();
+        end
+      join_none
+      u_noc.first_accept_cycle = -1;
+      u_noc.ready_rise_cycle   = -1;
+      configure(home_rate, send_timing);
+      if (u_noc.first_accept_cycle != u_noc.ready_rise_cycle)
+        fail($sformatf("first request after ctl_rst_n accepted in cycle %0d, ready rose in %0d",
+                       u_noc.first_accept_cycle, u_noc.ready_rise_cycle));
+      init_rows(first_row, last_row);
+    end else begin
+      u_noc.first_accept_cycle = -1;
+      u_noc.ready_rise_cycle   = -1;
+      write_full(probe, random_line());
+      wait_sent();
+      if (u_noc.first_accept_cycle != u_noc.ready_rise_cycle || u_noc.ready_rise_cycle < release_cycle)
+        fail($sformatf("first request after noc_rst_n accepted in cycle %0d, ready rose in %0d",
+                       u_noc.first_accept_cycle, u_noc.ready_rise_cycle));
+      wait_dram_idle(200);
+      noc_cycles(resolve_wait);
+      u_ref.ready_after_reset = u_noc.ready_rise_cycle;
+      u_ref.collect_undecided();
+      foreach (u_ref.undecided[i])
+        u_ref.resolve(u_ref.undecided[i], u_phy.u_dram.peek(u_ref.undecided[i]),
+                      u_phy.u_dram.present(u_ref.undecided[i]));
+      u_ref.drop_optional();
+      wait_quiet();
+    end
+  endtask
+
+  // Wait for a point in a two-flit transfer: 0/1 request flit, 2/3 response flit
+  task automatic wait_transfer_point(int point, int limit_ns = 20000);
+    int waited = 0;
+    if (point < 2) begin
+      while (!u_noc.request_open && waited < limit_ns) begin
+        @(posedge noc_clk);
+        #920;
+        waited++;
+      end
+    end else begin
+      while (!u_noc.rsp_open && waited < limit_ns) begin
+        @(posedge noc_clk);
+        #920;
+        waited++;
+      end
+    end
+    if (waited >= limit_ns)
+      fail($sformatf("no two-flit transfer for reset point %0d", point));
+    if (point % 2 == 1)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic reset_mid_traffic(bit ctl, bit noc, int point, int first_row, int last_row);
+    u_noc.stall_percent = 30;
+    u_noc.gap_percent   = 10;
+    fork
+      random_traffic(1000000, 14, 0);
+    join_none
+    noc_cycles(300 + $urandom_range(300));
+    wait_transfer_point(point);
+    traffic_epoch++;
+    pulse_reset(ctl, noc);
+    u_noc.send_queue.delete();
+    recover(ctl, noc, point % 2 == 0, first_row, last_row,
+            line(random_tags[0] ^ 24'h800000, first_row, 15, point));
+  endtask
+
+  // Finding 8: noc_rst_n in each ctl cycle from the read of a dirty-victim install to its write
+  task automatic victim_install_reset(int offset, int row);
+    logic [45:0] y = line(24'h0a0a0 + offset, row, 6, offset % 16);
+    logic [45:0] x = line(24'h0b0b0 + offset, row, 6, offset % 16);
+    logic [45:0] z = line(24'h0c0c0 + offset, row, 7, offset % 16);
+    int unit = int'(y[21:0]);
+    int logged;
+    write_full(y, random_line());
+    wait_quiet();
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    write_full(x, random_line());
+    logged = 0;
+    while (logged == 0) begin
+      @(posedge noc_clk);
+      foreach (u_phy.u_dram.command_log[i])
+        if (u_phy.u_dram.command_log[i].kind == 4'd8 &&
+            {u_phy.u_dram.command_log[i].row, u_phy.u_dram.command_log[i].bank,
+             u_phy.u_dram.command_log[i].col} == unit[21:0])
+          logged = 1;
+    end
+    u_phy.u_dram.log_enable = 0;
+    ctl_cycles(offset);
+    u_ref.noc_reset();
+    noc_rst_n = 1'b0;
+    #20000;
+    noc_rst_n = 1'b1;
+    recover(0, 1, 0, row, row, z);
+    read(x);
+    read(y);
+    read(z);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic test_workload();
+    real    figure;
+    int     act_before;
+    int     pre_before;
+    timing_a.t_refi = 16'hffff;
+    bring_up(0, 5, 5);
+    write_units(5, 5, 24'h00c0de);
+    act_before = u_phy.u_dram.count_act;
+    pre_before = u_phy.u_dram.count_pre;
+    u_phy.measure_start();
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    for (int bank = 0; bank < bound_16; bank++)
+      for (int slot = 0; slot < bound_16; slot++)
+        read(line(24'h00c0de, 5, bank, slot));
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+    begin
+      longint previous = -1;
+      int     late = 0;
+      int     lost = 0;
+      string  where = "";
+      foreach (u_phy.u_dram.command_log[i])
+        if (u_phy.u_dram.command_log[i].kind == 4'd8) begin
+          if (previous >= 0 && u_phy.u_dram.command_log[i].cycle - previous > 2) begin
+            late++;
+            lost += int'(u_phy.u_dram.command_log[i].cycle - previous - 2);
+            if (late <= 12)
+              where = {where, $sformatf(" %0d:%0d+%0d", u_phy.u_dram.command_log[i].bank,
+                                        u_phy.u_dram.command_log[i].col,
+                                        u_phy.u_dram.command_log[i].cycle - previous)};
+          end
+          previous = u_phy.u_dram.command_log[i].cycle;
+        end
+      $display("stream: %0d gaps between reads longer than 2 cycles, %0d cycles lost;%s",
+               late, lost, where);
+    end
+    if (u_phy.beats != 512)
+      fail($sformatf("stream returned %0d beats, expected 512", u_phy.beats));
+    if (u_phy.u_dram.count_act != act_before || u_phy.u_dram.count_pre != pre_before)
+      fail($sformatf("row-hit stream issued %0d ACT and %0d PRE",
+                     u_phy.u_dram.count_act - act_before, u_phy.u_dram.count_pre - pre_before));
+    figure = real'(u_phy.last_beat - u_phy.first_beat + 1) / 256.0;
+    $display("FIGURE stream_cycles_per_line %0.3f", figure);
+  endtask
+
+  task automatic test_random(bit ecc);
+    bring_up(0, 3, 4);
+    pick_units(8, 3, 2, 4);
+    u_noc.gap_percent   = 20;
+    u_noc.stall_percent = 25;
+    random_traffic(500, 12, ecc);
+  endtask
+
+  task automatic test_stall();
+    bring_up(0, 1, 2);
+    write_units(1, 1, 24'h5a5a5);
+    merge_under_stall(1, 24'h5a5a5, 80, 2000);
+    u_noc.stall_percent = 50;
+    merge_under_stall(1, 24'h5a5a5, 40, 1000);
+  endtask
+
+  task automatic test_rate_switch();
+    int switches;
+    bring_up(0, 1, 2);
+    pick_units(10, 1, 2, 16);
+    u_noc.gap_percent   = 15;
+    u_noc.stall_percent = 20;
+    for (int phase = 0; phase < bound_3; phase++) begin
+      switches = u_phy.switches_done;
+      random_traffic(80, 14, 0);
+      config_write(CFG_CONTROL, {62'd0, 1'b1, phase == 1 ? 1'b0 : 1'b1});
+      random_traffic(60, 14, 0);
+      while (u_phy.switches_done == switches)
+        @(posedge noc_clk);
+      rate = phase == 1 ? 0 : 1;
+    end
+    random_traffic(60, 14, 0);
+  endtask
+
+  task automatic test_reset(bit ctl, bit noc);
+    bring_up(0, 1, 1);
+    pick_units(8, 1, 1, 8);
+    write_units(1, 1, random_tags[0]);
+    if (noc && !ctl)
+      for (int offset = 0; offset < bound_36; offset += 1)
+        victim_install_reset(offset, 1);
+    for (int point = 0; point < bound_4; point++)
+      reset_mid_traffic(ctl, noc, point, 1, 1);
+    random_traffic(60, 12, 0);
+  endtask
+
+  task automatic test_config();
+    int refresh_interval = 700;
+    // Short refresh interval under traffic
+    step("Short refresh interval under traffic");
+    if ($value$plusargs("refi=%d", refresh_interval))
+      ;
+    timing_a.t_refi = 16'(refresh_interval);
+    bring_up(0, 2, 3);
+    pick_units(12, 2, 2, 16);
+    u_noc.gap_percent   = 5;
+    u_noc.stall_percent = 10;
+    random_traffic(200, 20, 0);
+
+    // INIT behind earlier requests: their writes are wiped, later ones survive
+    step("INIT behind earlier requests: their writes are wiped, later ones survive");
+    for (int slot = 0; slot < bound_16; slot++)
+      write_full(line(24'h3c3c3, 2, slot, slot), random_line());
+    u_phy.u_dram.init_allowed = 1;
+    config_write(CFG_INIT, {31'd0, 1'b1, 2'd0, 14'd2, 2'd0, 14'd2});
+    for (int slot = 0; slot < bound_16; slot++)
+      read(line(24'h3c3c3, 2, slot, slot));
+    for (int slot = 0; slot < bound_8; slot++)
+      write_full(line(24'h3c3c3, 2, slot, (slot + 1) % 16), random_line());
+    wait_quiet();
+    u_phy.u_dram.init_allowed = 0;
+
+    random_traffic(100, 20, 0);
+    wait_quiet();
+  endtask
+
+  task automatic test_directed();
+    logic [45:0] x, y, x2, z, w;
+    int          r;
+    int          refreshes;
+    int          order [$];
+
+    // 4.8 Gb/s part: CONTROL rate 1 before any DFI initialisation
+    step("4.8 Gb/s part: CONTROL rate 1 before any DFI initialisation");
+    u_phy.supports_a = 0;
+    home_rate = 1;
+    apply_resets();
+    configure(1);
+    init_rows(0, 2);
+
+    // Finding 1: two lines of one unit over dirty Y
+    step("Finding 1: two lines of one unit over dirty Y");
+    y  = line(24'h111111, 1, 2, 3);
+    x  = line(24'h222222, 1, 2, 3);
+    x2 = line(24'h222223, 1, 2, 3);
+    write_full(y, random_line());
+    wait_quiet();
+    write_full(x, random_line());
+    write_full(x2, random_line());
+    read(x);
+    read(x2);
+    read(y);
+    wait_quiet();
+
+    // Finding 1: full miss-status file, stalled responses, VICTIM before MISS
+    step("Finding 1: full miss-status file, stalled responses, VICTIM before MISS");
+    y = line(24'h333333, 1, 9, 9);
+    x = line(24'h444444, 1, 9, 9);
+    write_full(y, random_line());
+    wait_quiet();
+    u_noc.hold_ready_low = 1;
+    for (int i = 0; i < bound_48; i++)
+      read(line(24'h555555, 0, i % 16, i / 16));
+    write_full(x, random_line());
+    read(y);
+    noc_cycles(3000);
+    u_noc.hold_ready_low = 0;
+    wait_quiet();
+
+    // Finding 2: READ, partial WRITE, READ of one line, present and absent
+    step("Finding 2: READ, partial WRITE, READ of one line, present and absent");
+    z = line(24'h666666, 1, 4, 5);
+    write_full(z, random_line());
+    wait_quiet();
+    read(z);
+    write_partial(z, 64'h00ff_0000_f0f0_0001, random_line());
+    read(z);
+    z = line(24'h777777, 1, 4, 6);
+    read(z);
+    write_partial(z, 64'h8000_0000_0000_ff00, random_line());
+    read(z);
+    wait_quiet();
+
+    // Finding 3: slot pool exhausted, four-way merge in a row-hit stream
+    step("Finding 3: slot pool exhausted, four-way merge in a row-hit stream");
+    write_units(2, 2, 24'h0abcde);
+    merge_under_stall(2, 24'h0abcde, 70, 3000);
+
+    // Finding 4: FILL then a row-miss READ in the same bank
+    step("Finding 4: FILL then a row-miss READ in the same bank");
+    x = line(24'h888888, 1, 5, 1);
+    w = line(24'h888888, 2, 5, 1);
+    read(x);
+    wait_quiet();
+    r = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    fill(x, r);
+    read(w);
+    wait_quiet();
+    read(x);
+    wait_quiet();
+
+    // Finding 4: refresh due during read-modify-writes
+    step("Finding 4: refresh due during read-modify-writes");
+    // The old interval may run out first, so counting starts at the first REF after the change
+    config_write(CFG_TIMING_B2, 64'd400);
+    wait_sent();
+    refreshes = u_phy.u_dram.count_ref;
+    u_phy.u_dram.refresh_base = u_phy.cycle + 2 * timing_b.t_refi;
+    while (u_phy.u_dram.count_ref == refreshes)
+      @(posedge noc_clk);
+    u_phy.u_dram.timing[1].t_refi = 400;
+    u_phy.u_dram.refresh_base  = u_phy.cycle;
+    u_phy.u_dram.refresh_count = 0;
+    for (int i = 0; i < bound_96 * 2; i++)
+      write_full(line(24'h999999 + i / 64, 1, i % 16, (i / 16) % 16), random_line());
+    wait_quiet();
+    config_write(CFG_TIMING_B2, {48'd0, timing_b.t_refi});
+    wait_sent();
+    noc_cycles(100);
+    u_phy.u_dram.timing[1].t_refi = timing_b.t_refi;
+    u_phy.u_dram.refresh_base  = u_phy.cycle + 400;
+    u_phy.u_dram.refresh_count = 0;
+
+    // Finding 12: units at both ends of adjacent rows
+    step("Finding 12: units at both ends of adjacent rows");
+    write_full(line(24'h121212, 1, 4, 15), random_line());
+    write_full(line(24'h121212, 2, 4, 0), random_line());
+    read(line(24'h121212, 1, 4, 15));
+    read(line(24'h121212, 2, 4, 0));
+    wait_quiet();
+
+    // Finding 13: both arrival orders, and the row-hit bound
+    step("Finding 13: both arrival orders, and the row-hit bound");
+    for (int arrival = 0; arrival < bound_3; arrival++)
+      pick_order(arrival);
+
+    // Late FILL over a newer, already evicted write
+    step("Late FILL over a newer, already evicted write");
+    x = line(24'h0f0f0f, 1, 11, 7);
+    y = line(24'h0e0e0e, 1, 11, 7);
+    read(x);
+    wait_quiet();
+    r = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    write_full(x, random_line());
+    write_full(y, random_line());
+    fill(x, r);
+    read(x);
+    wait_quiet();
+
+    // Finding 5: walking one through VICTIM data and address
+    step("Finding 5: walking one through VICTIM data and address");
+    for (int round = 0; round < bound_16; round++) begin
+      for (int k = 0; k < bound_32; k++) begin
+        int bit_index = round * 32 + k;
+        int tag = (1 << (bit_index % 24)) ^ (round % 2 == 0 ? 0 : 24'hffffff);
+        logic [511:0] one = '0;
+        one[bit_index] = 1'b1;
+        write_full(line(tag, (k / 16) * 2, k % 16, 15), round % 2 == 0 ? one : ~one);
+      end
+      wait_quiet();
+    end
+    for (int k = 0; k < bound_32; k++)
+      write_full(line(24'h0, (k / 16) * 2, k % 16, 15), '0);
+    wait_quiet();
+
+    step("Findings 7 and 8 once each");
+    pick_units(6, 1, 1, 8);
+    reset_mid_traffic(1, 0, 2, 0, 2);
+    step("Finding 8: noc_rst_n in mid-traffic");
+    pick_units(6, 1, 1, 8);
+    reset_mid_traffic(0, 1, 0, 0, 2);
+    step("Finding 8: noc_rst_n between the read and the write of a victim install");
+    victim_install_reset(9, 1);
+  endtask
+
+  // Three READs queued behind a long tWTR; arrival 0: r1 r2 r3, 1: r1 r3 r2, 2: row-hit bound
+  task automatic pick_order(int arrival);
+    logic [45:0] r1 = line(24'h131313, 2, 0, 1);
+    logic [45:0] r2 = line(24'h131313, 2, 0, 2);
+    logic [45:0] r3 = line(24'h131313, 2, 5, 3);
+    logic [45:0] miss = line(24'h131313, 1, 0, 4);
+    timing_t slow = timing_b;
+    int rd_units [$];
+    int passed;
+    longint start;
+    slow.t_wtr = 200;
+    read(r1);
+    read(r3);
+    wait_quiet();
+    config_write(CFG_TIMING_B1, timing_word(slow, 1));
+    wait_sent();
+    noc_cycles(100);
+    u_phy.u_dram.timing[1] = slow;
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    start = u_phy.cycle;
+    write_full(line(24'h141414, 2, 9, 9), random_line());
+    while (u_phy.u_dram.t_wr[9] < start)
+      @(posedge noc_clk);
+    u_phy.u_dram.command_log.delete();
+    if (arrival == 0) begin
+      read(r1); read(r2); read(r3);
+    end else if (arrival == 1) begin
+      read(r1); read(r3); read(r2);
+    end else begin
+      read(r1);
+      read(miss);
+      for (int slot = 5; slot < bound_16; slot++)
+        read(line(24'h131313, 2, 0, slot));
+    end
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+    foreach (u_phy.u_dram.command_log[i])
+      if (u_phy.u_dram.command_log[i].kind == 4'd8)
+        rd_units.push_back({u_phy.u_dram.command_log[i].row, u_phy.u_dram.command_log[i].bank,
+                            u_phy.u_dram.command_log[i].col});
+      else if (arrival == 2 && u_phy.u_dram.command_log[i].kind == {1'b0, ROW_PRE} &&
+               u_phy.u_dram.command_log[i].bank == 0)
+        rd_units.push_back(-1);
+    if (arrival < 2) begin
+      int expect_second = arrival == 0 ? int'(r2[21:0]) : int'(r3[21:0]);
+      if (rd_units.size() < 3 || rd_units[0] != int'(r1[21:0]) || rd_units[1] != expect_second)
+        fail($sformatf("arrival order %0d: reads issued as %p, expected %h first and %h second",
+                       arrival, rd_units, r1[21:0], expect_second));
+    end else begin
+      passed = 0;
+      foreach (rd_units[i]) begin
+        if (rd_units[i] == -1 || rd_units[i] == int'(miss[21:0]))
+          break;
+        if (rd_units[i] != int'(r1[21:0]))
+          passed++;
+      end
+      if (passed > 8)
+        fail($sformatf("row miss passed by %0d younger row hits", passed));
+    end
+    config_write(CFG_TIMING_B1, timing_word(timing_b, 1));
+    wait_sent();
+    noc_cycles(300);
+    u_phy.u_dram.timing[1] = timing_b;
+  endtask
+
+  initial begin
+    #2;
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random(seed % 2 == 0);
+      "random_ecc":  test_random(1);
+      "directed":    test_directed();
+      "stall":       test_stall();
+      "rate_switch": test_rate_switch();
+      "reset_ctl":   test_reset(1, 0);
+      "reset_noc":   test_reset(0, 1);
+      "reset_both":  test_reset(1, 1);
+      "config":      test_config();
+      default: begin
+        fail({"unknown test ", test_name});
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
+
