@@ -651,6 +651,7 @@ module scheduler
   logic [COL_W-1:0] init_col;
   logic             init_open_left;
   logic             init_open_room;
+  logic             init_stray;
   logic             init_write_ready;
   logic             init_close_ready;
   logic             init_act_go;
@@ -669,6 +670,11 @@ module scheduler
   assign init_open_room   = (init_open_seq - init_close_seq) < (SEQ_W + 1)'(2);
   assign init_write_ready = init_write_seq != init_open_seq;
   assign init_close_ready = init_close_seq != init_write_seq;
+
+  // Rows left open by earlier traffic are closed with one PREA before INIT
+  // opens its first bank. INIT owns no bank while its open and close
+  // positions are equal, and nothing else opens a bank while it runs.
+  assign init_stray = init_active && (init_open_seq == init_close_seq) && (|bank_open);
 
   assign init_start  = run && init_valid && !cfg_ack && !init_active && (init_first <= init_last);
   assign init_finish = init_pre_go && (init_close_seq == init_end_seq);
@@ -748,7 +754,8 @@ module scheduler
   assign no_write_pending = !(|write_pending);
 
   assign service_prea = all_ok && no_write_pending && all_pre_ok && !all_closed
-                     && ((run && ref_pending && !init_active) || (state == ST_CLOSE));
+                     && ((run && ref_pending && !init_active) || (run && init_stray)
+                         || (state == ST_CLOSE));
   assign service_ref  = run && ref_pending && all_ok && no_write_pending
                      && all_closed && all_act_ok;
   assign sre_go       = (state == ST_SELF) && all_ok && all_closed && all_act_ok;
@@ -759,8 +766,8 @@ module scheduler
   assign init_pre_go = run && init_active && init_close_ready && !service_ref && all_ok
                     && pre_ok[init_close_bank];
   assign init_act_go = run && init_active && init_open_left && init_open_room && !init_pre_go
-                    && !ref_pending && all_ok && closed[init_open_bank] && act_ok[init_open_bank]
-                    && rrd_ok && faw_ok;
+                    && !init_stray && !ref_pending && all_ok && closed[init_open_bank]
+                    && act_ok[init_open_bank] && rrd_ok && faw_ok;
 
   // A bank that took a row command in the last cycle is skipped, because its
   // candidate was formed before that command.
