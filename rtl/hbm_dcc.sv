@@ -142,6 +142,7 @@ module hbm_dcc
   logic noc_drain;
   logic ingress_idle;
   logic egress_idle;
+  logic egress_empty;
   logic freelist_rebuild;
   logic ctl_hold;
 
@@ -172,6 +173,8 @@ module hbm_dcc
     .ctl_accepting    (ctl_accepting),
     .ingress_idle     (ingress_idle),
     .egress_idle      (egress_idle),
+    .rsp_empty        (rsp_empty),
+    .egress_empty     (egress_empty),
     .fifo_rclear      (noc_fifo_rclear),
     .fifo_wclear      (noc_fifo_wclear),
     .drain            (noc_drain),
@@ -385,6 +388,7 @@ module hbm_dcc
     .noc_rsp_data   (noc_rsp_data),
     .drain          (noc_drain),
     .idle           (egress_idle),
+    .empty          (egress_empty),
     .hdr_pop        (rsp_pop),
     .hdr            (rsp_rdata),
     .hdr_empty      (rsp_empty),

@@ -72,7 +72,7 @@ module merge_path
   localparam int PL_W     = 135;
   localparam int WORD_N   = 2;
   localparam int PFQ_W    = $clog2(WB_N);
-  localparam int HQ_N     = 8;
+  localparam int HQ_N     = 16;
   localparam int HQ_W     = $clog2(HQ_N);
   localparam int RES_W    = 7;
   localparam int RECORD_N = 16;
@@ -555,7 +555,6 @@ module merge_path
   assign copy_read    = vs_alloc_req & vs_alloc_gnt;
   assign copy_capture = rs_state == RS_CAPTURE;
   assign copy_write   = rs_state == RS_WRITE;
-  assign resend_done  = rs_state == RS_IDLE;
 
   always_comb begin
     rs_next = rs_state;
@@ -913,6 +912,10 @@ module merge_path
 
   assign rsp_push = hq_pop;
   assign rsp_hdr  = hq_store[hq_rptr];
+
+  // The resend is done once its last header is in the response FIFO, so the
+  // NoC side sees every resent VICTIM there when accepting reaches it.
+  assign resend_done = (rs_state == RS_IDLE) & (st_count == 2'd0) & (hq_count == '0);
 
   // ==========================================================================
   // Header reservation

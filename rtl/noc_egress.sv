@@ -18,6 +18,7 @@ module noc_egress
 
   input  logic                 drain,
   output logic                 idle,
+  output logic                 empty,
 
   output logic                 hdr_pop,
   input  rsp_hdr_t             hdr,
@@ -81,7 +82,9 @@ module noc_egress
   logic send_first;
   logic send_second;
   logic need_ret;
+  logic victim_ret;
   logic ret_pending;
+  logic ret_wait;
   logic candidate;
   logic out_load;
   logic retire;
@@ -90,9 +93,10 @@ module noc_egress
   assign send_first  = head_data & ~head_lo_sent & head_lo_read;
   assign send_second = head_data & head_lo_sent & head_hi_read;
   assign need_ret    = send_second & ((head.rtype == RSP_VICTIM) | head.last_use);
+  assign victim_ret  = need_ret & (head.rtype == RSP_VICTIM);
 
   // A drain finishes a packet whose flit 0 has left and starts no other
-  assign candidate   = ((send_single | send_first) & ~drain) | (send_second & ~(need_ret & ret_pending));
+  assign candidate   = ((send_single | send_first) & ~drain) | (send_second & ~(need_ret & (ret_pending | ret_wait)));
   assign out_load    = candidate & (~noc_rsp_valid | noc_rsp_ready);
   assign retire      = out_load & (send_single | send_second);
 
@@ -139,12 +143,21 @@ module noc_egress
   // --------------------------------------------------------------------------
   // The slot goes back after its last flit has left the RAM outputs. It is
   // held one cycle in a register to keep noc_rsp_ready out of the crossing.
+  // A VICTIM slot goes back only once its last flit has been accepted,
+  // because the controller frees the retained victim then, and a NoC reset
+  // drops a flit still waiting in the port register.
+  logic rsp_accepted;
+
+  assign rsp_accepted = noc_rsp_valid & noc_rsp_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      ret_wait    <= 1'b0;
       ret_pending <= 1'b0;
       ret         <= '0;
     end else begin
-      ret_pending <= ~drain & ((out_load & need_ret) | (ret_pending & ret_full));
+      ret_wait    <= ~drain & ((out_load & victim_ret) | (ret_wait & ~rsp_accepted));
+      ret_pending <= ~drain & ((out_load & need_ret & ~victim_ret) | (ret_wait & rsp_accepted) | (ret_pending & ret_full));
       ret         <= (out_load & need_ret) ? {head.rtype == RSP_VICTIM, head.rslot} : ret;
     end
   end
@@ -211,6 +224,7 @@ module noc_egress
     end
   end
 
-  assign idle = drain & ~noc_rsp_valid & ~(head_valid & head_lo_sent) & ~ret_pending;
+  assign idle  = drain & ~noc_rsp_valid & ~(head_valid & head_lo_sent) & ~ret_pending;
+  assign empty = ~head_valid & ~next_valid & ~noc_rsp_valid;
 
 endmodule

@@ -13,6 +13,8 @@ module reset_noc (
 
   input  logic ingress_idle,
   input  logic egress_idle,
+  input  logic rsp_empty,
+  input  logic egress_empty,
 
   output logic fifo_rclear,
   output logic fifo_wclear,
@@ -87,14 +89,33 @@ module reset_noc (
   // --------------------------------------------------------------------------
   // State and registered outputs
   // --------------------------------------------------------------------------
-  logic own_holding;
-  logic serve_clearing;
-  logic port_ready;
-  logic rebuild_needed;
+  logic       own_holding;
+  logic       serve_clearing;
+  logic       link_up;
+  logic       port_ready;
+  logic       rebuild_needed;
+  logic       resend_wait;
+  logic [1:0] settle_count;
 
   assign own_holding    = (own_next == OWN_WAIT_ACK) | (own_next == OWN_CLEAR);
   assign serve_clearing = (serve_next == SRV_CLEAR) | (serve_next == SRV_ACK);
-  assign port_ready     = (own_next == OWN_DONE) & (serve_next == SRV_IDLE) & ~ctl_req_seen & ctl_accepting_seen;
+  assign link_up        = (own_next == OWN_DONE) & (serve_next == SRV_IDLE) & ~ctl_req_seen & ctl_accepting_seen;
+  assign port_ready     = link_up & ~resend_wait;
+
+  // Victims resent by the controller after a NoC reset must leave the port
+  // before ready rises. The controller reports accepting only after their
+  // headers are in the response FIFO, and the FIFO's empty flag can trail
+  // the accepting flag by two cycles, so the check starts on the third
+  // cycle of link_up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resend_wait  <= 1'b1;
+      settle_count <= 2'd0;
+    end else begin
+      resend_wait  <= resend_wait & ~(link_up & (settle_count == 2'd3) & rsp_empty & egress_empty);
+      settle_count <= ~link_up ? 2'd0 : (settle_count == 2'd3) ? 2'd3 : settle_count + 2'd1;
+    end
+  end
 
   // drain rises one cycle after accept_en falls, so the ready register is
   // already low when the ingress starts to look for a packet boundary.
