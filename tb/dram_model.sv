@@ -83,7 +83,7 @@ module dram_model
   endfunction
 
   function automatic int unit_index(int bank, int row, int col);
-    /* verilator no_inline_task */
+    
     return (row << 8) | (bank << 4) | col;
   endfunction
 

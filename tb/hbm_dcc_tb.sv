@@ -304,12 +304,12 @@ module hbm_dcc_tb;
   // Request functions
   // --------------------------------------------------------------------------
   function automatic logic [45:0] line(int tag, int row, int bank, int slot);
-    /* verilator no_inline_task */
+    
     return {tag[23:0], row[13:0], bank[3:0], slot[3:0]};
   endfunction
 
   function automatic logic [511:0] random_line();
-    /* verilator no_inline_task */
+    
     logic [511:0] v;
     for (int i = 0; i < 16; i++)
       v[32*i +: 32] = $urandom();
@@ -346,7 +346,7 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic logic [63:0] timing_word(timing_t t, int word);
-    /* verilator no_inline_task */
+    
     case (word)
       0: return {t.t_wl, t.t_rl, t.t_faw, t.t_rrd, t.t_rc, t.t_ras, t.t_rp, t.t_rcd};
       1: return {t.t_xs, t.t_rfc, t.t_rtw, t.t_wtr, t.t_rtp, t.t_wr, t.t_ccd};
@@ -509,7 +509,7 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic logic [63:0] random_partial_be();
-    /* verilator no_inline_task */
+    
     logic [63:0] be;
     do be = {$urandom(), $urandom()} & {$urandom(), $urandom()};
     while (be == '0 || be == '1);

@@ -10,7 +10,7 @@ module ref_model
   // Line format and SEC-DED (144,135)
   // --------------------------------------------------------------------------
   function automatic logic [143:0] encode_word(logic [134:0] payload);
-    /* verilator no_inline_task */
+    
     logic [8:0] ecc = '0;
     int k = 0;
     for (int v = 3; v < 144; v++)
@@ -25,7 +25,7 @@ module ref_model
 
   // status: 0 clean, 1 corrected, 2 uncorrectable
   function automatic logic [134:0] decode_word(logic [143:0] word, output int status);
-    /* verilator no_inline_task */
+    
     logic [134:0] payload = word[134:0];
     logic [7:0]   syndrome = word[142:135];
     logic         parity = ^word;
@@ -56,7 +56,7 @@ module ref_model
   endfunction
 
   function automatic logic [UNIT_BITS-1:0] encode_unit(logic [25:0] meta, logic [511:0] data);
-    /* verilator no_inline_task */
+    
     logic [143:0] word0 = encode_word({meta[12:0], data[121:0]});
     logic [143:0] word1 = encode_word({meta[25:13], data[377:256]});
     logic [143:0] word2 = encode_word({1'b0, data[255:122]});
@@ -66,7 +66,7 @@ module ref_model
 
   function automatic void decode_unit(logic [UNIT_BITS-1:0] raw, output logic [25:0] meta,
                                       output logic [511:0] data, output int status);
-    /* verilator no_inline_task */
+    
     logic [134:0] p0, p1, p2, p3;
     int s0, s1, s2, s3;
     p0 = decode_word(raw[143:0], s0);
@@ -94,13 +94,13 @@ module ref_model
   } unit_t;
 
   function automatic unit_t empty_unit();
-    /* verilator no_inline_task */
+    
     unit_t u = '0;
     return u;
   endfunction
 
   function automatic bit same_unit(unit_t a, unit_t b);
-    /* verilator no_inline_task */
+    
     if (a.bad || b.bad)
       return a.bad == b.bad && a.raw == b.raw;
     if (!a.valid && !b.valid)
@@ -109,7 +109,7 @@ module ref_model
   endfunction
 
   function automatic unit_t unit_from_raw(logic [UNIT_BITS-1:0] raw);
-    /* verilator no_inline_task */
+    
     unit_t u = '0;
     logic [25:0] meta;
     logic [511:0] data;
@@ -210,7 +210,7 @@ module ref_model
   endfunction
 
   function automatic logic [511:0] capacity_default(longint addr);
-    /* verilator no_inline_task */
+    
     logic [511:0] value;
     for (int i = 0; i < 16; i++)
       value[32*i +: 32] = 32'h9e3779b9 * (addr[31:0] + i) ^ {addr[45:30], 16'h5a5a};
