@@ -70,12 +70,16 @@ ctl_rst_n         Requests accepted earlier get no response and must be timed
                   dirty lines are lost.
 noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
                   are kept. VICTIM packets not reported sent are sent again in
-                  their original order, so a VICTIM may arrive twice.
+                  their original order, so a VICTIM may arrive twice. A VICTIM
+                  counts as sent once its last flit is taken by the router.
+                  A FILL dropped by the reset leaves its record unchanged.
 ================  ==============================================================
 
 ``noc_req_ready`` stays low until both sides are out of reset and the
-handshake is done. After ``ctl_rst_n`` only CONFIG is processed until the DFI
-initialization has completed.
+handshake is done. After ``noc_rst_n`` it also waits until the router has
+taken every resent VICTIM, so a response port held not ready delays it.
+After ``ctl_rst_n`` only CONFIG is processed until the DFI initialization has
+completed.
 
 4 Bring-up
 ==========
@@ -101,19 +105,26 @@ because the block's ordering rules rely on it.
   VICTIM ahead of such a MISS.
 * A repeated VICTIM after ``noc_rst_n`` is written again. Repeats come in
   their original order, so the last write of each line is the newest.
-* On a MISS or WMISS it may answer with a FILL naming the notice's record in
-  ``noc_req_id[3:0]``, with the line read from capacity memory after the
-  notice arrived. It may also send no FILL.
+* On a MISS or WMISS it may answer with a FILL naming the notice's record
+  (``noc_rsp_data[3:0]``) in ``noc_req_id[3:0]`` and its generation
+  (``noc_rsp_data[8:5]``) in ``noc_req_id[7:4]``, with the line read from
+  capacity memory after the notice arrived. It may also send no FILL.
 * When a later MISS or WMISS names a record for which it still holds an unsent
   FILL, it discards that FILL.
 * A partial WRITE that receives WMISS is not written around to capacity
   memory. The requester fills the line and repeats the write.
+* It delivers every FILL to the request port before the block has issued 256
+  further MISS or WMISS notices after the one that the FILL answers (the
+  notices of one burst count once). A FILL that it has already sent cannot
+  be discarded, so this bound is on the time that a FILL spends between the
+  capacity side and the block.
 
-The record number alone can name a record that has been reused for the same
-line while an old FILL is in flight. The open change recorded in the design
-review (M1) adds a generation to the record. Until it is adopted, a FILL that
-is still in flight while 16 further MISS or WMISS notices are issued can
-install stale data, and no rule of the capacity side alone prevents it.
+The last rule is needed because a record and its 4-bit generation repeat
+after 256 notices. A FILL older than that can find its record live for its own
+line with its own generation, and install data older than a write made in
+between. The block cannot tell such a FILL from a current one. Within the
+bound, a FILL whose record has been handed out again is dropped, and a later
+READ of the line misses again.
 
 6 Physical
 ==========

@@ -51,7 +51,7 @@ noc_req_valid  in   1      flit valid
 noc_req_ready  out  1      flit accepted when valid and ready are both 1
 noc_req_last   in   1      last flit of the packet
 noc_req_op     in   2      0 READ, 1 WRITE, 2 FILL, 3 CONFIG
-noc_req_id     in   8      requester id (FILL: fill record in [3:0])
+noc_req_id     in   8      requester id (FILL: record [3:0], generation [7:4])
 noc_req_addr   in   46     line address A (CONFIG: register index in [3:0])
 noc_req_be     in   32     byte enables of this flit's 32 bytes
 noc_req_data   in   256    flit data (CONFIG: value in [63:0])
@@ -129,8 +129,9 @@ Operation  Flits  Contents
 READ       1      op, id, addr. be and data are ignored.
 WRITE      2      op, id and addr on flit 0. Flit 0 carries line bytes 0 to 31
                   with their byte enables, flit 1 bytes 32 to 63 with theirs.
-FILL       2      op and addr on flit 0, fill record in id[3:0]. Line bytes as
-                  for WRITE. be is ignored, and every FILL is a full line.
+FILL       2      op and addr on flit 0, fill record in id[3:0] and its
+                  generation in id[7:4]. Line bytes as for WRITE. be is
+                  ignored, and every FILL is a full line.
 CONFIG     1      op, register index in addr[3:0], value in data[63:0].
 =========  =====  ==============================================================
 
@@ -138,8 +139,8 @@ CONFIG     1      op, register index in addr[3:0], value in data[63:0].
 two-flit packet. ``noc_req_op`` must be repeated on flit 1. id and addr are
 taken from flit 0, and on flit 1 they are ignored. Byte enable bit k of flit f
 covers line byte 32f + k. A WRITE is full when all 64 byte enables are 1, and
-partial otherwise. Unused high bits of id for a FILL, and every bit of addr
-above [3:0] for a CONFIG, are ignored.
+partial otherwise. Every bit of addr above [3:0] for a CONFIG is ignored. An
+ERROR for a FILL returns the FILL's id, which is its record and generation.
 
 3.3 Response packets
 --------------------
@@ -147,19 +148,24 @@ above [3:0] for a CONFIG, are ignored.
 The response packets are listed below. type, id and addr are valid on every
 flit of a packet and equal on both flits of a two-flit packet.
 
-=========  =====  ===========================================  =================================
-Type       Flits  id, addr                                     Data
-=========  =====  ===========================================  =================================
-DATA       2      request id and address                       bytes 0 to 31, then 32 to 63
-MISS       1      request id and address                       data[4] = 1, data[3:0] = record
-WMISS      1      request id and address                       data[4] = 1, data[3:0] = record
-VICTIM     2      id 0, address {old tag, unit index}          victim bytes 0 to 31, then 32 to 63
-ERROR      1      request id and address                       0
-=========  =====  ===========================================  =================================
+=========  =====  ===================================  =========================================
+Type       Flits  id, addr                             Data
+=========  =====  ===================================  =========================================
+DATA       2      request id and address               bytes 0 to 31, then 32 to 63
+MISS       1      request id and address               data[4] = 1, data[3:0] = record,
+                                                       data[8:5] = generation
+WMISS      1      request id and address               data[4] = 1, data[3:0] = record,
+                                                       data[8:5] = generation
+VICTIM     2      id 0, address {old tag, unit index}  victim bytes 0 to 31, then 32 to 63
+ERROR      1      request id and address               0
+=========  =====  ===================================  =========================================
 
-Data bits not named in the table are 0. The record in a MISS or WMISS is the
-fill record of the Specification, section 6, and all MISS responses from one
-burst name the same record.
+Data bits not named in the table are 0. The record and generation in a MISS
+or WMISS are those of the fill record of the Specification, section 6. The
+generation is the record's count of hand-outs since ``ctl_rst_n``, modulo 16,
+so the first notice with a record carries generation 1. All MISS responses
+from one burst name the same record and generation. The FILL that answers the
+notice copies data[3:0] into id[3:0] and data[8:5] into id[7:4].
 
 4 Configuration registers
 =========================
@@ -327,14 +333,24 @@ WRITE X, then READ X                           the READ sees the write (DATA, or
 WRITE X, then WRITE X                          applied in arrival order, the later bytes win.
 WRITE X, then WRITE W (full, X dirty)          W installed dirty, VICTIM of X, X absent.
 WRITE X, WRITE W, READ X                       VICTIM of X leaves before the MISS of X.
-partial WRITE X missing, then FILL X           FILL installs if its record is live, then a
-                                               repeated partial WRITE hits.
-READ X missing, then FILL X                    installs clean if the record is live and holds X.
+partial WRITE X missing, then FILL X           FILL installs if its record is live, holds X
+                                               and has the FILL's generation, then a repeated
+                                               partial WRITE hits.
+READ X missing, then FILL X                    installs clean if the record is live, holds X
+                                               and has the FILL's generation.
 READ X missing, WRITE X, then FILL X           FILL dropped. The write cleared the record.
 FILL X, then FILL X with the same record       the first decides and clears it, the second is
                                                dropped.
 FILL X with a record overwritten by 16 newer   dropped.
 notices
+FILL X naming an earlier hand-out of a record  dropped, because the generation differs. The
+now live for X again                           record's live bit is cleared, so the FILL of
+                                               the newer notice is dropped as well.
+FILL X naming a record now live for another    dropped. The live bit is cleared as above.
+line
+FILL X in flight across 256 further notices    may install if its record is live for X with
+                                               the same generation. The capacity side must
+                                               prevent this (Integration notes, section 5).
 FILL X over dirty W                            X installed clean, VICTIM of W.
 FILL X with X present                          dropped, unit unchanged.
 any request to an uncorrectable unit           as the Specification, section 4. ERROR keeps
@@ -364,6 +380,8 @@ CONFIG among other requests                    earlier requests complete, then t
                                                takes effect, then later requests start
 INIT among other requests                      as CONFIG, later requests wait for its last
                                                write
+INIT with rows left open by earlier traffic    one PREA closes them before INIT opens a bank.
+                                               Refresh keeps its interval during INIT.
 CONTROL rate switch                            as CONFIG. The request port keeps accepting
                                                into the buffers.
 requests before the DFI initialization         only CONFIG is processed, others wait
@@ -385,8 +403,13 @@ noc_rst_n during any packet                    partial packets are dropped at bo
 requests not issued to DRAM at noc_rst_n       dropped, no response
 read-modify-write issued at noc_rst_n          unit written back as read, the request has no
                                                effect
-victims not reported sent at noc_rst_n         sent again in original order, before
-                                               noc_req_ready rises. Repeats are possible.
+FILL queued or issued at noc_rst_n             dropped, its record unchanged
+victims not reported sent at noc_rst_n         sent again in original order, and taken by the
+                                               NoC before noc_req_ready rises. Repeats are
+                                               possible.
+VICTIM flit waiting at the port at noc_rst_n   not reported sent, so sent again
+noc_rsp_ready low after noc_rst_n              noc_req_ready stays low until the resent
+                                               VICTIMs have been taken
 READ of a victim line after noc_rst_n          its MISS follows the repeated VICTIM
 both resets together                           as both, DRAM contents lost
 a flit in the first cycle with noc_req_ready   accepted

@@ -37,7 +37,7 @@ Cache capacity                     2^22 units, 256 MiB of line data
 Peak line rate (row-hit stream)    one unit every 2 ctl_clk cycles
 Peak line bandwidth                25.6 GB/s at 800 MHz, 19.2 GB/s at 600 MHz
 Miss-status entries                32, up to 4 READs merged in one
-Bank queues                        16 banks by BANK_QUEUE_DEPTH (3 to 6, 4)
+Bank queues                        16 banks by BANK_QUEUE_DEPTH (3)
 Write-data buffer                  128 lines
 Response buffer                    64 lines
 Victim buffer                      64 lines
@@ -189,24 +189,40 @@ specification, section 6.
 
 A FILL answers an earlier MISS or WMISS. To keep a late FILL from installing
 data older than a write that reached the unit in the meantime, every MISS and
-WMISS names a fill record, and the FILL names it back.
+WMISS hands out a fill record, and the FILL names it back by number and
+generation. The rules are listed below.
 
-* The block holds 16 records, each with a line address and a live bit. A MISS
-  or WMISS takes the next record round-robin, overwriting the oldest one, and
-  sets it live for its line. All MISS responses from one burst share one
-  record.
-* A FILL installs (line absent) only if its record is live and holds the
-  FILL's line address. Otherwise it is dropped like a FILL to a present line,
-  and the unit is written back unchanged. A FILL whose record matches clears
-  the live bit, whatever the outcome.
+* The block holds 16 records, each with a line address, a live bit and a 4-bit
+  generation. A MISS or WMISS takes the next record round-robin, overwriting
+  the oldest one, sets it live for its line and adds one to its generation.
+  All MISS responses from one burst share one record and one generation.
+* The notice returns the record number r and the new generation g (Interface
+  specification, section 3.3). A FILL names r in ``noc_req_id[3:0]`` and g in
+  ``noc_req_id[7:4]``.
+* A FILL installs (line absent) only if record r is live, holds the FILL's
+  line address and has generation g. Otherwise it is dropped like a FILL to a
+  present line, and the unit is written back unchanged.
+* Every FILL decided at the merge stage clears the live bit of record r,
+  whether it matched or not. A stale FILL can therefore cost a newer FILL of
+  the same record its install. This loses no data, because a later READ of
+  the line simply misses again.
+* A FILL dropped by ``noc_rst_n`` has not used its record, and the record
+  stays as it was. This holds both for a FILL still queued and for one whose
+  read had issued and whose unit is written back as read.
 * A WRITE that changes line X (a merge on a hit or a full-line install) clears
   the live bit of every record that holds X.
 * Records are read and changed at the merge stage in burst order, so they
-  follow the per-unit arrival order.
+  follow the per-unit arrival order. ``ctl_rst_n`` clears every live bit and
+  every generation.
 
-The record number alone can be reused for the same line while an old FILL is
-still in flight. Section 18 describes the case and the open change that adds a
-generation to each record.
+The generation closes the case in which record r is handed out again to the
+same line while an old FILL with r is still in flight (section 18.4, M1). It
+does not close it for good. Record r is handed out once every 16 notices, and
+its 4-bit generation repeats after 16 hand-outs, so the pair (r, g) returns
+after 256 notices. A FILL still in flight after 256 further notices can meet
+its record live for its own line with its own generation, and install data
+older than a write in between. The capacity side must keep every FILL's flight
+shorter than that (Integration notes, section 5).
 
 7 Configuration
 ===============
@@ -225,8 +241,9 @@ fill. CONTROL is accepted before the DFI initialization, so a 4.8 Gb/s part is
 initialized directly at its own rate.
 
 INIT with go set writes the all-zero unit into every unit of rows first to
-last of every bank. The DRAM contents are not trusted after ``ctl_rst_n``
-until INIT has covered them. The normal bring-up is therefore: write the timing
+last of every bank. Rows left open by earlier traffic are first closed with
+one PREA, and refresh keeps running while INIT proceeds. The DRAM contents
+are not trusted after ``ctl_rst_n`` until INIT has covered them. The normal bring-up is therefore: write the timing
 sets if the defaults do not fit the part, write CONTROL with the part's rate
 and enable set, then write INIT over the rows in use.
 
@@ -385,7 +402,8 @@ noc_rst_n alone   The noc ports drop partial packets, and the router port
                   DRAM are dropped. A read-modify-write whose read has issued
                   writes the unit back exactly as read, with no merge, no
                   victim and no read of the write-data buffer. Victims not yet
-                  reported sent are sent again in their original order before
+                  reported sent are sent again in their original order, and
+                  their last flits have been taken by the NoC before
                   noc_req_ready rises. Dirty data in DRAM is kept.
 Both together     Both of the above. The DRAM contents are lost.
 ================  ===========================================================
@@ -395,6 +413,14 @@ The promise that no NoC packet is cut holds for ``ctl_rst_n`` alone.
 packets. ``noc_req_ready`` is low while either side is in reset or in the
 handshake, and it rises in the first cycle in which the request port can take
 a flit.
+
+A victim is reported sent only when the NoC has taken the last flit of its
+VICTIM, and not when that flit reaches the port register. A VICTIM waiting at
+the port when ``noc_rst_n`` arrives is therefore sent again. After
+``noc_rst_n`` the request port stays closed until the resent VICTIMs have left
+the port (the response FIFO and the egress are empty), so ``noc_rsp_ready``
+held low at that time delays the rise of ``noc_req_ready``. The MISS of a
+READ sent in the first ready cycle therefore follows every resent VICTIM.
 
 10.2 Minimum length
 -------------------
@@ -506,9 +532,10 @@ Total                                                                   52,500
 ===============  =======  ============================================  ===========
 
 The estimate totals 52,500 cells at depth 4, and each step of
-``BANK_QUEUE_DEPTH`` moves it by about 1,500 cells. The first synthesis
-replaces the estimate, and the depth is then set within 3 to 6 to bring the
-total nearest 50,000. Synthesized figures are not yet measured.
+``BANK_QUEUE_DEPTH`` moves it by about 1,500 cells. The first synthesis gave
+72,248 cells at depth 4, far above the estimate, so the depth is set to 3, the
+nearest allowed value to the 50,000-cell plan. The unit figures in the table
+remain estimates.
 
 12.2 Read path
 --------------
@@ -723,7 +750,8 @@ models are listed below.
 Model           Scope
 ==============  ==============================================================
 request.m       Request and response messages of one unit holding two lines,
-                with the capacity side, fill records, victims and noc_rst_n.
+                with the capacity side, fill records and their generations,
+                victims and noc_rst_n.
                 A response that the requester does not expect is an error.
 pipeline.m      The miss-status file (3 entries, stage 1 compare, stage 2
                 action and its bypass), one bank queue of depth 2, the
@@ -751,10 +779,11 @@ what they leave out are listed below.
 Model        Left out
 ===========  ==================================================================
 request.m    One request channel place, two accesses of two READs each, two
-             response channel places, two fill records, one FILL held by the
-             capacity side, two writes, one noc_rst_n pulse. ctl_rst_n, ECC
-             errors and CONFIG are not modelled. An access is decided in one
-             step at its completion.
+             response channel places, two fill records of three generations
+             (the block has 16 of 16), one FILL held by the capacity side, two
+             writes, one noc_rst_n pulse. ctl_rst_n, ECC errors and CONFIG
+             are not modelled. An access is decided in one step at its
+             completion.
 pipeline.m   Five requests and one refresh a run, two writes, one bank. FILL,
              resets, ECC errors and CONFIG are not modelled (a FILL takes the
              pipeline path of a full WRITE). DRAM timers are abstracted to
@@ -765,15 +794,17 @@ pipeline.m   Five requests and one refresh a run, two writes, one bank. FILL,
 ------------
 
 The runs are listed below. The variants are the listed models with one
-constant changed.
+constant changed. ``RECORD_GEN`` is true in the committed model, which is the
+design as built, and the run without it is kept as the record of M1. The
+LINK_BYPASS run is an earlier run of the same pipeline.m.
 
 ====================================  ==========  ===========================================
 Run                                   States      Result
 ====================================  ==========  ===========================================
-request.m                             24,261,346  no error, 126 s on two threads
-pipeline.m                            5,073,763   no error, 81 s on two threads
-request.m, RECORD_GEN false           1,242,326   FILL installs old data (M1)
-request.m, EARLY_READY true           86,583      MISS answered with old data (M3)
+request.m                             34,620,276  no error, 169 s on two threads
+pipeline.m                            5,073,763   no error, 77 s on two threads
+request.m, RECORD_GEN false           560,570     FILL installs old data (M1)
+request.m, EARLY_READY true           165,087     MISS answered with old data (M3)
 pipeline.m, LINK_BYPASS false         871,059     deadlock (M2)
 ====================================  ==========  ===========================================
 
@@ -782,9 +813,9 @@ The states of a failing run are those explored when the error was found.
 18.4 Findings and decisions
 ---------------------------
 
-The counterexamples are kept as bench cases in the design review table (M1 to
-M3). The findings, and what the writer had to decide where this specification
-was silent, are listed below.
+The counterexamples are written up as bench cases in the design review (rows
+M1 to M3), which also gives their bench status. The findings, and what the
+writer had to decide where this specification was silent, are listed below.
 
 * M1. A record number is reused for the same line while an old FILL is in
   flight. A READ of X misses and the capacity side holds a FILL with the old
@@ -793,11 +824,13 @@ was silent, are listed below.
   for X again. The old FILL installs stale data. The model passes with a
   generation in each record, bumped at every use, returned in the MISS and
   named by the FILL, and with the capacity side discarding a held FILL once a
-  later notice names the same record. The generation is an open change to the
-  port formats.
+  later notice names the same record. The block now carries this generation
+  (section 6), 4 bits wide, so the residual case of section 6 needs 256
+  notices.
 * M2. A request that stage 2 links behind an entry in the cycle that entry
   completes never becomes head, and its unit stalls. The model makes the new
-  entry head in that case. The RTL needs the same bypass.
+  entry head in that case. The RTL does the same, because stage 2 does not
+  link behind an entry that is freed in that cycle.
 * M3. If ``noc_req_ready`` rises after ``noc_rst_n`` before the retained
   victims are handed to the egress, a READ of a victim line gets its MISS
   first and is answered from stale capacity memory. This confirms the rule of
@@ -817,6 +850,10 @@ was silent, are listed below.
   capacity side answers a WMISS with a FILL and repeats the write, because a
   write-around could be overwritten by an older FILL whose record is still
   live.
+* A FILL decided at the merge stage clears the record that it names even
+  when it does not match it, which is simpler than a clear on a match only and
+  never adds an install. The request model does the same. A FILL dropped by
+  ``noc_rst_n`` changes no record, in the block and in the model.
 * A VICTIM sent again after ``noc_rst_n`` repeats a write that capacity memory
   may already hold. The repeats come in the original order, so the last write
   of each line is the newest.
