@@ -83,7 +83,6 @@ module dram_model
   endfunction
 
   function automatic int unit_index(int bank, int row, int col);
-    
     return (row << 8) | (bank << 4) | col;
   endfunction
 

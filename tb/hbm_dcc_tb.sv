@@ -304,12 +304,10 @@ module hbm_dcc_tb;
   // Request functions
   // --------------------------------------------------------------------------
   function automatic logic [45:0] line(int tag, int row, int bank, int slot);
-    
     return {tag[23:0], row[13:0], bank[3:0], slot[3:0]};
   endfunction
 
   function automatic logic [511:0] random_line();
-    
     logic [511:0] v;
     for (int i = 0; i < 16; i++)
       v[32*i +: 32] = $urandom();
@@ -346,7 +344,6 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic logic [63:0] timing_word(timing_t t, int word);
-    
     case (word)
       0: return {t.t_wl, t.t_rl, t.t_faw, t.t_rrd, t.t_rc, t.t_ras, t.t_rp, t.t_rcd};
       1: return {t.t_xs, t.t_rfc, t.t_rtw, t.t_wtr, t.t_rtp, t.t_wr, t.t_ccd};
@@ -509,7 +506,6 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic logic [63:0] random_partial_be();
-    
     logic [63:0] be;
     do be = {$urandom(), $urandom()} & {$urandom(), $urandom()};
     while (be == '0 || be == '1);
@@ -545,10 +541,10 @@ module hbm_dcc_tb;
       if (u_ref.record_seen[r] && !unit_bad(unit) && u_ref.fill_is_safe(r, target))
         fill(target, r);
       else if (u_ref.record_seen[r] && !unit_bad(unit) && !u_ref.record_live(r, target) &&
-               !u_ref.has_pending(unit))
+               !u_ref.has_pending(unit) && !u_ref.record_unsure[r])
         fill(target, r);
       else if (!unit_bad(int'(addr[21:0])) && !u_ref.has_pending(int'(addr[21:0])) &&
-               !u_ref.record_live(r, addr) && $urandom_range(3) == 0)
+               !u_ref.record_live(r, addr) && !u_ref.record_unsure[r] && $urandom_range(3) == 0)
         fill(addr, r);
       else if (u_ref.record_seen[r] && !unit_bad(unit) && !u_ref.has_pending(unit) &&
                $urandom_range(3) == 0)
@@ -671,6 +667,10 @@ module hbm_dcc_tb;
     longint release_cycle = u_noc.cycle;
     if (ctl) begin
       u_ref.ctl_reset();
+
+      // A packet not yet started would reach units before INIT, so the requester withdraws it
+      if (!u_noc.request_open)
+        u_noc.driving = 0;
       fork
         begin
           noc_cycles(25);
@@ -1019,6 +1019,19 @@ module hbm_dcc_tb;
     r = u_ref.miss_records[u_ref.miss_records.size() - 1];
     write_full(x, random_line());
     write_full(y, random_line());
+    fill(x, r);
+    read(x);
+    wait_quiet();
+
+    // A FILL of another line naming a live record leaves that record live
+    step("A FILL of another line naming a live record leaves that record live");
+    x = line(24'h1d1d1d, 1, 12, 8);
+    y = line(24'h1e1e1e, 1, 13, 8);
+    read(x);
+    wait_quiet();
+    r = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    fill(y, r);
+    wait_quiet();
     fill(x, r);
     read(x);
     wait_quiet();

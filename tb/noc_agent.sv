@@ -158,8 +158,9 @@ module noc_agent
     if (!noc_rst_n) begin
       if (driving && flit == 1)
         requests_dropped++;
-      if (driving && flit == 1)
-        driving = 0;
+
+      // The router port is reset with ours, so a packet not yet taken is gone too
+      driving = 0;
       noc_req_valid = 1'b0;
       return;
     end

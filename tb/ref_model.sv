@@ -10,7 +10,6 @@ module ref_model
   // Line format and SEC-DED (144,135)
   // --------------------------------------------------------------------------
   function automatic logic [143:0] encode_word(logic [134:0] payload);
-    
     logic [8:0] ecc = '0;
     int k = 0;
     for (int v = 3; v < 144; v++)
@@ -25,7 +24,6 @@ module ref_model
 
   // status: 0 clean, 1 corrected, 2 uncorrectable
   function automatic logic [134:0] decode_word(logic [143:0] word, output int status);
-    
     logic [134:0] payload = word[134:0];
     logic [7:0]   syndrome = word[142:135];
     logic         parity = ^word;
@@ -56,7 +54,6 @@ module ref_model
   endfunction
 
   function automatic logic [UNIT_BITS-1:0] encode_unit(logic [25:0] meta, logic [511:0] data);
-    
     logic [143:0] word0 = encode_word({meta[12:0], data[121:0]});
     logic [143:0] word1 = encode_word({meta[25:13], data[377:256]});
     logic [143:0] word2 = encode_word({1'b0, data[255:122]});
@@ -66,7 +63,6 @@ module ref_model
 
   function automatic void decode_unit(logic [UNIT_BITS-1:0] raw, output logic [25:0] meta,
                                       output logic [511:0] data, output int status);
-    
     logic [134:0] p0, p1, p2, p3;
     int s0, s1, s2, s3;
     p0 = decode_word(raw[143:0], s0);
@@ -94,13 +90,11 @@ module ref_model
   } unit_t;
 
   function automatic unit_t empty_unit();
-    
     unit_t u = '0;
     return u;
   endfunction
 
   function automatic bit same_unit(unit_t a, unit_t b);
-    
     if (a.bad || b.bad)
       return a.bad == b.bad && a.raw == b.raw;
     if (!a.valid && !b.valid)
@@ -109,7 +103,6 @@ module ref_model
   endfunction
 
   function automatic unit_t unit_from_raw(logic [UNIT_BITS-1:0] raw);
-    
     unit_t u = '0;
     logic [25:0] meta;
     logic [511:0] data;
@@ -153,6 +146,9 @@ module ref_model
   int     record_alloc [16];
   int     record_generation [16];
   int     miss_records [$];
+  bit     record_unsure [16];
+  int     trace_unit;
+  initial if (!$value$plusargs("trace_unit=%h", trace_unit)) trace_unit = -1;
 
   typedef struct {
     int           seq;
@@ -170,6 +166,14 @@ module ref_model
     bit           has_victim;
     longint       victim_addr;
     logic [511:0] victim_data;
+    longint       addr;
+    bit           used_record;
+    int           used_before;
+    bit           changed_line;
+    bit           change_existed;
+    longint       change_before;
+    bit           capacity_existed;
+    logic [511:0] capacity_before;
   } pending_t;
   pending_t pending [$];
 
@@ -201,6 +205,7 @@ module ref_model
       record_bound[r] = 0;
       record_alloc[r] = 0;
       record_generation[r] = 0;
+      record_unsure[r] = 0;
     end
   end
 
@@ -210,7 +215,6 @@ module ref_model
   endfunction
 
   function automatic logic [511:0] capacity_default(longint addr);
-    
     logic [511:0] value;
     for (int i = 0; i < 16; i++)
       value[32*i +: 32] = 32'h9e3779b9 * (addr[31:0] + i) ^ {addr[45:30], 16'h5a5a};
@@ -284,7 +288,7 @@ module ref_model
   endfunction
 
   function automatic bit fill_is_safe(int r, longint addr);
-    return record_live(r, addr) && record_pressure(r, 0) <= 12;
+    return record_live(r, addr) && !record_unsure[r] && record_pressure(r, 0) <= 12;
   endfunction
 
   function automatic bit allocation_allowed();
@@ -310,6 +314,9 @@ module ref_model
       return;
     seq++;
     state  = unit_state(unit);
+    if (unit == trace_unit)
+      $display("REF %0t: seq %0d accept op %0d id %h addr %h full %b, unit valid %b dirty %b bad %b tag %h",
+               $realtime, seq, op, id, addr, full, state.valid, state.dirty, state.bad, state.tag);
     if (!has_pending(unit))
       base[unit] = state;
     hit = !state.bad && state.valid && state.tag == tag;
@@ -326,6 +333,9 @@ module ref_model
     p.outstanding = outstanding_allocating();
     p.alloc_index = alloc_sent;
     p.has_victim  = 0;
+    p.addr        = addr;
+    p.used_record = 0;
+    p.changed_line = 0;
     if (p.allocating)
       alloc_sent++;
 
@@ -351,7 +361,7 @@ module ref_model
             state.dirty = 1;
             state.tag   = tag;
             state.data  = wdata;
-            last_change[addr] = seq;
+            line_changed(p, addr);
           end
           outcome_count[3]++;
         end else if (hit) begin
@@ -359,7 +369,7 @@ module ref_model
             if (be[k])
               state.data[8*k +: 8] = wdata[8*k +: 8];
           state.dirty = 1;
-          last_change[addr] = seq;
+          line_changed(p, addr);
           outcome_count[4]++;
         end else if (full) begin
           if (state.valid && state.dirty)
@@ -369,7 +379,7 @@ module ref_model
           state.dirty = 1;
           state.tag   = tag;
           state.data  = wdata;
-          last_change[addr] = seq;
+          line_changed(p, addr);
           outcome_count[5]++;
         end else begin
           push_expect(unit, RSP_WMISS, id, addr, '0, 1, capacity_expected_read(addr));
@@ -378,8 +388,11 @@ module ref_model
       end
       OP_FILL: begin
         bit live = record_live(id[3:0], addr) && record_generation[id[3:0]] == int'(id[7:4]);
-        if (live)
+        if (live) begin
+          p.used_record = 1;
+          p.used_before = record_used[id[3:0]];
           record_used[id[3:0]] = seq;
+        end
         if (state.bad)
           fail("bench sent a FILL to an uncorrectable unit");
         if (!hit && live) begin
@@ -401,8 +414,17 @@ module ref_model
     pending.push_back(p);
   endfunction
 
+  function automatic void line_changed(ref pending_t p, longint addr);
+    p.changed_line   = 1;
+    p.change_existed = last_change.exists(addr);
+    p.change_before  = p.change_existed ? last_change[addr] : -1;
+    last_change[addr] = seq;
+  endfunction
+
   function automatic void add_victim(ref pending_t p, int unit, unit_t state);
     longint victim = {state.tag, unit[21:0]};
+    p.capacity_existed = capacity_expected.exists(victim);
+    p.capacity_before  = p.capacity_existed ? capacity_expected[victim] : '0;
     p.has_victim  = 1;
     p.victim_addr = victim;
     p.victim_data = state.data;
@@ -447,6 +469,8 @@ module ref_model
   endfunction
 
   function automatic void rmw_written(int unit, logic [UNIT_BITS-1:0] raw);
+    if (unit == trace_unit)
+      $display("REF %0t: write-back of unit %h", $realtime, unit);
     foreach (pending[i])
       if (pending[i].unit == unit && pending[i].rmw) begin
         // A write-back after noc_rst_n may hold the unit unchanged, so it decides nothing
@@ -472,6 +496,8 @@ module ref_model
     int found = -1;
     int i = 0;
     responses_checked++;
+    if (unit == trace_unit)
+      $display("REF %0t: response type %0d id %h addr %h data %h", $realtime, rtype, id, addr, data[31:0]);
     while (i < expected.size()) begin
       if (expected[i].unit == unit) begin
         if (entry_matches(expected[i], rtype, id, addr, data)) begin
@@ -523,6 +549,7 @@ module ref_model
           if (e.check_capacity && capacity_read(addr) != e.capacity)
             fail($sformatf("MISS of %h before its VICTIM reached capacity memory", addr));
           record_seen[r] = 1;
+          record_unsure[r] = 0;
           record_line[r] = addr;
           record_seq[r]  = e.seq;
           foreach (pending[j])
@@ -652,8 +679,45 @@ module ref_model
         end
       current[unit] = chosen == -1 ? base[unit] : pending[idx[chosen]].post;
     end
+
+    // Dropped requests leave no trace, newest first
+    for (int k = idx.size() - 1; k > chosen; k--)
+      undo(pending[idx[k]], chosen == -2);
+
+    // A FILL between two states that DRAM cannot tell apart may or may not have used its record
+    if (chosen >= 0) begin
+      int earliest = chosen;
+      for (int k = chosen - 1; k >= -1; k--)
+        if (k == -1 ? base.exists(unit) && same_unit(base[unit], seen) :
+                      same_unit(pending[idx[k]].post, seen))
+          earliest = k;
+      for (int k = earliest + 1; k <= chosen; k++)
+        if (pending[idx[k]].op == OP_FILL && pending[idx[k]].used_record)
+          record_unsure[pending[idx[k]].record] = 1;
+    end
+
     for (int k = idx.size() - 1; k >= 0; k--)
       pending.delete(idx[k]);
+  endfunction
+
+  function automatic void undo(pending_t p, bit unknown);
+    if (p.used_record && record_used[p.record] == p.seq) begin
+      record_used[p.record] = p.used_before;
+      if (unknown)
+        record_unsure[p.record] = 1;
+    end
+    if (p.changed_line && last_change.exists(p.addr) && last_change[p.addr] == p.seq) begin
+      if (p.change_existed)
+        last_change[p.addr] = p.change_before;
+      else
+        last_change.delete(p.addr);
+    end
+    if (p.has_victim) begin
+      if (p.capacity_existed)
+        capacity_expected[p.victim_addr] = p.capacity_before;
+      else
+        capacity_expected.delete(p.victim_addr);
+    end
   endfunction
 
   int undecided [$];
