@@ -380,7 +380,10 @@ module merge_path
                         & (record_gen[fill_record] == fill_gen);
   assign record_alloc = in_valid & notice;
   assign line_written = in_valid & ~flush & is_write & (full | (hit & ~unc));
-  assign fill_used    = in_valid & ~flush & is_fill;
+  // Only the FILL that its record was handed out for may use it up. A stale
+  // FILL naming a record since given to another line leaves it live.
+  assign fill_used    = in_valid & ~flush & is_fill & record_match[fill_record]
+                        & (record_gen[fill_record] == fill_gen);
   assign record_clear = ({RECORD_N{line_written}} & record_match)
                         | ({RECORD_N{fill_used}} & (RECORD_N'(1) << fill_record));
 
