@@ -344,10 +344,9 @@ FILL X, then FILL X with the same record       the first decides and clears it, 
 FILL X with a record overwritten by 16 newer   dropped.
 notices
 FILL X naming an earlier hand-out of a record  dropped, because the generation differs. The
-now live for X again                           record's live bit is cleared, so the FILL of
-                                               the newer notice is dropped as well.
-FILL X naming a record now live for another    dropped. The live bit is cleared as above.
-line
+now live for X again                           record stays live for the newer notice's FILL.
+FILL X naming a record now live for another    dropped. The record stays live for its own
+line                                           line's FILL.
 FILL X in flight across 256 further notices    may install if its record is live for X with
                                                the same generation. The capacity side must
                                                prevent this (Integration notes, section 5).

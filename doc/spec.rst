@@ -202,10 +202,10 @@ generation. The rules are listed below.
 * A FILL installs (line absent) only if record r is live, holds the FILL's
   line address and has generation g. Otherwise it is dropped like a FILL to a
   present line, and the unit is written back unchanged.
-* Every FILL decided at the merge stage clears the live bit of record r,
-  whether it matched or not. A stale FILL can therefore cost a newer FILL of
-  the same record its install. This loses no data, because a later READ of
-  the line simply misses again.
+* A FILL that matches record r (live, same line, same generation) clears its
+  live bit, whether it installs or finds the line present. A FILL that does
+  not match leaves the record as it was, so a stale FILL cannot cost the
+  record's own FILL its install.
 * A FILL dropped by ``noc_rst_n`` has not used its record, and the record
   stays as it was. This holds both for a FILL still queued and for one whose
   read had issued and whose unit is written back as read.
@@ -850,10 +850,11 @@ writer had to decide where this specification was silent, are listed below.
   capacity side answers a WMISS with a FILL and repeats the write, because a
   write-around could be overwritten by an older FILL whose record is still
   live.
-* A FILL decided at the merge stage clears the record that it names even
-  when it does not match it, which is simpler than a clear on a match only and
-  never adds an install. The request model does the same. A FILL dropped by
-  ``noc_rst_n`` changes no record, in the block and in the model.
+* Only a FILL that matches its record clears it. A first version cleared the
+  named record on any FILL, and the random bench runs (seeds 5, 6 and 7)
+  showed a stale FILL costing the right FILL its install. The request model
+  clears on a match only. A FILL dropped by ``noc_rst_n`` changes no record,
+  in the block and in the model.
 * A VICTIM sent again after ``noc_rst_n`` repeats a write that capacity memory
   may already hold. The repeats come in the original order, so the last write
   of each line is the newest.

@@ -510,6 +510,7 @@ begin
     endif;
   case FILL:
     if recs[a.rec].live & recs[a.rec].line = a.line & (RECORD_GEN -> recs[a.rec].gen = a.gen) then
+      recs[a.rec].live := false;
       if !hit then
         if a.val != ref[a.line] then
           error "FILL installs old data";
@@ -517,10 +518,6 @@ begin
         evict_and_install(a.line, a.val, false);
       endif;
     endif;
-
-    -- The merge stage clears the named record even for a FILL that does not
-    -- match it, so a stale FILL can cost a newer one its install.
-    recs[a.rec].live := false;
   endswitch;
   if a.op != READ then
     credit := false;
