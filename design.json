@@ -82,7 +82,8 @@
       "+test=reset_ctl",
       "+test=reset_noc",
       "+test=reset_both",
-      "+test=config"
+      "+test=config",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,6 +14,7 @@ module hbm_dcc_tb;
   logic scan_clk  = 1'b0;
   logic ctl_rst_n = 1'b0;
   logic noc_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
 
   real  period_a  = 1250.0;
   real  high_b    = 833.35;
@@ -98,7 +99,7 @@ module hbm_dcc_tb;
     .ctl_rst_n         (ctl_rst_n),
     .noc_rst_n         (noc_rst_n),
     .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_in           (16'h0000),
     .scan_out          (scan_out),
     .noc_req_valid     (noc_req_valid),
@@ -438,7 +439,8 @@ module hbm_dcc_tb;
     int total;
     wait_quiet();
     foreach (u_ref.current[unit])
-      u_ref.check_unit(unit, u_phy.u_dram.peek(unit), u_phy.u_dram.present(unit));
+      u_ref.check_unit(unit, u_phy.u_dram.peek(unit), u_phy.u_dram.present(unit),
+                       !flipped.exists(unit));
     if (u_phy.min_launch_gap < 1000.0)
       fail($sformatf("DFI launches %0.1f ps apart, shorter than two 500 ps phases",
                      u_phy.min_launch_gap));
@@ -783,7 +785,7 @@ module hbm_dcc_tb;
     int     act_before;
     int     pre_before;
     timing_a.t_refi = 16'hffff;
-    bring_up(0, 5, 5);
+    bring_up(0, 5, 6);
     write_units(5, 5, 24'h00c0de);
     act_before = u_phy.u_dram.count_act;
     pre_before = u_phy.u_dram.count_pre;
@@ -814,6 +816,8 @@ module hbm_dcc_tb;
         end
       $display("stream: %0d gaps between reads longer than 2 cycles, %0d cycles lost;%s",
                late, lost, where);
+      if (late != 0)
+        fail($sformatf("row-hit stream below one unit every 2 cycles:%s", where));
     end
     if (u_phy.beats != 512)
       fail($sformatf("stream returned %0d beats, expected 512", u_phy.beats));
@@ -822,6 +826,57 @@ module hbm_dcc_tb;
                      u_phy.u_dram.count_act - act_before, u_phy.u_dram.count_pre - pre_before));
     figure = real'(u_phy.last_beat - u_phy.first_beat + 1) / 256.0;
     $display("FIGURE stream_cycles_per_line %0.3f", figure);
+    miss_latency();
+  endtask
+
+  // Two row misses in a row to each bank: every PRE after the same delay in every bank
+  task automatic miss_latency();
+    int    arrival [2];
+    int    fastest [2] = '{1 << 30, 1 << 30};
+    int    slowest [2] = '{0, 0};
+    string listing = "";
+    for (int pass = 0; pass < bound_4; pass++)
+      for (int bank = 0; bank < bound_16; bank++) begin
+        longint start;
+        longint first_act = -1;
+        int     pres = 0;
+        arrival = '{-1, -1};
+        u_noc.first_accept_cycle = -1;
+        u_phy.u_dram.command_log.delete();
+        u_phy.u_dram.log_enable = 1;
+        write_full(line(24'h00c0de + pass, 6, bank, pass), random_line());
+        write_full(line(24'h00c0de + pass, 5, bank, pass), random_line());
+        while (u_noc.first_accept_cycle < 0)
+          @(posedge noc_clk);
+        start = u_phy.cycle;
+        wait_quiet();
+        u_phy.u_dram.log_enable = 0;
+
+        // First PRE from the arrival, second PRE from the first ACT
+        foreach (u_phy.u_dram.command_log[i])
+          if (u_phy.u_dram.command_log[i].bank == bank) begin
+            if (u_phy.u_dram.command_log[i].kind == {1'b0, ROW_ACT} && first_act < 0)
+              first_act = u_phy.u_dram.command_log[i].cycle;
+            if (u_phy.u_dram.command_log[i].kind == {1'b0, ROW_PRE} && pres < 2) begin
+              arrival[pres] = int'(u_phy.u_dram.command_log[i].cycle - (pres == 0 ? start : first_act));
+              pres++;
+            end
+          end
+        if (pres < 2 || first_act < 0)
+          fail($sformatf("two row misses in bank %0d issued %0d PRE", bank, pres));
+        for (int k = 0; k < 2; k++) begin
+          if (arrival[k] < fastest[k])
+            fastest[k] = arrival[k];
+          if (arrival[k] > slowest[k])
+            slowest[k] = arrival[k];
+        end
+        listing = {listing, $sformatf(" %0d/%0d", arrival[0], arrival[1])};
+      end
+    $display("row miss PRE from arrival / second PRE from first ACT, cycles:%s", listing);
+    for (int k = 0; k < 2; k++)
+      if (slowest[k] > fastest[k] + 6)
+        fail($sformatf("%s PRE delayed in some bank: %0d to %0d cycles", k == 0 ? "first" : "second",
+                       fastest[k], slowest[k]));
   endtask
 
   task automatic test_random(bit ecc);
@@ -1062,6 +1117,80 @@ module hbm_dcc_tb;
     victim_install_reset(9, 1);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Test mode: every flop on scan_clk
+  // --------------------------------------------------------------------------
+  real last_rise_scan = -1.0;
+  bit  scan_checking  = 0;
+  int  scan_dfi_changes;
+  int  scan_noc_changes;
+
+  always @(posedge scan_clk)
+    last_rise_scan = $realtime;
+
+  always @(dfi_row_valid or dfi_row_cmd or dfi_row_bank or dfi_row_addr or dfi_col_valid or
+           dfi_col_cmd or dfi_col_bank or dfi_col_addr or dfi_rddata_en or dfi_wrdata_en or
+           dfi_wrdata or dfi_init_start or dfi_frequency)
+    if (scan_checking) begin
+      scan_dfi_changes++;
+      if ($realtime != last_rise_scan)
+        fail($sformatf("DFI output changed in test mode %0.1f ps after the scan_clk edge",
+                       $realtime - last_rise_scan));
+    end
+
+  always @(noc_req_ready or noc_rsp_valid or noc_rsp_last or noc_rsp_type or noc_rsp_id or
+           noc_rsp_addr or noc_rsp_data)
+    if (scan_checking) begin
+      scan_noc_changes++;
+      if ($realtime != last_rise_scan)
+        fail($sformatf("NoC output changed in test mode %0.1f ps after the scan_clk edge",
+                       $realtime - last_rise_scan));
+    end
+
+  // Misses queued at the egress and reads in flight, then scan_mode with scan_en low
+  task automatic test_scan();
+    int prior_errors;
+    int entry_errors;
+    bring_up(0, 1, 1);
+    u_noc.hold_ready_low = 1;
+    for (int bank = 0; bank < bound_16; bank++)
+      read(line(24'h5ca000, 1, bank, 0));
+    wait_sent();
+    noc_cycles(2000);
+    for (int bank = 0; bank < bound_16; bank++)
+      read(line(24'h5ca001, 1, bank, 1));
+    wait_sent();
+    prior_errors = bench_errors + u_ref.errors + u_phy.errors + u_phy.u_dram.errors + u_noc.errors;
+    entry_errors = bench_errors;
+
+    // Switch while hbm_a, noc_clk and scan_clk are all low, so no clock sees an extra edge
+    @(negedge scan_clk);
+    while (hbm_a !== 1'b0 || noc_clk !== 1'b0)
+      #10;
+    u_phy.scan_hold      = 1;
+    u_noc.passive        = 1;
+    u_noc.stall_percent  = 0;
+    u_noc.gap_percent    = 0;
+    u_noc.hold_ready_low = 0;
+    scan_mode            = 1'b1;
+    scan_dfi_changes     = 0;
+    scan_noc_changes     = 0;
+    scan_checking        = 1;
+    #2000000;
+    scan_checking = 0;
+    $display("scan: %0d DFI and %0d NoC output changes in test mode", scan_dfi_changes,
+             scan_noc_changes);
+    if (scan_dfi_changes == 0 || scan_noc_changes == 0)
+      fail("no DFI or NoC activity in test mode to check");
+    $display("summary: test %s seed %0d, %0d requests before test mode", test_name, seed,
+             u_noc.request_flits);
+    if (prior_errors + bench_errors - entry_errors != 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
   // Three READs queued behind a long tWTR; arrival 0: r1 r2 r3, 1: r1 r3 r2, 2: row-hit bound
   task automatic pick_order(int arrival);
     logic [45:0] r1 = line(24'h131313, 2, 0, 1);
@@ -1141,6 +1270,7 @@ module hbm_dcc_tb;
       "reset_noc":   test_reset(0, 1);
       "reset_both":  test_reset(1, 1);
       "config":      test_config();
+      "scan":        test_scan();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

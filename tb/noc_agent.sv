@@ -54,6 +54,7 @@ module noc_agent
   int     gap_percent;
   int     stall_percent;
   bit     hold_ready_low;
+  bit     passive;
   int     errors;
   longint cycle;
 
@@ -87,6 +88,7 @@ module noc_agent
     gap_percent     = 0;
     stall_percent   = 0;
     hold_ready_low  = 0;
+    passive         = 0;
     errors          = 0;
     cycle           = 0;
     ready_rise_cycle   = -1;
@@ -138,8 +140,10 @@ module noc_agent
       drive_request();
       drive_ready();
       #(period - 200.0);
-      sample_request();
-      sample_response();
+      if (!passive) begin
+        sample_request();
+        sample_response();
+      end
     end
   end
 

@@ -38,6 +38,7 @@ module phy_model
   bit      supports_a;
   bit      supports_b;
   bit      init_allowed;
+  bit      scan_hold;
   real     period_a;
   real     period_b;
   real     high_a;
@@ -97,6 +98,7 @@ module phy_model
     supports_a     = 1;
     supports_b     = 1;
     init_allowed   = 0;
+    scan_hold      = 0;
     period_a       = 1250.0;
     period_b       = 1666.7;
     high_a         = 625.0;
@@ -147,7 +149,7 @@ module phy_model
     now    = $realtime;
     from_a = (now == last_rise_a);
     from_b = (now == last_rise_b);
-    if (now > 0.0) begin
+    if (now > 0.0 && !scan_hold) begin
       if (!from_a && !from_b)
         fail($sformatf("DFI output changed at %0.3f ps, on no clock edge", now));
       else if (!any_clock && (on_b ? !from_b : !from_a))
@@ -188,9 +190,11 @@ module phy_model
       period = use_b ? period_b : period_a;
       cycle++;
       #100;
-      drive_outputs();
+      if (!scan_hold)
+        drive_outputs();
       #(period - 200.0);
-      sample_inputs();
+      if (!scan_hold)
+        sample_inputs();
     end
   end
 

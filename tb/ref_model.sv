@@ -737,7 +737,8 @@ module ref_model
   // --------------------------------------------------------------------------
   // Final check of one unit against the DRAM contents
   // --------------------------------------------------------------------------
-  function automatic void check_unit(int unit, logic [UNIT_BITS-1:0] raw, bit present);
+  function automatic void check_unit(int unit, logic [UNIT_BITS-1:0] raw, bit present,
+                                     bit exact = 0);
     unit_t expect_state;
     unit_t seen;
     logic [25:0] meta;
@@ -758,7 +759,8 @@ module ref_model
       return;
     end
     decode_unit(raw, meta, data, status);
-    if (status == 0 && raw != encode_unit({expect_state.dirty, expect_state.valid,
+    // A unit the bench never flipped must hold the exact encoding, corrected or not
+    if ((status == 0 || (exact && !expect_state.bad)) && raw != encode_unit({expect_state.dirty, expect_state.valid,
                                            expect_state.tag}, expect_state.data))
       fail($sformatf("unit %h not in the line format", unit));
   endfunction
