@@ -327,6 +327,12 @@ that bank, and a PREA or REF waits until no bank has the flag. Without it, a
 refresh or a row miss could close the row between the read and the write-back
 of a read-modify-write.
 
+The scheduler adds no delay of its own beyond the timing rules. A row-hit
+stream on an open row issues one RD every 2 ctl_clk cycles with no larger gap.
+A row miss to an idle bank takes the same pipeline delay in every bank, and a
+PRE that waits on tRAS, tWR or tRTP issues in the first cycle that the rule
+allows, in every bank alike.
+
 8.4 Refresh
 -----------
 
@@ -487,6 +493,11 @@ func_6400     ctl_clk from hbm_a at 800 MHz, noc_clk at 1 GHz
 func_4800     ctl_clk from hbm_b at 600 MHz, noc_clk at 1 GHz
 scan_shift    scan_clk at 100 MHz on every scan flop
 ============  ===================================================
+
+With ``scan_mode`` at 1 every register runs on ``scan_clk``, the reset
+synchronizers hold their resets released, and ``hbm_a``, ``hbm_b`` and
+``noc_clk`` have no effect. Every DFI and NoC output then changes only on a
+rising edge of ``scan_clk``.
 
 ``func_4800`` also serves the thermal-throttle state. ctl_clk is a generated
 clock on the mux output with ``hbm_a`` or ``hbm_b`` as master. Everything after
