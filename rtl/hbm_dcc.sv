@@ -145,6 +145,7 @@ module hbm_dcc
   logic egress_empty;
   logic freelist_rebuild;
   logic ctl_hold;
+  logic rsp_empty;
 
   reset_ctl u_reset_ctl (
     .clk            (ctl_clk),
@@ -198,7 +199,6 @@ module hbm_dcc
   logic [4:0] rsp_wfree;
   logic       rsp_pop;
   rsp_hdr_t   rsp_rdata;
-  logic       rsp_empty;
 
   logic               wslot_push;
   logic [WSLOT_W-1:0] wslot_wdata;
