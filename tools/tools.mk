@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk : command lines of synthesis, layout and equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Synthesis stops, as layout does, on anything that it would drop or guess,
+# a constraint that matches nothing among them. Allowed on purpose:
+#   GUESS-109  assertions of the RTL are not built into gates
+#   GUESS-211  a port without a delay; in the functional modes that is
+#              scan_clk, and the layout stages hold every other port to one
+SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_ALLOW        := GUESS-109,GUESS-211
+RUN_SYNTHESIS       = gatesyn --run-record $(RESULT_DIR)/synth.json --no-guess --allow $(SYNTH_ALLOW) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Every stage runs under the tool's run record, which stops on anything that
+# is dropped or guessed (a constraint that matches nothing among them) and
+# ends non-zero unless the stage's checks pass. The allowed messages are
+# accepted on purpose:
+#   STA-1140  the macros' single typical view is read for both corners
+#   STA-1122  the kit's fast SIMPLE library lacks some arcs of the slow one
+#   STA-1556  commands without a scene report the first of several
+LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_ALLOW        := STA-1140,STA-1122,STA-1556
+FLOORPLAN_CHECKS    := power_grid
+PLACE_CHECKS        := placement power_grid clocked timed
+
+# run_layout STAGE CHECKS
+run_layout = env STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
+  laypnr -threads $(THREADS) --run-record $(RESULT_DIR)/$(1).json --no-guess --allow $(LAYOUT_ALLOW) \
+  -exit tools/layout_stage.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_TOOL_VERSION := $(shell eqcheck --version 2>/dev/null)
+RUN_EQUIVALENCE     = tools/equivalence.sh
