@@ -1,0 +1,185 @@
+# ============================================================================
+# Makefile : hbm_dcc implementation flow
+# ============================================================================
+
+DESIGN           := hbm_dcc
+BANK_QUEUE_DEPTH ?= 3
+THREADS          ?= 8
+CPUS             ?= 0-$(shell expr $(THREADS) - 1)
+
+RESULT_DIR   := build/$(DESIGN)
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  := /opt/signoff
+
+# Every tool run is pinned to the same CPUs that its thread count names.
+PIN := taskset -c $(CPUS)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_DIR      ?= constraints
+SDC_FILE     := $(SDC_DIR)/func_6400.sdc
+MODES        := func_6400 func_4800 scan_shift
+SDC_FILES    := $(sort $(wildcard $(SDC_DIR)/*.sdc))
+MACROS       := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+# SLVT is held back until timing asks for it (at most 28% of the cells).
+SYNTH_VT       := R L
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
+
+# ----------------------------------------------------------------------------
+# Floorplan settings
+# ----------------------------------------------------------------------------
+LAYOUT_VT         := $(SYNTH_VT)
+PLACE_SITE        := asap7sc7p5t
+CORE_UTILIZATION  := 53
+CORE_ASPECT       := 0.5510
+CORE_MARGIN       := 1.08
+DIE_WIDTH         ?=
+NORTH_BAND        := 40
+SOUTH_BAND        := 10
+NOC_PORT_BAND     := 5.4
+MACRO_PIN_CHANNEL := 6.0
+MACRO_HALO        := 1.0
+TAP_CELL          := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE      := 25
+
+# ----------------------------------------------------------------------------
+# Placement settings
+# ----------------------------------------------------------------------------
+PLACE_DENSITY     := 0.62
+CLOCK_CORNER_WIDTH    := 12
+CLOCK_CORNER_HEIGHT   := 8
+CLOCK_CORNER_DENSITY  := 50
+WRITER_REGION_WIDTH   := 20
+WRITER_REGION_DENSITY := 70
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+export DESIGN RESULT_DIR PLATFORM_DIR THREADS BANK_QUEUE_DEPTH RTL_FILES SDC_FILE SDC_DIR MODES MACROS
+export SYNTH_VT DONT_USE_CELLS LAYOUT_VT PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH
+export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  CLOCK_CORNER_WIDTH CLOCK_CORNER_HEIGHT CLOCK_CORNER_DENSITY WRITER_REGION_WIDTH WRITER_REGION_DENSITY
+export SDC_HELPER_DIR := $(SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stage depends on a stamp holding the sha256 of its input files and
+# settings, and the stamp is rewritten only when that sum changes.
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS   := $(BANK_QUEUE_DEPTH) $(SYNTH_VT) $(DONT_USE_CELLS) $(MACROS) $(SYNTH_ALLOW) $(SYNTH_TOOL_VERSION)
+LAYOUT_SCRIPTS   := flow/libraries.tcl tools/layout_stage.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(RESULT_DIR)/synth.v $(SDC_FILES) $(LAYOUT_SCRIPTS) \
+                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SETTINGS := $(LAYOUT_VT) $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) \
+                    $(DIE_WIDTH) $(NORTH_BAND) $(SOUTH_BAND) $(NOC_PORT_BAND) $(MACRO_PIN_CHANNEL) \
+                    $(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(LAYOUT_TOOL_VERSION)
+PLACE_INPUTS     := $(RESULT_DIR)/floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) \
+                    flow/place.tcl flow/regions.tcl flow/scan.tcl
+PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_CORNER_WIDTH) \
+                    $(CLOCK_CORNER_HEIGHT) $(CLOCK_CORNER_DENSITY) $(WRITER_REGION_WIDTH) $(WRITER_REGION_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
+                    $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+
+# stamp STAGE, FILES, SETTINGS
+define stamp
+$(RESULT_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place
+
+synth: $(RESULT_DIR)/synth.v
+floorplan: $(RESULT_DIR)/floorplan.odb
+place: $(RESULT_DIR)/placed.odb
+
+$(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.sha256
+	@rm -f $@
+	$(PIN) $(RUN_SYNTHESIS) > $(RESULT_DIR)/synth.log 2>&1 || { tail -40 $(RESULT_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|cells$$' $(RESULT_DIR)/synth.log | head -3
+
+$(RESULT_DIR)/floorplan.odb: $(RESULT_DIR)/floorplan.sha256
+	@rm -f $@
+	$(PIN) $(call run_layout,floorplan,$(FLOORPLAN_CHECKS)) > $(RESULT_DIR)/floorplan.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(outline|cells|scan)[ :]' $(RESULT_DIR)/floorplan.log
+
+$(RESULT_DIR)/placed.odb $(RESULT_DIR)/placed.def $(RESULT_DIR)/placed.v &: $(RESULT_DIR)/place.sha256
+	@rm -f $(RESULT_DIR)/placed.odb
+	$(PIN) $(call run_layout,place,$(PLACE_CHECKS)) > $(RESULT_DIR)/place.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/place.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/place.log
+
+# ----------------------------------------------------------------------------
+# Views and checks of the placed design
+# ----------------------------------------------------------------------------
+.PHONY: picture equivalence early floorplan-check floorplan-check-fails ci
+
+picture: $(RESULT_DIR)/placed.png
+
+$(RESULT_DIR)/placed.png: $(RESULT_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(RESULT_DIR)/picture.log; exit 1; }
+
+equivalence: $(RESULT_DIR)/placed.v $(RESULT_DIR)/synth.v
+	$(PIN) $(RUN_EQUIVALENCE)
+
+early: $(RESULT_DIR)/placed.def
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULT_DIR)/placed.def
+
+# Floorplan and scan targets held by the check
+MAX_UTILIZATION  := 70
+SCAN_CHAINS      := 16
+MAX_CHAIN_SPREAD := 1.25
+export MAX_UTILIZATION SCAN_CHAINS MAX_CHAIN_SPREAD
+
+run_check = env CHECK_DEF=$(RESULT_DIR)/placed.def CHECK_CASE=$(1) \
+  openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+
+floorplan-check: $(RESULT_DIR)/placed.def
+	$(PIN) $(call run_check,) > $(RESULT_DIR)/floorplan_check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) |^floorplan check' $(RESULT_DIR)/floorplan_check.log; exit $$status
+
+# The kept bad case must fail the check on the macro and the notch; this
+# target passes only if it does.
+floorplan-check-fails: $(RESULT_DIR)/placed.def
+	! $(PIN) $(call run_check,tests/cases/bad_floorplan.tcl) > $(RESULT_DIR)/floorplan_check_bad.log 2>&1
+	grep -E '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log
+	@test $$(grep -cE '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 2
+
+ci:
+	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+ifneq ($(wildcard model/Makefile.inc),)
+include model/Makefile.inc
+else
+.PHONY: model
+model:
+	@echo "model/Makefile.inc is missing, so there are no models to run"; exit 1
+endif
