@@ -136,7 +136,7 @@ $(RESULT_DIR)/placed.odb $(RESULT_DIR)/placed.def $(RESULT_DIR)/placed.v &: $(RE
 # ----------------------------------------------------------------------------
 # Views and checks of the placed design
 # ----------------------------------------------------------------------------
-.PHONY: picture equivalence early floorplan-check floorplan-check-fails ci
+.PHONY: picture equivalence early floorplan-check floorplan-check-fails check
 
 picture: $(RESULT_DIR)/placed.png
 
@@ -170,8 +170,8 @@ floorplan-check-fails: $(RESULT_DIR)/placed.def
 	grep -E '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log
 	@test $$(grep -cE '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 2
 
-ci:
-	bash .ci/run
+check:
+	bash checks/ci.sh
 
 # ----------------------------------------------------------------------------
 # Protocol models

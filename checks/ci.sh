@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks of every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off: lock, design, testbench and mutants
+# ----------------------------------------------------------------------------
+step signoff_bench signoff run signoff/hbm_dcc.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# ----------------------------------------------------------------------------
+# Flow through global placement
+# ----------------------------------------------------------------------------
+# Each layout stage fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply.
+step place make place
+if [ -f build/hbm_dcc/placed.def ]; then
+  step equivalence make equivalence
+  step early make early
+  step floorplan_check make floorplan-check
+  step floorplan_check_fails make floorplan-check-fails
+else
+  for name in equivalence early floorplan_check floorplan_check_fails; do
+    echo "FAIL $name (no placed design)"
+    failed=$((failed + 1))
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
