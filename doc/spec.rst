@@ -317,7 +317,8 @@ whose bank has no row hit queued ahead of it.
 
 Each bank-queue entry carries an 8-bit arrival stamp, and the oldest-first pick
 compares the stamps of the 16 bank candidates. A request can be passed by at
-most 8 younger row hits to its bank, after which the bank serves it next. This
+most 8 younger row hits to its bank, after which the bank serves it next.
+While younger hits stay queued, it is passed by exactly 8. This
 bound keeps every request from waiting without limit and keeps the live stamps
 within half of the 8-bit range of each other.
 

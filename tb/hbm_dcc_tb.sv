@@ -893,6 +893,14 @@ module hbm_dcc_tb;
     merge_under_stall(1, 24'h5a5a5, 80, 2000);
     u_noc.stall_percent = 50;
     merge_under_stall(1, 24'h5a5a5, 40, 1000);
+
+    // Response buffer and victim buffer full behind stalled responses, then drained
+    u_noc.hold_ready_low = 1;
+    for (int i = 0; i < bound_96 + bound_48; i++)
+      write_full(line(24'h6b6b6, 1, i % 16, i / 16), random_line());
+    noc_cycles(4000);
+    u_noc.hold_ready_low = 0;
+    wait_quiet();
   endtask
 
   task automatic test_rate_switch();
@@ -1063,7 +1071,14 @@ module hbm_dcc_tb;
     // Finding 13: both arrival orders, and the row-hit bound
     step("Finding 13: both arrival orders, and the row-hit bound");
     for (int arrival = 0; arrival < bound_3; arrival++)
-      pick_order(arrival);
+      pick_order(arrival, 0);
+    for (int bank = 1; bank < bound_16; bank++)
+      pick_order(2, bank);
+
+    // Arrival stamps wrap while one request waits out a long tRCD
+    step("Arrival stamps wrap while one request waits out a long tRCD");
+    for (int round = 0; round < bound_4; round++)
+      stamp_wrap(round);
 
     // Late FILL over a newer, already evicted write
     step("Late FILL over a newer, already evicted write");
@@ -1192,11 +1207,11 @@ module hbm_dcc_tb;
   endtask
 
   // Three READs queued behind a long tWTR; arrival 0: r1 r2 r3, 1: r1 r3 r2, 2: row-hit bound
-  task automatic pick_order(int arrival);
-    logic [45:0] r1 = line(24'h131313, 2, 0, 1);
-    logic [45:0] r2 = line(24'h131313, 2, 0, 2);
+  task automatic pick_order(int arrival, int bank);
+    logic [45:0] r1 = line(24'h131313, 2, bank, 1);
+    logic [45:0] r2 = line(24'h131313, 2, bank, 2);
     logic [45:0] r3 = line(24'h131313, 2, 5, 3);
-    logic [45:0] miss = line(24'h131313, 1, 0, 4);
+    logic [45:0] miss = line(24'h131313, 1, bank, 4);
     timing_t slow = timing_b;
     int rd_units [$];
     int passed;
@@ -1224,7 +1239,7 @@ module hbm_dcc_tb;
       read(r1);
       read(miss);
       for (int slot = 5; slot < bound_16; slot++)
-        read(line(24'h131313, 2, 0, slot));
+        read(line(24'h131313, 2, bank, slot));
     end
     wait_quiet();
     u_phy.u_dram.log_enable = 0;
@@ -1233,7 +1248,7 @@ module hbm_dcc_tb;
         rd_units.push_back({u_phy.u_dram.command_log[i].row, u_phy.u_dram.command_log[i].bank,
                             u_phy.u_dram.command_log[i].col});
       else if (arrival == 2 && u_phy.u_dram.command_log[i].kind == {1'b0, ROW_PRE} &&
-               u_phy.u_dram.command_log[i].bank == 0)
+               u_phy.u_dram.command_log[i].bank == bank)
         rd_units.push_back(-1);
     if (arrival < 2) begin
       int expect_second = arrival == 0 ? int'(r2[21:0]) : int'(r3[21:0]);
@@ -1248,13 +1263,68 @@ module hbm_dcc_tb;
         if (rd_units[i] != int'(r1[21:0]))
           passed++;
       end
-      if (passed > 8)
-        fail($sformatf("row miss passed by %0d younger row hits", passed));
+      // Eleven younger hits stay queued, so the miss waits for exactly the bound
+      if (passed != 8)
+        fail($sformatf("row miss in bank %0d passed by %0d younger row hits, expected 8",
+                       bank, passed));
     end
     config_write(CFG_TIMING_B1, timing_word(timing_b, 1));
     wait_sent();
     noc_cycles(300);
     u_phy.u_dram.timing[1] = timing_b;
+  endtask
+
+  // One row miss in bank 7 waits out a long tRCD while 191 row hits in the other banks
+  // arrive, so later stamps pass the half range. Every round adds 192 stamps, so four
+  // rounds start the miss in each quarter.
+  task automatic stamp_wrap(int round);
+    logic [45:0] miss = line(24'h171717, round % 2, 7, round);
+    timing_t slow = timing_b;
+    longint  last_act = -1;
+    longint  miss_rd = -1;
+    int      sent = 0;
+    slow.t_rcd = 250;
+    if (round == 0) begin
+      for (int bank = 0; bank < bound_16; bank++)
+        read(line(24'h171717, 2, bank, 0));
+      wait_quiet();
+      config_write(CFG_TIMING_B0, timing_word(slow, 0));
+      wait_sent();
+
+      // The DRAM model takes the new tRCD only after the last ACT under the old one has aged
+      noc_cycles(600);
+      u_phy.u_dram.timing[1] = slow;
+    end
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    read(miss);
+    for (int bank = 0; bank < bound_16; bank++)
+      for (int slot = 0; slot < bound_16; slot++)
+        if (bank != 7 && sent < 191) begin
+          read(line(24'h181818 + round, 2, bank, slot));
+          sent++;
+        end
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+    foreach (u_phy.u_dram.command_log[i])
+      if (u_phy.u_dram.command_log[i].bank == 7 && miss_rd < 0) begin
+        if (u_phy.u_dram.command_log[i].kind == {1'b0, ROW_ACT})
+          last_act = u_phy.u_dram.command_log[i].cycle;
+        if (u_phy.u_dram.command_log[i].kind == 4'd8)
+          miss_rd = u_phy.u_dram.command_log[i].cycle;
+      end
+    $display("stamp wrap round %0d: bank 7 ACT at %0d, RD at %0d", round, last_act, miss_rd);
+
+    // The oldest row hit goes first, so only the pick pipeline may add to tRCD
+    if (last_act < 0 || miss_rd < 0 || miss_rd - last_act > slow.t_rcd + 6)
+      fail($sformatf("oldest request in bank 7 read %0d cycles after its ACT, tRCD is %0d",
+                     miss_rd - last_act, slow.t_rcd));
+    if (round == 3) begin
+      config_write(CFG_TIMING_B0, timing_word(timing_b, 0));
+      wait_sent();
+      noc_cycles(300);
+      u_phy.u_dram.timing[1] = timing_b;
+    end
   endtask
 
   initial begin
