@@ -170,6 +170,36 @@ floorplan-check-fails: $(RESULT_DIR)/placed.def
 	grep -E '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log
 	@test $$(grep -cE '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 2
 
+# ----------------------------------------------------------------------------
+# Four-state reset simulation and SLVT share
+# ----------------------------------------------------------------------------
+.PHONY: fourstate fourstate-fails slvt-check slvt-check-fails
+
+FOURSTATE_DIR := $(RESULT_DIR)/fourstate
+
+fourstate:
+	$(PIN) tools/fourstate.sh $(FOURSTATE_DIR)
+
+# The kept bad case leaves dfi_rddata_en undriven. This target passes only if
+# the simulation fails and reports that output as unknown.
+fourstate-fails:
+	! $(PIN) tools/fourstate.sh $(FOURSTATE_DIR)_bad tests/cases/fourstate_open_output.sed
+	grep -m1 'unknown dfi_rddata_en' $(FOURSTATE_DIR)_bad/fourstate.log
+
+# The netlist of the latest stage that has one is checked.
+MAX_SLVT_PERCENT := 28
+SLVT_NETLIST      = $(firstword $(wildcard $(RESULT_DIR)/final.v $(RESULT_DIR)/placed.v $(RESULT_DIR)/synth.v) $(RESULT_DIR)/placed.v)
+
+run_slvt = python3 checks/slvt_share.py $(1) --max-percent $(MAX_SLVT_PERCENT) --macros "$(MACROS)"
+
+slvt-check:
+	$(call run_slvt,$(SLVT_NETLIST))
+
+slvt-check-fails:
+	@mkdir -p $(RESULT_DIR)
+	! $(call run_slvt,tests/cases/slvt_heavy.v) > $(RESULT_DIR)/slvt_check_bad.log 2>&1
+	grep '^FAIL slvt share' $(RESULT_DIR)/slvt_check_bad.log
+
 check:
 	bash checks/ci.sh
 

@@ -44,5 +44,13 @@ else
   done
 fi
 
+# ----------------------------------------------------------------------------
+# Four-state reset simulation and SLVT share
+# ----------------------------------------------------------------------------
+step fourstate make fourstate
+step fourstate_fails make fourstate-fails
+step slvt_check make slvt-check
+step slvt_check_fails make slvt-check-fails
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
