@@ -26,12 +26,29 @@ RUN_SYNTHESIS       = gatesyn --run-record $(RESULT_DIR)/synth.json --no-guess -
 #   STA-1556  commands without a scene report the first of several
 LAYOUT_TOOL_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_ALLOW        := STA-1140,STA-1122,STA-1556
+# The stages after the clock tree read the constraints a second time, so that
+# port budgets count from the tree's mean arrival. An output delay that this
+# second reading ousts is set again by the same file:
+#   STA-9738  an output delay given without -add_delay replaces another clock's
+TREE_ALLOW          := $(LAYOUT_ALLOW),STA-9738
+# The technology LEF's minimum and maximum density rules on M5 and the pad
+# layer are held by no routing step; the flow adds no metal fill, and the
+# sign-off decks judge density:
+#   DRT-9890  no step holds MINIMUMDENSITY or MAXIMUMDENSITY
+# The kit's technology LEF has no antenna rules, so the antenna check runs
+# but has nothing to hold the nets to, and it is not counted as a check:
+#   ANT-9700  the LEF has no antenna rule
+ROUTE_ALLOW         := $(TREE_ALLOW),DRT-9890,ANT-9700
+stage_allow          = $(if $(filter route final,$(1)),$(ROUTE_ALLOW),$(if $(filter cts,$(1)),$(TREE_ALLOW),$(LAYOUT_ALLOW)))
 FLOORPLAN_CHECKS    := power_grid
 PLACE_CHECKS        := placement power_grid clocked timed
+CTS_CHECKS          := placement power_grid clocked timed
+ROUTE_CHECKS        := placement power_grid clocked timed routed
+FINAL_CHECKS        := placement power_grid clocked timed routed route_violations
 
 # run_layout STAGE CHECKS
 run_layout = env STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
-  laypnr -threads $(THREADS) --run-record $(RESULT_DIR)/$(1).json --no-guess --allow $(LAYOUT_ALLOW) \
+  laypnr -threads $(THREADS) --run-record $(RESULT_DIR)/$(1).json --no-guess --allow $(call stage_allow,$(1)) \
   -exit tools/layout_stage.tcl
 
 # ----------------------------------------------------------------------------
