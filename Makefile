@@ -63,11 +63,38 @@ WRITER_REGION_DENSITY := 70
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
+# ----------------------------------------------------------------------------
+# Clock tree settings
+# ----------------------------------------------------------------------------
+CTS_WIRE_LAYER   := M5
+CTS_TRUNK_LAYERS := M6-M7
+CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS      := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW     := 70
+CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_LEG_GATE     := ICGx4_ASAP7_75t_L
+CTS_TEST_MUX     := AO22x2_ASAP7_75t_L
+CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_L
+SETUP_MARGIN     := 0
+HOLD_MARGIN      := 10
+
+# ----------------------------------------------------------------------------
+# Routing and finishing settings
+# ----------------------------------------------------------------------------
+ROUTE_ADJUSTMENT  := 0.10
+ROUTE_SLACK_FLOOR := 25
+ROUTE_TIME_LIMIT  := 2400
+FILL_CELLS        := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+GDS_ALLOW_EMPTY   := fake.*
+
 export DESIGN RESULT_DIR PLATFORM_DIR THREADS BANK_QUEUE_DEPTH RTL_FILES SDC_FILE SDC_DIR MODES MACROS
 export SYNTH_VT DONT_USE_CELLS LAYOUT_VT PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH
 export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_CORNER_WIDTH CLOCK_CORNER_HEIGHT CLOCK_CORNER_DENSITY WRITER_REGION_WIDTH WRITER_REGION_DENSITY
+export CTS_WIRE_LAYER CTS_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
+  CTS_MACRO_BUFFER CTS_LEG_GATE CTS_TEST_MUX CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENT ROUTE_SLACK_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 export SDC_HELPER_DIR := $(SIGNOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -89,6 +116,15 @@ PLACE_INPUTS     := $(RESULT_DIR)/floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) \
 PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_CORNER_WIDTH) \
                     $(CLOCK_CORNER_HEIGHT) $(CLOCK_CORNER_DENSITY) $(WRITER_REGION_WIDTH) $(WRITER_REGION_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
                     $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+CTS_INPUTS       := $(RESULT_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl
+CTS_SETTINGS     := $(MODES) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_TEST_MUX) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+                    $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
+                    $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+ROUTE_INPUTS     := $(RESULT_DIR)/cts.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl flow/pdn.tcl
+ROUTE_SETTINGS   := $(MODES) $(CTS_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+FINAL_INPUTS     := $(RESULT_DIR)/routed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/final.tcl
+FINAL_SETTINGS   := $(MODES) $(FILL_CELLS) $(THREADS) $(LAYOUT_TOOL_VERSION)
 
 # stamp STAGE, FILES, SETTINGS
 define stamp
@@ -101,6 +137,9 @@ endef
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
 
 .PHONY: FORCE
 FORCE:
@@ -110,11 +149,14 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 
 synth: $(RESULT_DIR)/synth.v
 floorplan: $(RESULT_DIR)/floorplan.odb
 place: $(RESULT_DIR)/placed.odb
+cts: $(RESULT_DIR)/cts.odb
+route: $(RESULT_DIR)/routed.odb
+final: $(RESULT_DIR)/final.gds
 
 $(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.sha256
 	@rm -f $@
@@ -132,6 +174,45 @@ $(RESULT_DIR)/placed.odb $(RESULT_DIR)/placed.def $(RESULT_DIR)/placed.v &: $(RE
 	$(PIN) $(call run_layout,place,$(PLACE_CHECKS)) > $(RESULT_DIR)/place.log 2>&1 \
 	  || { tail -40 $(RESULT_DIR)/place.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/place.log
+
+$(RESULT_DIR)/cts.odb $(RESULT_DIR)/cts.def &: $(RESULT_DIR)/cts.sha256
+	@rm -f $(RESULT_DIR)/cts.odb
+	$(PIN) $(call run_layout,cts,$(CTS_CHECKS)) > $(RESULT_DIR)/cts.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/cts.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/cts.log
+
+$(RESULT_DIR)/routed.odb $(RESULT_DIR)/routed.def &: $(RESULT_DIR)/route.sha256
+	@rm -f $(RESULT_DIR)/routed.odb
+	$(PIN) $(call run_layout,route,$(ROUTE_CHECKS)) > $(RESULT_DIR)/route.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/route.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/route.log
+
+$(RESULT_DIR)/final.odb $(RESULT_DIR)/final.def $(RESULT_DIR)/final.v &: $(RESULT_DIR)/final.sha256
+	@rm -f $(RESULT_DIR)/final.odb
+	$(PIN) $(call run_layout,final,$(FINAL_CHECKS)) > $(RESULT_DIR)/final.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/final.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/final.log
+
+# The GDS is merged by KLayout from the final DEF and the cells' own GDS, with
+# the layer map of the platform's technology file. The copy of that file names
+# every LEF by its full path, because KLayout reads the paths relative to the
+# DEF's folder and would otherwise drop the vias with a warning only. The
+# macros have no layout and stay empty cells.
+GDS_CELLS := $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt Makefile
+	sed -e 's|<lef-files>.*</lef-files>||g' \
+	    -e 's|</lefdef>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)</lefdef>|' $< > $@
+
+$(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PIN) klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(RESULT_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(RESULT_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(RESULT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(RESULT_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Views and checks of the placed design

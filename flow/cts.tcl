@@ -1,0 +1,259 @@
+# ============================================================================
+# cts.tcl : clock trees, port budgets and repair in every mode
+# ============================================================================
+
+source flow/libraries.tcl
+
+set result_dir $::env(RESULT_DIR)
+read_db $result_dir/placed.odb
+define_mode_scenes
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock mux by the PHY clock pins
+# ----------------------------------------------------------------------------
+# Placement pulls the clock mux towards the middle of its sinks, and each PHY
+# clock then crosses half the die before its leg gate. The mux, its legs and
+# the leg reset synchronizers are moved next to the hbm_a and hbm_b pins, so
+# that both legs stay short and alike and the tree starts from one trunk.
+set dbu [$block getDbUnitsPerMicron]
+set pin_x 0
+set pin_y 0
+foreach port {hbm_a hbm_b} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 4}]
+  set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 4}]
+}
+set mux_y [expr {$pin_y + round($::env(CORE_MARGIN) * $dbu) + 2 * round(0.27 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_clock_mux\.|u_leg_[ab]_reset_sync\.)} [$inst getName]]} continue
+  $inst setOrigin $pin_x $mux_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+puts [format "clock mux: %d cells moved to %.1f %.1f um" $moved [expr {$pin_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
+# Clock path cells
+# ----------------------------------------------------------------------------
+# The RTL instantiates the clock mux legs, the test clock muxes and the clock
+# gates at their smallest size. They are given the drive of the tree and the
+# low threshold before it is built, because the legs and the muxes lie in
+# every path from the PHY pins and the insertion budget has no room for them.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[string match {u_clock_mux.u_icg_?} $name]} {
+    set new_master $::env(CTS_LEG_GATE)
+  } elseif {[string match {u_*clock_mux.u_scan_mux} $name]} {
+    set new_master $::env(CTS_TEST_MUX)
+  } elseif {[string match ICG* $master_name]} {
+    set new_master $::env(CTS_CLOCK_GATE)
+  } else {
+    continue
+  }
+  $inst swapMaster [$db findMaster $new_master]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the registers, and the hold buffers at the macro inputs then multiply. The
+# macro clock pins are taken off their root nets here and hung on the
+# register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set root_driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set root_driver $other }
+    }
+    lappend macro_clocks [list $iterm $root_driver]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Clock wires are priced as the M5 that they are routed on, not as the
+# platform's average signal wire.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Trunks, the clock nets that reach no register, go on the wide M6 and M7,
+# which have about 60% of the resistance of M5, to keep the insertion delay
+# from the PHY pins within its budget. Leaf nets keep to the signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# The tree is walked from the root net down through buffers only, so that no
+# macro lands behind a clock gate.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc ungated_tree {root_net} {
+  set nets {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        incr registers
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+    if {$net ne $root_net} { lappend nets [list $net [expr {$registers > 0}]] }
+  }
+  return $nets
+}
+
+# A macro pin gets a buffer of its own beside it, driven from the branch net
+# nearest to it, so that it sits at the level of the register leaves. A leaf
+# net stretched out to a macro pin would clock it far later than the
+# registers next to it.
+proc branch_nets {tree} {
+  foreach entry $tree {
+    lassign $entry net is_leaf
+    if {$is_leaf} { set leaf([$net getName]) 1 }
+  }
+  set branches {}
+  foreach entry $tree {
+    lassign $entry net is_leaf
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [info exists leaf([$output getName])]} {
+        lappend branches $net
+        break
+      }
+    }
+  }
+  return $branches
+}
+
+set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set count 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root_driver
+  set root_net [$root_driver getNet]
+  if {![info exists branches_of($root_net)]} {
+    set branches_of($root_net) [branch_nets [ungated_tree $root_net]]
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach net $branches_of($root_net) {
+    foreach other [$net getITerms] {
+      if {[string match clkmacro_* [[$other getInst] getName]]} continue
+      lassign [[$other getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts.tcl: no ungated branch below [[$root_driver getInst] getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # The buffer stands just outside the macro's halo on the pin's side.
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $offset - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkmacro_$count]
+  set output [odb::dbNet_create $block clkmacro_net_$count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setOrigin $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clock %s/%s from %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr count
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+# The constraints are read again with the tree in place, so that every port
+# budget counts from the mean clock arrival at the port registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Repair in every mode and corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+foreach mode $::env(MODES) {
+  foreach corner {slow fast} {
+    set scene ${mode}_$corner
+    puts "==== scene $scene"
+    report_checks -scenes $scene -path_delay max -format slack_only
+    report_checks -scenes $scene -path_delay min -format slack_only
+    report_clock_latency -scenes $scene
+    report_clock_skew -scenes $scene
+    report_clock_skew -hold -scenes $scene
+  }
+}
+foreach group {ctl_clk noc_clk} {
+  report_checks -scenes [lindex $::env(MODES) 0]_slow -path_delay max -path_group $group -fields {slew cap fanout}
+}
+report_checks -path_delay min -fields {slew cap fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db  $result_dir/cts.odb
+write_def $result_dir/cts.def

@@ -1,0 +1,152 @@
+# ============================================================================
+# route.tcl : global route, repair and detailed route
+# ============================================================================
+
+source flow/libraries.tcl
+
+set result_dir $::env(RESULT_DIR)
+read_db $result_dir/cts.odb
+define_mode_scenes
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Macro pins on the routing tracks
+# ----------------------------------------------------------------------------
+# The macros were placed on a 0.27 um grid, which leaves their M4 pins between
+# the horizontal M4 tracks, and the router then finds no way into them. Each
+# macro is moved by at most half a track pitch so that its pins lie on M4
+# tracks. Its west edge is also set 18 nm west of an M5 track, where the
+# first routes left no violation at the pins beside the grid's M5 straps.
+# The power grid is then built again over the moved macros.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch  [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set m5_offset [expr {round(0.018 * [$block getDbUnitsPerMicron])}]
+
+proc nearest_shift {value pitch} {
+  set offset [expr {$value % $pitch}]
+  return [expr {$offset * 2 > $pitch ? $pitch - $offset : -$offset}]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    break
+  }
+  set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set shift_y [nearest_shift [expr {$centre - $m4_origin}] $m4_pitch]
+  set shift_x [nearest_shift [expr {[[$inst getBBox] xMin] + $m5_offset - $m5_origin}] $m5_pitch]
+  if {$shift_x == 0 && $shift_y == 0} continue
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %s moved by %+d %+d nm onto the routing tracks" [$inst getName] $shift_x $shift_y]
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+pdngen -ripup
+pdngen -reset
+source flow/pdn.tcl
+
+# Port budgets count from the mean arrival of the built tree.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
+
+proc report_scenes {} {
+  foreach mode $::env(MODES) {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts [format "scene %-18s setup %9.2f  hold %9.2f" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Routing stops here if any global cell stays over capacity.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $result_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "==== global route"
+report_scenes
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "==== repaired on global routes"
+report_scenes
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Detailed routing starts only where setup is nearly met, because the late
+# steps close a few percent of the period at most.
+set slack_floor [expr {-$::env(ROUTE_SLACK_FLOOR)}]
+if {[worst_slack -max] < $slack_floor} {
+  error "route.tcl: setup slack [worst_slack -max] on global routes is below $slack_floor, so detailed routing is not started"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $result_dir/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+check_antennas -report_file $result_dir/antennas.rpt
+detailed_route -check_only -output_drc $result_dir/route_drc.rpt
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db  $result_dir/routed.odb
+write_def $result_dir/routed.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts "==== extracted"
+report_scenes
+foreach mode $::env(MODES) {
+  foreach corner {slow fast} {
+    set scene ${mode}_$corner
+    puts "==== scene $scene"
+    report_checks -scenes $scene -path_delay max -format slack_only
+    report_checks -scenes $scene -path_delay min -format slack_only
+    report_clock_latency -scenes $scene
+    report_clock_skew -scenes $scene
+  }
+}
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
