@@ -326,8 +326,9 @@ module merge_path
   // A FILL installs only while the record named in its id[3:0] is live,
   // holds its line and still has the generation in id[7:4], so a FILL that
   // returns after a newer write of the line is dropped, also when its record
-  // has since been handed to the same line again. Records change at the end of the merge cycle, and the next
-  // burst reaches the merge stage two cycles later at the earliest.
+  // has since been handed to the same line again. Records change at the end
+  // of the merge cycle, and the next burst reaches the merge stage two cycles
+  // later at the earliest.
   logic [RECORD_N-1:0] record_live;
   logic [RECORD_N-1:0] record_match;
   logic [RECORD_N-1:0] record_clear;
@@ -340,6 +341,7 @@ module merge_path
   logic                record_alloc;
   logic                line_written;
   logic                fill_used;
+  logic                fill_named;
 
   assign line_addr   = {info.tag, info.unit};
   assign fill_record = info.ids[RECORD_W-1:0];
@@ -376,14 +378,13 @@ module merge_path
     end
   end
 
-  assign fill_ok      = record_live[fill_record] & record_match[fill_record]
-                        & (record_gen[fill_record] == fill_gen);
+  assign fill_named   = record_match[fill_record] & (record_gen[fill_record] == fill_gen);
+  assign fill_ok      = record_live[fill_record] & fill_named;
   assign record_alloc = in_valid & notice;
   assign line_written = in_valid & ~flush & is_write & (full | (hit & ~unc));
   // Only the FILL that its record was handed out for may use it up. A stale
   // FILL naming a record since given to another line leaves it live.
-  assign fill_used    = in_valid & ~flush & is_fill & record_match[fill_record]
-                        & (record_gen[fill_record] == fill_gen);
+  assign fill_used    = in_valid & ~flush & is_fill & fill_named;
   assign record_clear = ({RECORD_N{line_written}} & record_match)
                         | ({RECORD_N{fill_used}} & (RECORD_N'(1) << fill_record));
 
