@@ -70,7 +70,7 @@ CTS_WIRE_LAYER   := M5
 CTS_TRUNK_LAYERS := M6-M7
 CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
 CTS_BUFFERS      := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW     := 70
+CTS_MAX_SKEW     := 40
 CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_LEG_GATE     := ICGx4_ASAP7_75t_L
 CTS_TEST_MUX     := AO22x2_ASAP7_75t_L
@@ -184,7 +184,7 @@ $(RESULT_DIR)/cts.odb $(RESULT_DIR)/cts.def &: $(RESULT_DIR)/cts.sha256
 $(RESULT_DIR)/routed.odb $(RESULT_DIR)/routed.def &: $(RESULT_DIR)/route.sha256
 	@rm -f $(RESULT_DIR)/routed.odb
 	$(PIN) $(call run_layout,route,$(ROUTE_CHECKS)) > $(RESULT_DIR)/route.log 2>&1 \
-	  || { tail -40 $(RESULT_DIR)/route.log; exit 1; }
+	  || { tail -40 $(RESULT_DIR)/route.log; cp -f $(RESULT_DIR)/routed.def $(RESULT_DIR)/routed_failed.def 2>/dev/null; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/route.log
 
 $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.def $(RESULT_DIR)/final.v &: $(RESULT_DIR)/final.sha256

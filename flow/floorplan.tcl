@@ -91,15 +91,39 @@ set port_band     $::env(NOC_PORT_BAND)
 set pin_channel   $::env(MACRO_PIN_CHANNEL)
 set macro_top     [expr {$top_edge - $port_band}]
 
+# Macro pins are 24 nm stubs on M4 at the macro's edge, centred 12 nm above
+# a multiple of 48 nm from the macro's origin. A macro therefore sits on a
+# multiple of the M4 pitch in y, so that every pin lies on an M4 track. In x
+# the pin edge is put 10 nm inside the nearest M5 track, on both sides alike:
+# a via dropped onto a pin from a track over the pin itself left M4 patches
+# against the ends of the macro's own supply stripes, 48 nm behind the edge.
+set m4_pitch   0.048
+set m5_pitch   0.048
+set m5_offset  0.012
+set pin_inset  0.010
+
 proc place_at {inst x y orient} {
+  global m4_pitch m5_pitch m5_offset pin_inset
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  if {$orient eq "MY"} {
+    set edge [expr {$x + $width}]
+    set track [expr {$m5_offset + ceil(($edge + $pin_inset - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    set x [expr {$track - $pin_inset - $width}]
+  } else {
+    set track [expr {$m5_offset + floor(($x - $pin_inset - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    set x [expr {$track + $pin_inset}]
+  }
+  set y [expr {round($y / $m4_pitch) * $m4_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # North row. Slices j and j+4 of the line data share the NoC data pins of
 # flit slice j, so they face each other across one pin channel: the west macro
-# is mirrored (pins east) and the east one is upright (pins west). The write
-# data row ends with the byte-enable macro, the response row with nothing.
+# is mirrored (pins east) and the east one is upright (pins west). The upright
+# one sits one M4 track higher, so that facing pins never share a track. The
+# write data row ends with the byte-enable macro, the response row with nothing.
 proc place_north_row {macros x_begin x_end top channel} {
   set units {}
   set half [expr {[llength $macros] / 2}]
@@ -119,16 +143,16 @@ proc place_north_row {macros x_begin x_end top channel} {
     set used [expr {$used + [llength $unit] * $macro_width + ([llength $unit] - 1) * $channel}]
   }
   set gap [expr {($x_end - $x_begin - $used) / [llength $units]}]
-  set y [expr {floor(($top - $macro_height) / 0.27) * 0.27}]
+  set y [expr {(floor(($top - $macro_height) / $::m4_pitch) - 1) * $::m4_pitch}]
   set x [expr {$x_begin + $gap / 2}]
   foreach unit $units {
     if {[llength $unit] == 2} {
-      place_at [lindex $unit 0] [expr {round($x / 0.054) * 0.054}] $y MY
+      place_at [lindex $unit 0] $x $y MY
       set x [expr {$x + $macro_width + $channel}]
-      place_at [lindex $unit 1] [expr {round($x / 0.054) * 0.054}] $y R0
+      place_at [lindex $unit 1] $x [expr {$y + $::m4_pitch}] R0
       set x [expr {$x + $macro_width + $gap}]
     } else {
-      place_at [lindex $unit 0] [expr {round($x / 0.054) * 0.054}] $y R0
+      place_at [lindex $unit 0] $x $y R0
       set x [expr {$x + $macro_width + $gap}]
     }
   }
@@ -148,11 +172,30 @@ foreach inst [concat $write_macros $response_macros] {
   set north_row_bottom [expr {min($north_row_bottom, [[$inst getBBox] yMin] / double($dbu))}]
 }
 set victim_top [expr {min($height - $::env(NORTH_BAND), $north_row_bottom - 2 * $::env(MACRO_HALO))}]
-set victim_y [expr {floor(($victim_top - $victim_height) / 0.27) * 0.27}]
+set victim_y [expr {floor(($victim_top - $victim_height) / $m4_pitch) * $m4_pitch}]
 set x $core_margin
 foreach inst $victim_macros {
-  place_at $inst [expr {round($x / 0.054) * 0.054}] $victim_y MY
+  place_at $inst $x $victim_y MY
   set x [expr {$x + $victim_width + $pin_channel}]
+}
+
+# The router also dropped vias from M5 tracks over a macro onto the pins at
+# its edge, and their M4 landing then met the macro's supply stripes. An M5
+# obstruction along the inside of each pin edge, clear of the track just
+# outside it, makes every pin be entered along its own M4 track.
+set m5_layer   [[ord::get_db_tech] findLayer M5]
+set edge_clear [expr {round(0.030 * $dbu)}]
+set edge_depth [expr {round(0.230 * $dbu)}]
+foreach inst [concat $write_macros $response_macros $victim_macros] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] - $edge_depth}]
+    set x2 [expr {[$box xMax] - $edge_clear}]
+  } else {
+    set x1 [expr {[$box xMin] + $edge_clear}]
+    set x2 [expr {[$box xMin] + $edge_depth}]
+  }
+  odb::dbObstruction_create $block $m5_layer $x1 [$box yMin] $x2 [$box yMax]
 }
 
 # ----------------------------------------------------------------------------

@@ -13,54 +13,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ----------------------------------------------------------------------------
-# Macro pins on the routing tracks
-# ----------------------------------------------------------------------------
-# The macros were placed on a 0.27 um grid, which leaves their M4 pins between
-# the horizontal M4 tracks, and the router then finds no way into them. Each
-# macro is moved by at most half a track pitch so that its pins lie on M4
-# tracks. Its west edge is also set 18 nm west of an M5 track, where the
-# first routes left no violation at the pins beside the grid's M5 straps.
-# The power grid is then built again over the moved macros.
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set m4_grid [$block findTrackGrid [$tech findLayer M4]]
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
-set m4_origin [lindex [$m4_grid getGridY] 0]
-set m4_pitch  [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
-set m5_origin [lindex [$m5_grid getGridX] 0]
-set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
-set m5_offset [expr {round(0.018 * [$block getDbUnitsPerMicron])}]
-
-proc nearest_shift {value pitch} {
-  set offset [expr {$value % $pitch}]
-  return [expr {$offset * 2 > $pitch ? $pitch - $offset : -$offset}]
-}
-
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin_box ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set pin_box [$iterm getBBox]
-    break
-  }
-  set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set shift_y [nearest_shift [expr {$centre - $m4_origin}] $m4_pitch]
-  set shift_x [nearest_shift [expr {[[$inst getBBox] xMin] + $m5_offset - $m5_origin}] $m5_pitch]
-  if {$shift_x == 0 && $shift_y == 0} continue
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
-  $inst setPlacementStatus FIRM
-  puts [format "macro %s moved by %+d %+d nm onto the routing tracks" [$inst getName] $shift_x $shift_y]
-}
-
-set_voltage_domain -name CORE -power VDD -ground VSS
-pdngen -ripup
-pdngen -reset
-source flow/pdn.tcl
-
 # Port budgets count from the mean arrival of the built tree.
 estimate_parasitics -placement
 set ::clock_tree_built 1
