@@ -56,3 +56,19 @@ run_layout = env STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
 # ----------------------------------------------------------------------------
 EQUIV_TOOL_VERSION := $(shell eqcheck --version 2>/dev/null)
 RUN_EQUIVALENCE     = tools/equivalence.sh
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The views are read off the finished database, one session for the
+# abstract, netlist, parasitics and constraints and one for each timing model.
+# They change no cell or wire, so no check is named. Allowed on purpose:
+#   LPN-0006  a timing model leaves out exceptions with -through or -to; here
+#             they bound crossings between clocks inside the block, and
+#             without them the model can only be tighter
+VIEWS_ALLOW := LPN-0006
+
+# run_views SCRIPT RECORD
+run_views = env STAGE_SCRIPT=$(1) STAGE_CHECKS= \
+  laypnr -threads $(THREADS) --run-record $(2) --no-guess --allow $(VIEWS_ALLOW) \
+  -exit tools/layout_stage.tcl
