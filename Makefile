@@ -285,12 +285,7 @@ check:
 	bash checks/ci.sh
 
 # ----------------------------------------------------------------------------
-# Protocol models
+# Checks of the routed design and protocol models
 # ----------------------------------------------------------------------------
-ifneq ($(wildcard model/Makefile.inc),)
-include model/Makefile.inc
-else
-.PHONY: model
-model:
-	@echo "model/Makefile.inc is missing, so there are no models to run"; exit 1
-endif
+include mk/rate_switch.mk
+include mk/model.mk

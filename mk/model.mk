@@ -5,7 +5,7 @@
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
 MODEL_NAMES   := request pipeline
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_LIMIT   ?= 300
 
 RUMUR         ?= rumur
