@@ -287,5 +287,6 @@ check:
 # ----------------------------------------------------------------------------
 # Checks of the routed design and protocol models
 # ----------------------------------------------------------------------------
+include mk/views.mk
 include mk/rate_switch.mk
 include mk/model.mk
