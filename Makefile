@@ -288,5 +288,6 @@ check:
 # Checks of the routed design and protocol models
 # ----------------------------------------------------------------------------
 include mk/views.mk
+include mk/scan_shift.mk
 include mk/rate_switch.mk
 include mk/model.mk
