@@ -290,4 +290,5 @@ check:
 include mk/views.mk
 include mk/scan_shift.mk
 include mk/rate_switch.mk
+include mk/assertions.mk
 include mk/model.mk

@@ -164,4 +164,49 @@ package dcc_pkg;
     logic                   corrected;
   } rp_out_t;
 
+  // ----------------------------------------------------------------------------
+  // Functions
+  // ----------------------------------------------------------------------------
+  // Lowest set bit of a map of up to 64, as eight groups of eight. A narrower
+  // map is zero-extended, and its empty upper groups fold away in synthesis.
+  function automatic logic [5:0] lowest_set(input logic [63:0] map);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    logic [7:0] member;
+    logic [2:0] bit_index;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |map[8*g +: 8];
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    member = map[8*group +: 8];
+    bit_index = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (member[k]) begin
+        bit_index = 3'(k);
+      end
+    end
+    return {group, bit_index};
+  endfunction
+
+  // SEC-DED payload bit k sits at the (k+1)-th Hamming position from 3
+  // upwards that is not a power of two.
+  function automatic logic [7:0] secded_position(input int k);
+    int found;
+    secded_position = '0;
+    found = 0;
+    for (int candidate = 3; candidate < 144; candidate++) begin
+      if ((candidate & (candidate - 1)) != 0) begin
+        if (found == k) begin
+          secded_position = 8'(candidate);
+        end
+        found = found + 1;
+      end
+    end
+  endfunction
+
 endpackage

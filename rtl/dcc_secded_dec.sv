@@ -1,7 +1,9 @@
 // ============================================================================
 // dcc_secded_dec.sv : (144,135) SEC-DED syndrome and correction
 // ============================================================================
-module dcc_secded_dec (
+module dcc_secded_dec
+  import dcc_pkg::*;
+(
   input  logic [143:0] codeword,
   output logic [8:0]   syndrome,
   input  logic [8:0]   syndrome_q,
@@ -11,22 +13,8 @@ module dcc_secded_dec (
 );
 
   // --------------------------------------------------------------------------
-  // Hamming positions
+  // Syndrome masks
   // --------------------------------------------------------------------------
-  function automatic logic [7:0] position(input int k);
-    int found;
-    position = '0;
-    found = 0;
-    for (int candidate = 3; candidate < 144; candidate++) begin
-      if ((candidate & (candidate - 1)) != 0) begin
-        if (found == k) begin
-          position = 8'(candidate);
-        end
-        found = found + 1;
-      end
-    end
-  endfunction
-
   // Syndrome bit j covers check bit j and every payload bit whose position
   // has bit j set.
   function automatic logic [143:0] syndrome_mask(input int j);
@@ -34,7 +22,7 @@ module dcc_secded_dec (
     logic [7:0]   pos;
     mask = '0;
     for (int k = 0; k < 135; k++) begin
-      pos = position(k);
+      pos = secded_position(k);
       mask[k] = pos[j];
     end
     mask[135 + j] = 1'b1;
@@ -63,7 +51,7 @@ module dcc_secded_dec (
   assign check  = syndrome_q[7:0];
 
   for (genvar k = 0; k < 135; k++) begin : g_fix
-    localparam logic [7:0] POS = position(k);
+    localparam logic [7:0] POS = secded_position(k);
     assign payload[k] = codeword[k] ^ (parity & (check == POS));
   end
 

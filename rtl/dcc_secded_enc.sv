@@ -1,7 +1,9 @@
 // ============================================================================
 // dcc_secded_enc.sv : (144,135) SEC-DED check-bit encoder
 // ============================================================================
-module dcc_secded_enc (
+module dcc_secded_enc
+  import dcc_pkg::*;
+(
   input  logic [134:0] payload,
   output logic [8:0]   ecc
 );
@@ -9,27 +11,12 @@ module dcc_secded_enc (
   // --------------------------------------------------------------------------
   // Check masks
   // --------------------------------------------------------------------------
-  // Payload bit k takes the (k+1)-th Hamming position from 3 upwards that is
-  // not a power of two.
-  function automatic logic [7:0] position(input int k);
-    int found;
-    position = '0;
-    found = 0;
-    for (int candidate = 3; candidate < 144; candidate++) begin
-      if ((candidate & (candidate - 1)) != 0) begin
-        if (found == k) begin
-          position = 8'(candidate);
-        end
-        found = found + 1;
-      end
-    end
-  endfunction
-
+  // Check bit j covers every payload bit whose position has bit j set.
   function automatic logic [134:0] check_mask(input logic [2:0] j);
     logic [134:0] mask;
     logic [7:0]   pos;
     for (int k = 0; k < 135; k++) begin
-      pos = position(k);
+      pos = secded_position(k);
       mask[k] = pos[j];
     end
     check_mask = mask;
@@ -41,7 +28,7 @@ module dcc_secded_enc (
     logic [134:0] mask;
     logic [7:0]   pos;
     for (int k = 0; k < 135; k++) begin
-      pos = position(k);
+      pos = secded_position(k);
       mask[k] = ~^pos;
     end
     parity_mask = mask;

@@ -983,4 +983,24 @@ module merge_path
     end
   end
 
+  // A line to send is in the response RAM in cycle 5, one cycle after the
+  // merge, which closes the 6-cycle read budget. Lines of a flushed burst,
+  // misses and errors are never written.
+  a_line_write : assert property (@(posedge clk) disable iff (rst)
+                   in_valid && uses_slot |=> rsram_wen && rsram_waddr == $past(in.ctx.rsp_slot));
+
+  // one write into the response RAM a cycle
+  a_one_write  : assert property (@(posedge clk) disable iff (rst)
+                   !(in_valid && uses_slot && copy_capture));
+
+  // A slot handed back unused must hold no new line, or the pool could give
+  // it out again while the egress still reads it.
+  a_slot_used  : assert property (@(posedge clk) disable iff (rst)
+                   rsp_slot_free_valid |-> !(rsram_wen && rsram_waddr == rsp_slot_free));
+
+  // The fill records and the shared lookup port expect bursts two cycles
+  // apart at the merge stage.
+  a_merge_gap  : assert property (@(posedge clk) disable iff (rst)
+                   in_valid |=> !in_valid);
+
 endmodule

@@ -35,31 +35,6 @@ module mshr
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  // lowest set bit of 32, as four groups of eight
-  function automatic logic [MSHR_W-1:0] first32(input logic [MSHR_N-1:0] map);
-    logic [3:0] group_any;
-    logic [1:0] group;
-    logic [7:0] member;
-    logic [2:0] bit_index;
-    for (int g = 0; g < 4; g++) begin
-      group_any[g] = |map[8*g +: 8];
-    end
-    group = 2'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 2'(g);
-      end
-    end
-    member = map[8*group +: 8];
-    bit_index = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (member[k]) begin
-        bit_index = 3'(k);
-      end
-    end
-    return {group, bit_index};
-  endfunction
-
   function automatic logic two_or_more(input logic [MSHR_N-1:0] map);
     logic [MSHR_N/2-1:0] any2;
     logic [MSHR_N/2-1:0] two2;
@@ -344,9 +319,9 @@ module mshr
       ready_q   <= 1'b0;
     end else begin
       if (alloc) begin
-        alloc_idx <= first32(free_rest);
+        alloc_idx <= MSHR_W'(lowest_set(64'(free_rest)));
       end else begin
-        alloc_idx <= first32(free_back);
+        alloc_idx <= MSHR_W'(lowest_set(64'(free_back)));
       end
       ready_q <= !flush && (accept ? two_or_more(free_rest) : (|free_rest));
     end
@@ -375,7 +350,8 @@ module mshr
   assign pending      = valid & head & ~queued & ~offer_hot;
   assign after_last   = ~((MSHR_N'(2) << offer_entry) - MSHR_N'(1));
   assign pending_late = pending & after_last;
-  assign pick         = (|pending_late) ? first32(pending_late) : first32(pending);
+  assign pick         = (|pending_late) ? MSHR_W'(lowest_set(64'(pending_late)))
+                                        : MSHR_W'(lowest_set(64'(pending)));
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

@@ -282,4 +282,10 @@ module read_path
     end
   end
 
+  // Beat 0 registered at the port in cycle 0 reaches the merge stage in
+  // cycle 4 with nothing that can hold it, so the merge path writes its line
+  // in cycle 5.
+  a_latency : assert property (@(posedge clk) disable iff (rst)
+                $past(take0, 4) |-> out_valid);
+
 endmodule

@@ -115,31 +115,6 @@ module scheduler
     return index;
   endfunction
 
-  // lowest set bit of 64, as eight groups of eight
-  function automatic logic [RSLOT_W-1:0] first64(input logic [RSLOT_N-1:0] map);
-    logic [7:0] group_any;
-    logic [2:0] group;
-    logic [7:0] member;
-    logic [2:0] bit_index;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |map[8*g +: 8];
-    end
-    group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
-    end
-    member = map[8*group +: 8];
-    bit_index = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (member[k]) begin
-        bit_index = 3'(k);
-      end
-    end
-    return {group, bit_index};
-  endfunction
-
   // --------------------------------------------------------------------------
   // Active timing set
   // --------------------------------------------------------------------------
@@ -566,11 +541,11 @@ module scheduler
         slot_avail <= 1'b1;
       end else if (slot_take) begin
         slot_free  <= slot_rest;
-        slot_next  <= first64(slot_rest);
+        slot_next  <= lowest_set(slot_rest);
         slot_avail <= |slot_rest;
       end else begin
         slot_free  <= slot_back;
-        slot_next  <= first64(slot_back);
+        slot_next  <= lowest_set(slot_back);
         slot_avail <= |slot_back;
       end
       ret_valid  <= rslot_pop;
@@ -1067,5 +1042,11 @@ module scheduler
       a_burst  : assert (inflight >= 5'(read_done_valid) + 5'(wb_ready_valid));
     end
   end
+
+  // A fused read-modify-write keeps its row open from its RD to its WR.
+  a_row_kept : assert property (@(posedge clk) disable iff (rst)
+                 row_go && (row_cmd == ROW_PRE || row_cmd == ROW_ACT) |-> !write_pending[row_bank]);
+  a_all_kept : assert property (@(posedge clk) disable iff (rst)
+                 row_go && (row_cmd == ROW_PREA || row_cmd == ROW_REF) |-> no_write_pending);
 
 endmodule
