@@ -289,6 +289,7 @@ check:
 # ----------------------------------------------------------------------------
 include mk/views.mk
 include mk/scan_shift.mk
+include mk/clock_check.mk
 include mk/rate_switch.mk
 include mk/assertions.mk
 include mk/model.mk

@@ -1,0 +1,235 @@
+# ============================================================================
+# clock_report.tcl : clock arrivals at every sink, one mode and corner
+# ============================================================================
+# Run in sta from the repository root. clock_verdict.tcl reads the table.
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc ps {seconds} {
+  format %.2f [expr {$seconds * 1e12}]
+}
+
+foreach name {PLATFORM_DIR LAYOUT_VT MACROS SDC_DIR CLOCK_MODE CLOCK_CORNER CLOCK_NETLIST CLOCK_SPEF_DIR CLOCK_TABLE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set mode    $::env(CLOCK_MODE)
+set corner  $::env(CLOCK_CORNER)
+set macros  $::env(MACROS)
+set started [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+# Sign-off extracts one RC set for ASAP7 and names each SPEF after the
+# library corner.
+array set corner_tag {slow SS fast FF typical TT}
+if {![info exists corner_tag($corner)]} { fail "unknown corner $corner" }
+set tag     $corner_tag($corner)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+suppress_msg 1212
+foreach vt $::env(LAYOUT_VT) {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
+    if {![llength $found]} { fail "no $group ${vt}VT $tag Liberty in $lib_dir" }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach macro $macros {
+  if {![file exists $lib_dir/$macro.lib]} { fail "no Liberty for $macro" }
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+if {![file exists $::env(CLOCK_NETLIST)]} { fail "netlist $::env(CLOCK_NETLIST) is missing" }
+read_verilog $::env(CLOCK_NETLIST)
+if {[catch {link_design hbm_dcc} message] || ![llength [get_cells -quiet *]]} { fail "hbm_dcc does not link: $message" }
+
+set spef $::env(CLOCK_SPEF_DIR)/$tag.spef
+if {![file exists $spef]} { fail "parasitics $spef are missing" }
+
+# A reroute can keep every net name, so parasitics older than the netlist are
+# taken as those of an earlier layout.
+if {[file mtime $spef] < [file mtime $::env(CLOCK_NETLIST)]} { fail "parasitics $spef are older than the netlist" }
+if {[catch {read_spef $spef} message]} { fail "$spef could not be read: $message" }
+
+# Adders leave their CON and SN outputs open, and a driver without a load
+# needs no parasitics, so only loaded drivers are counted.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set unannotated {}
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {[string match Found* $name]} break
+  if {$name eq ""} continue
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+    set others -1
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+    set others 0
+  } else {
+    fail "unannotated driver $name is not in the netlist"
+  }
+  if {![llength $net]} continue
+  incr others [llength [get_pins -quiet -of_objects $net]]
+  if {$others == 0 && ![llength [get_ports -quiet [get_full_name $net]]]} continue
+  lappend unannotated $name
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+# The SDC is read before the clocks are propagated, so the port budgets are
+# taken against the plain clocks. They bear on no clock arrival, and this
+# saves two full timing updates per session.
+set sdc $::env(SDC_DIR)/$mode.sdc
+if {![file exists $sdc]} { fail "constraints $sdc are missing" }
+if {[catch {source $sdc} message]} { fail "$sdc: $message" }
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+set_operating_conditions -analysis_type on_chip_variation
+
+set written [file rootname $::env(CLOCK_TABLE)].sdc
+write_sdc -no_timestamp $written
+set masters {}
+set handle [open $written]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{?([^\]\}]+)\}?\]} $line -> generated master]} {
+    lappend masters $generated $master
+  }
+}
+close $handle
+
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+  puts "case $::env(CLOCK_CASE)"
+  source $::env(CLOCK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Sinks and their active edges
+# ----------------------------------------------------------------------------
+# A sink is a register clock pin or a macro pin that clocks a check or an
+# output. Clock gates are no sinks, since their outputs are clocks.
+proc active_edges {pin} {
+  set edges {}
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge role] ni {"Reg Clk to Q" setup hold}} continue
+    foreach arc [$edge timing_arcs] { lappend edges [$arc from_edge_name] }
+  }
+  $iterator finish
+  lsort -unique $edges
+}
+
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] [list $pin register]
+}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ni $macros} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [active_edges $pin]]} { dict set sinks [get_full_name $pin] [list $pin macro] }
+  }
+}
+if {![dict size $sinks]} { fail "no register or macro clock pin found" }
+
+# ----------------------------------------------------------------------------
+# DFI port registers
+# ----------------------------------------------------------------------------
+# Every DFI output comes straight from a register and every DFI input goes
+# straight into one, so a port without a register is a fault of the netlist.
+set dfi {}
+foreach port [get_ports dfi_*] {
+  set found 0
+  if {[get_property $port direction] eq "output"} {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  } else {
+    set pins {}
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      if {![get_property $end is_port]} { lappend pins {*}[get_pins -of_objects [get_cells -of_objects $end]] }
+    }
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $sinks $name]} {
+      dict set dfi $name 1
+      incr found
+    }
+  }
+  if {!$found} { fail "no DFI port register found for [get_full_name $port]" }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+# Early and late latency of the active edge at the pin, for each clock that
+# reaches it. Source latency of a generated clock is part of the arrival.
+proc latencies {pin transition} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set iterator [$vertex path_iterator $transition $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} continue
+      set edge_time [[sta::find_clock $name] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set time [expr {[$path arrival] - $edge_time}]
+      if {[dict exists $found $name $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $name $side]]
+      }
+      dict set found $name $side $time
+    }
+    $iterator finish
+  }
+  return $found
+}
+
+sta::find_requireds
+
+set table [open $::env(CLOCK_TABLE).new w]
+puts $table "mode\t$mode"
+puts $table "corner\t$corner"
+puts $table "netlist\t$::env(CLOCK_NETLIST)"
+puts $table "spef\t$spef"
+puts $table "unannotated\t[llength $unannotated]"
+puts $table "partial\t$partial"
+foreach name [lrange $unannotated 0 9] { puts $table "unannotated_driver\t$name" }
+foreach {generated master} $masters { puts $table "master\t$generated\t$master" }
+
+set unclocked 0
+dict for {name entry} $sinks {
+  lassign $entry pin kind
+  set edges [active_edges $pin]
+  if {[llength $edges] != 1} { fail "$name has no single active edge ($edges)" }
+  set found [latencies $pin $edges]
+  if {![dict size $found]} {
+    incr unclocked
+    puts $table "unclocked\t$name\t$kind"
+    continue
+  }
+  set at_dfi [dict exists $dfi $name]
+  dict for {clock sides} $found {
+    if {![dict exists $sides min] || ![dict exists $sides max]} { fail "$name has no early or late arrival of $clock" }
+    puts $table "sink\t$name\t$kind\t$clock\t[ps [dict get $sides min]]\t[ps [dict get $sides max]]\t$at_dfi"
+  }
+}
+puts $table "end"
+close $table
+file rename -force $::env(CLOCK_TABLE).new $::env(CLOCK_TABLE)
+
+puts "$mode $corner: [dict size $sinks] sinks, [dict size $dfi] DFI port registers,\
+  $unclocked without a clock, [llength $unannotated] unannotated loaded drivers,\
+  [expr {[clock seconds] - $started}] s"
