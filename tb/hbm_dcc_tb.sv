@@ -384,6 +384,31 @@ module hbm_dcc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Controller clock after ctl_rst_n
+  // --------------------------------------------------------------------------
+  // A reset of the minimum length leaves the mux on hbm_a, so from the release
+  // until CONTROL is sent every DFI output must change on an hbm_a edge.
+  real last_rise_a = -1.0;
+  real last_rise_b = -1.0;
+  bit  on_hbm_a    = 0;
+
+  always @(posedge hbm_a)
+    last_rise_a = $realtime;
+
+  always @(posedge hbm_b)
+    last_rise_b = $realtime;
+
+  always @(posedge ctl_rst_n)
+    on_hbm_a = 1;
+
+  always @(dfi_row_valid or dfi_row_cmd or dfi_row_bank or dfi_row_addr or dfi_col_valid or
+           dfi_col_cmd or dfi_col_bank or dfi_col_addr or dfi_rddata_en or dfi_wrdata_en or
+           dfi_wrdata or dfi_init_start or dfi_frequency)
+    if (on_hbm_a && ctl_rst_n && $realtime != last_rise_a)
+      fail($sformatf("DFI output changed %0.1f ps after an hbm_a edge, after ctl_rst_n and before CONTROL",
+                     $realtime - last_rise_a));
+
+  // --------------------------------------------------------------------------
   // Bring-up: resets, timing sets, DFI initialisation, INIT of rows
   // --------------------------------------------------------------------------
   task automatic apply_resets();
@@ -407,6 +432,7 @@ module hbm_dcc_tb;
     end else
       u_phy.u_dram.set_default_timing();
     wait_sent();
+    on_hbm_a = 0;
     u_phy.init_allowed = 1;
     config_write(CFG_CONTROL, {62'd0, 1'b1, new_rate[0]});
     wait_sent();
@@ -919,6 +945,33 @@ module hbm_dcc_tb;
       rate = phase == 1 ? 0 : 1;
     end
     random_traffic(60, 14, 0);
+
+    // ctl_rst_n in each hbm_a cycle after the PHY acknowledges a switch to hbm_b
+    wait_quiet();
+    switches = u_phy.switches_done;
+    config_write(CFG_CONTROL, {62'd0, 1'b1, 1'b0});
+    while (u_phy.switches_done == switches)
+      @(posedge noc_clk);
+    for (int edges = 1; edges < bound_8; edges++)
+      reset_in_switch(edges);
+    rate = 0;
+    init_rows(1, 2);
+    random_traffic(40, 14, 0);
+  endtask
+
+  // The pulse starts midway between the counted hbm_a edge and the next hbm_b
+  // edge, so one of the counts finds neither leg of the mux running.
+  task automatic reset_in_switch(int edges);
+    config_write(CFG_CONTROL, {62'd0, 1'b1, 1'b1});
+    @(posedge dfi_init_start);
+    @(negedge dfi_init_start);
+    repeat (edges) @(posedge hbm_a);
+    #((last_rise_b + 2.0 * high_b - $realtime) / 2.0);
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+    configure(0);
   endtask
 
   task automatic test_reset(bit ctl, bit noc);
@@ -1079,6 +1132,10 @@ module hbm_dcc_tb;
     step("Arrival stamps wrap while one request waits out a long tRCD");
     for (int round = 0; round < bound_4; round++)
       stamp_wrap(round);
+
+    // An older row hit waits between two refused requests for full banks
+    step("An older row hit waits between two refused requests for full banks");
+    offer_rotation();
 
     // Late FILL over a newer, already evicted write
     step("Late FILL over a newer, already evicted write");
@@ -1269,6 +1326,67 @@ module hbm_dcc_tb;
                        bank, passed));
     end
     config_write(CFG_TIMING_B1, timing_word(timing_b, 1));
+    wait_sent();
+    noc_cycles(300);
+    u_phy.u_dram.timing[1] = timing_b;
+  endtask
+
+  // Banks 10 and 11 fill with row misses behind a long tRCD, and three more
+  // READs wait for them. A READ of an open row in bank 12 follows, then 14
+  // younger row hits of bank 12 one by one, which may pass it at most 8 times.
+  task automatic offer_rotation();
+    logic [45:0] older = line(24'h1a1a1a, 2, 12, 1);
+    timing_t     slow  = timing_b;
+    int          rd_slots [$];
+    int          passed;
+    int          refreshes;
+    slow.t_rcd = 250;
+    config_write(CFG_TIMING_B0, timing_word(slow, 0));
+    wait_sent();
+    noc_cycles(600);
+    u_phy.u_dram.timing[1] = slow;
+
+    // Start after a refresh, so that the next one is an interval away
+    refreshes = u_phy.u_dram.count_ref;
+    while (u_phy.u_dram.count_ref == refreshes)
+      @(posedge noc_clk);
+    for (int bank = 10; bank < 13; bank++)
+      read(line(24'h1a1a1a, 2, bank, 0));
+    wait_quiet();
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+
+    for (int slot = 1; slot < bound_4; slot++)
+      read(line(24'h1a1a1a, 1, 10, slot));
+    for (int slot = 1; slot < bound_4; slot++)
+      read(line(24'h1a1a1a, 1, 11, slot));
+    read(line(24'h1a1a1a, 1, 10, 4));
+    read(line(24'h1a1a1a, 1, 11, 4));
+    read(line(24'h1a1a1a, 1, 10, 5));
+    read(older);
+    wait_sent();
+    noc_cycles(30);
+    for (int slot = 2; slot < bound_16; slot++) begin
+      read(line(24'h1a1a1a, 2, 12, slot));
+      noc_cycles(6);
+    end
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+
+    foreach (u_phy.u_dram.command_log[i])
+      if (u_phy.u_dram.command_log[i].kind == 4'd8 && u_phy.u_dram.command_log[i].bank == 12)
+        rd_slots.push_back(u_phy.u_dram.command_log[i].col);
+    passed = 0;
+    foreach (rd_slots[i]) begin
+      if (rd_slots[i] == 1)
+        break;
+      passed++;
+    end
+    $display("bank 12 reads in slot order %p, older READ passed %0d times", rd_slots, passed);
+    if (passed > 8 || rd_slots.size() != 15)
+      fail($sformatf("READ of bank 12 passed by %0d younger row hits, bank read %0d units",
+                     passed, rd_slots.size()));
+    config_write(CFG_TIMING_B0, timing_word(timing_b, 0));
     wait_sent();
     noc_cycles(300);
     u_phy.u_dram.timing[1] = timing_b;

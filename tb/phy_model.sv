@@ -139,6 +139,10 @@ module phy_model
   always @(posedge hbm_a) last_rise_a = $realtime;
   always @(posedge hbm_b) last_rise_b = $realtime;
 
+  // ctl_rst_n can move the mux back to hbm_a before the next sample here, so
+  // any clock is accepted from the assertion on.
+  always @(negedge ctl_rst_n) any_clock = 1;
+
   always @(dfi_row_valid or dfi_row_cmd or dfi_row_bank or dfi_row_addr or dfi_col_valid or
            dfi_col_cmd or dfi_col_bank or dfi_col_addr or dfi_rddata_en or dfi_wrdata_en or
            dfi_wrdata or dfi_init_start or dfi_frequency) begin
