@@ -37,7 +37,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
 # ----------------------------------------------------------------------------
 # Floorplan settings
 # ----------------------------------------------------------------------------
-LAYOUT_VT         := $(SYNTH_VT)
+# The clock tree is built from SLVT cells, which no other step may use.
+LAYOUT_VT         := $(SYNTH_VT) SL
+CLOCK_ONLY_CELLS  := *_ASAP7_75t_SL
 PLACE_SITE        := asap7sc7p5t
 CORE_UTILIZATION  := 53
 CORE_ASPECT       := 0.5510
@@ -55,6 +57,8 @@ TAP_DISTANCE      := 25
 # Placement settings
 # ----------------------------------------------------------------------------
 PLACE_DENSITY     := 0.62
+CLOCK_PORTS       := hbm_a hbm_b noc_clk scan_clk
+PORT_BUFFER       := BUFx4_ASAP7_75t_R
 CLOCK_CORNER_WIDTH    := 12
 CLOCK_CORNER_HEIGHT   := 8
 CLOCK_CORNER_DENSITY  := 50
@@ -68,13 +72,13 @@ MAX_ROUTING_LAYER := M7
 # ----------------------------------------------------------------------------
 CTS_WIRE_LAYER   := M5
 CTS_TRUNK_LAYERS := M6-M7
-CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
-CTS_BUFFERS      := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS      := BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW     := 40
-CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
-CTS_LEG_GATE     := ICGx4_ASAP7_75t_L
-CTS_TEST_MUX     := AO22x2_ASAP7_75t_L
-CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_L
+CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_SL
+CTS_LEG_GATE     := ICGx4_ASAP7_75t_SL
+CTS_TEST_MUX     := AO22x2_ASAP7_75t_SL
+CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_SL
 SETUP_MARGIN     := 0
 HOLD_MARGIN      := 10
 
@@ -84,13 +88,14 @@ HOLD_MARGIN      := 10
 ROUTE_ADJUSTMENT  := 0.10
 ROUTE_SLACK_FLOOR := 25
 ROUTE_TIME_LIMIT  := 2400
-FILL_CELLS        := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+FILL_CELLS        := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 GDS_ALLOW_EMPTY   := fake.*
 
 export DESIGN RESULT_DIR PLATFORM_DIR THREADS BANK_QUEUE_DEPTH RTL_FILES SDC_FILE SDC_DIR MODES MACROS
-export SYNTH_VT DONT_USE_CELLS LAYOUT_VT PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH
+export SYNTH_VT DONT_USE_CELLS LAYOUT_VT CLOCK_ONLY_CELLS PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH
 export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+export PLACE_DENSITY CLOCK_PORTS PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_CORNER_WIDTH CLOCK_CORNER_HEIGHT CLOCK_CORNER_DENSITY WRITER_REGION_WIDTH WRITER_REGION_DENSITY
 export CTS_WIRE_LAYER CTS_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
   CTS_MACRO_BUFFER CTS_LEG_GATE CTS_TEST_MUX CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN
@@ -113,16 +118,16 @@ FLOORPLAN_SETTINGS := $(LAYOUT_VT) $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPE
                     $(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) $(LAYOUT_TOOL_VERSION)
 PLACE_INPUTS     := $(RESULT_DIR)/floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) \
                     flow/place.tcl flow/regions.tcl flow/scan.tcl
-PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_CORNER_WIDTH) \
+PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_PORTS) $(PORT_BUFFER) $(CLOCK_CORNER_WIDTH) \
                     $(CLOCK_CORNER_HEIGHT) $(CLOCK_CORNER_DENSITY) $(WRITER_REGION_WIDTH) $(WRITER_REGION_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
-                    $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+                    $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 CTS_INPUTS       := $(RESULT_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl
 CTS_SETTINGS     := $(MODES) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_TEST_MUX) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
                     $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
-                    $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+                    $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 ROUTE_INPUTS     := $(RESULT_DIR)/cts.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl flow/pdn.tcl flow/reports.tcl
 ROUTE_SETTINGS   := $(MODES) $(CTS_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-                    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) $(DONT_USE_CELLS) $(LAYOUT_TOOL_VERSION)
+                    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 FINAL_INPUTS     := $(RESULT_DIR)/routed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/final.tcl flow/reports.tcl
 FINAL_SETTINGS   := $(MODES) $(FILL_CELLS) $(THREADS) $(LAYOUT_TOOL_VERSION)
 
@@ -219,11 +224,11 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt
 # ----------------------------------------------------------------------------
 .PHONY: picture equivalence early floorplan-check floorplan-check-fails check
 
-picture: $(RESULT_DIR)/placed.png
+picture: $(RESULT_DIR)/placed.png $(RESULT_DIR)/final.png
 
-$(RESULT_DIR)/placed.png: $(RESULT_DIR)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULT_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(RESULT_DIR)/picture.log; exit 1; }
+$(RESULT_DIR)/%.png: $(RESULT_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(PIN) openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(RESULT_DIR)/picture_$*.log 2>&1 || { tail -20 $(RESULT_DIR)/picture_$*.log; exit 1; }
 
 equivalence: $(RESULT_DIR)/placed.v $(RESULT_DIR)/synth.v
 	$(PIN) $(RUN_EQUIVALENCE)
@@ -244,12 +249,12 @@ floorplan-check: $(RESULT_DIR)/placed.def
 	$(PIN) $(call run_check,) > $(RESULT_DIR)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL) |^floorplan check' $(RESULT_DIR)/floorplan_check.log; exit $$status
 
-# The kept bad case must fail the check on the macro and the notch; this
-# target passes only if it does.
+# The kept bad case must fail the check on the macro, the notch and the bump
+# feed points; this target passes only if it does.
 floorplan-check-fails: $(RESULT_DIR)/placed.def
 	! $(PIN) $(call run_check,tests/cases/bad_floorplan.tcl) > $(RESULT_DIR)/floorplan_check_bad.log 2>&1
-	grep -E '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log
-	@test $$(grep -cE '^FAIL +(macros|notch) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 2
+	grep -E '^FAIL +(macros|notch|bumps) ' $(RESULT_DIR)/floorplan_check_bad.log
+	@test $$(grep -cE '^FAIL +(macros|notch|bumps) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 3
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation and SLVT share

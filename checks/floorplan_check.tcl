@@ -334,5 +334,46 @@ judge scan_chains [expr {$chains == $::env(SCAN_CHAINS) && [llength $chain_fault
 judge scan_balance [expr {$chains > 0 && $longest <= $::env(MAX_CHAIN_SPREAD) * $mean}] \
   [format "longest %d, mean %.0f (at most %.2f times the mean)" $longest $mean $::env(MAX_CHAIN_SPREAD)]
 
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Every feed point of the static IR analysis must lie on an M9 strap of its
+# own rail, or the analysis has no source there.
+set sources_file signoff/hbm_dcc.power.toml
+set sources_text ""
+if {[file readable $sources_file]} {
+  set handle [open $sources_file]
+  set sources_text [read $handle]
+  close $handle
+}
+set feeds 0
+set missed {}
+foreach rail {VDD VSS} {
+  if {![regexp -line "^sources\\.$rail = (.*)\$" $sources_text -> list_text]} {
+    lappend missed "no $rail list in $sources_file"
+    continue
+  }
+  set straps {}
+  foreach wire [[$block findNet $rail] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list_text] {
+    incr feeds
+    set hit 0
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set hit 1; break }
+    }
+    if {!$hit} { lappend missed "$rail at $x,$y" }
+  }
+}
+judge bumps [expr {$feeds > 0 && [llength $missed] == 0}] \
+  "$feeds feed points, [llength $missed] off their rail's M9 straps [lrange $missed 0 3]"
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -209,6 +209,9 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# The SLVT cells serve the tree alone, so repair may not take them.
+set_dont_use $::env(CLOCK_ONLY_CELLS)
+
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------

@@ -19,7 +19,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0
+
+# The M9 straps run under the bump columns of the flip-chip field, which
+# stand 50 um apart for each rail, VDD from 25 um and VSS from 50 um east of
+# the die's west edge (signoff/power_sources.tcl gives the same field).
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {25.0 - $core_x}] \
+  -starts_with POWER
 
 # The kit's deck wants wider spacing between cuts than pdngen's default arrays
 # on V6 and V8, so both connections get an explicit cut pitch.

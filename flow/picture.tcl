@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : PNG of the placed layout
+# picture.tcl : PNG of a placed or routed layout
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -10,7 +10,7 @@ foreach vt $::env(LAYOUT_VT) {
 foreach macro $::env(MACROS) {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $::env(RESULT_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
 # Supply straps and rails would hide the cells, so the picture leaves the
 # supply nets, the routing layers and the physical-only cells out.
@@ -22,4 +22,4 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $::env(RESULT_DIR)/placed.png
+save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(CLOCK_ONLY_CELLS)
 
 # ----------------------------------------------------------------------------
 # Density by floorplan region
@@ -26,6 +27,26 @@ source flow/regions.tcl
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 source flow/scan.tcl
 scan_stitch_chains
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# Every input that switches must reach the logic through a buffer of its own.
+# Synthesis leaves a buffer on most of them, and the rest get one here.
+# Clock inputs are left to the tree.
+set port_buffer_count 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(CLOCK_PORTS)} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_net
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count inputs buffered"
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

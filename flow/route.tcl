@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(CLOCK_ONLY_CELLS)
 
 # Port budgets count from the mean arrival of the built tree.
 estimate_parasitics -placement

@@ -23,3 +23,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The VDD straps on M9 taken away, which leaves its bump feed points on no wire.
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { odb::dbSBox_destroy $box }
+  }
+}
