@@ -290,6 +290,15 @@ check:
 	bash checks/ci.sh
 
 # ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds every stage whose inputs changed, to the GDS and the hand-off
+# views, then runs the sign-off command and every check of the project.
+.PHONY: signoff
+signoff: final views
+	THREADS=$(THREADS) CPUS=$(CPUS) bash checks/signoff.sh
+
+# ----------------------------------------------------------------------------
 # Checks of the routed design and protocol models
 # ----------------------------------------------------------------------------
 include mk/views.mk

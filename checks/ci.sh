@@ -22,9 +22,9 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Sign-off: lock, design, testbench and mutants
+# Sign-off: lock, design, testbench, mutants and coverage
 # ----------------------------------------------------------------------------
-step signoff_bench signoff run signoff/hbm_dcc.toml --only lock,design,bench,mutants --out build/signoff_ci
+step signoff_bench signoff run signoff/hbm_dcc.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # ----------------------------------------------------------------------------
 # Flow through global placement

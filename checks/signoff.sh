@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : whole sign-off run and the project's own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+cpus=${CPUS:-0-$((threads - 1))}
+out=build/signoff/hbm_dcc
+
+passed=0
+failed=0
+missed=()
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+# SIGNOFF OPEN exits 0 while items stand in signoff/pending, so only the
+# verdict line decides this step.
+run_signoff() {
+  mkdir -p build/signoff
+  taskset -c "$cpus" signoff run signoff/hbm_dcc.toml -j "$threads" --out "$out" > build/signoff/hbm_dcc.log 2>&1
+  local status=$?
+  grep -E '^(FAIL|OPEN|PASS) ' build/signoff/hbm_dcc.log | grep -v '^PASS' | head -60
+  tail -1 build/signoff/hbm_dcc.log
+  [ $status -eq 0 ] && tail -1 build/signoff/hbm_dcc.log | grep -q '^SIGNOFF PASS'
+}
+step signoff run_signoff
+
+# ----------------------------------------------------------------------------
+# Own checks of the routed design
+# ----------------------------------------------------------------------------
+step clock_check           make clock-check
+step clock_check_fails     make clock-check-fails
+step scan_shift            make scan-shift
+step scan_shift_fails      make scan-shift-fails
+step rate_switch           make rate-switch
+step rate_switch_netlist   make rate-switch-netlist
+step rate_switch_fails     make rate-switch-fails
+step slvt_check            make slvt-check
+step slvt_check_fails      make slvt-check-fails
+step fourstate             make fourstate
+step fourstate_fails       make fourstate-fails
+step floorplan_check       make floorplan-check
+step floorplan_check_fails make floorplan-check-fails
+
+echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
+[ "$failed" -eq 0 ]
