@@ -134,6 +134,13 @@ from     = ["u_clock_mux.enable_a[1]*", "u_clock_mux.enable_b[1]*"]
 gated_by = ["u_scheduler.clk_sel_b*"]
 reason   = "leg enables of the glitch-free clock mux into the other leg's enable synchronizer and the ctl_clk status synchronizer; the mux select gates each leg's first stage"
 
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_scheduler.clk_sel_b*"]
+to       = ["u_clock_mux.enable_a*", "u_clock_mux.enable_b*"]
+gated_by = ["u_clock_mux.enable_a[1]*", "u_clock_mux.enable_b[1]*"]
+reason   = "rate select of the glitch-free clock mux, a level that the scheduler holds through the whole switch sequence, into each leg's two-flop enable synchronizer; the other leg's synchronized enable gates each first stage"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
