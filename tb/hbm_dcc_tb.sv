@@ -529,8 +529,12 @@ module hbm_dcc_tb;
     return {tag[23:0], unit[21:0]};
   endfunction
 
+  // The entry is read only once it is known to exist, since a read of a
+  // missing key creates it.
   function automatic bit unit_bad(int unit);
-    return u_ref.current.exists(unit) && u_ref.current[unit].bad;
+    if (!u_ref.current.exists(unit))
+      return 0;
+    return u_ref.current[unit].bad;
   endfunction
 
   function automatic logic [63:0] random_partial_be();

@@ -190,6 +190,20 @@ module ref_model
   } expect_t;
   expect_t expected [$];
 
+  // A read of an absent key creates the entry in Verilator, with the array's
+  // default, and a random start fills that default unless it is set here. An
+  // absent unit then reads as the all-zero unit that INIT writes.
+  initial begin
+    current           = '{default: empty_unit()};
+    base              = '{default: empty_unit()};
+    capacity          = '{default: '0};
+    capacity_expected = '{default: '0};
+    capacity_cycle    = '{default: -1};
+    last_change       = '{default: -1};
+    for (int r = 0; r < 16384; r++)
+      row_ready[r] = 0;
+  end
+
   initial begin
     errors            = 0;
     ready_after_reset = 0;
@@ -231,6 +245,20 @@ module ref_model
     if (!capacity_expected.exists(addr))
       capacity_expected[addr] = capacity_read(addr);
     return capacity_expected[addr];
+  endfunction
+
+  // A wide operand of && is read before the left one is tested in Verilator,
+  // so these lookups test for the key first.
+  function automatic bit capacity_holds(longint addr, logic [511:0] data);
+    if (!capacity.exists(addr))
+      return 0;
+    return capacity[addr] == data;
+  endfunction
+
+  function automatic bit base_matches(int unit, unit_t seen);
+    if (!base.exists(unit))
+      return 0;
+    return same_unit(base[unit], seen);
   endfunction
 
   function automatic unit_t unit_state(int unit);
@@ -479,7 +507,10 @@ module ref_model
         return;
       end
     // A flushed write-back that lands after the reset was decided must leave the unit as decided
-    if (!current.exists(unit) || !same_unit(current[unit], unit_from_raw(raw))) begin
+    if (!current.exists(unit)) begin
+      fail($sformatf("write-back of unit %h with no read-modify-write outstanding and no model state",
+                     unit));
+    end else if (!same_unit(current[unit], unit_from_raw(raw))) begin
       unit_t seen = unit_from_raw(raw);
       fail($sformatf("write-back of unit %h with no read-modify-write outstanding (written tag %h valid %b dirty %b, model tag %h valid %b dirty %b)",
                      unit, seen.tag, seen.valid, seen.dirty, current[unit].tag,
@@ -511,8 +542,7 @@ module ref_model
     end
 
     if (found < 0) begin
-      if (rtype == RSP_VICTIM && capacity.exists(addr) && capacity[addr] == data &&
-          resend_allowed) begin
+      if (rtype == RSP_VICTIM && resend_allowed && capacity_holds(addr, data)) begin
         return;
       end
       i = 0;
@@ -652,7 +682,7 @@ module ref_model
     foreach (pending[i])
       if (pending[i].unit == unit && pending[i].undecided)
         idx.push_back(i);
-    if (base.exists(unit) && same_unit(base[unit], seen))
+    if (base_matches(unit, seen))
       chosen = -1;
     foreach (idx[k])
       if (same_unit(pending[idx[k]].post, seen))
@@ -664,11 +694,11 @@ module ref_model
       for (int k = 0; k <= chosen; k++)
         if (pending[idx[k]].has_victim) begin
           longint v = pending[idx[k]].victim_addr;
-          if (capacity.exists(v) && capacity[v] == pending[idx[k]].victim_data &&
+          if (capacity_holds(v, pending[idx[k]].victim_data) &&
               capacity_cycle[v] > ready_after_reset)
             fail($sformatf("VICTIM %h sent again in NoC cycle %0d, after noc_req_ready rose in cycle %0d",
                            v, capacity_cycle[v], ready_after_reset));
-          if (!capacity.exists(v) || capacity[v] != pending[idx[k]].victim_data) begin
+          if (!capacity_holds(v, pending[idx[k]].victim_data)) begin
             foreach (idx[j])
               $display("unit %h request %0d: seq %0d op %0d full %b victim %b %h", unit, j,
                        pending[idx[j]].seq, pending[idx[j]].op, pending[idx[j]].full,
@@ -688,8 +718,7 @@ module ref_model
     if (chosen >= 0) begin
       int earliest = chosen;
       for (int k = chosen - 1; k >= -1; k--)
-        if (k == -1 ? base.exists(unit) && same_unit(base[unit], seen) :
-                      same_unit(pending[idx[k]].post, seen))
+        if (k == -1 ? base_matches(unit, seen) : same_unit(pending[idx[k]].post, seen))
           earliest = k;
       for (int k = earliest + 1; k <= chosen; k++)
         if (pending[idx[k]].op == OP_FILL && pending[idx[k]].used_record)
