@@ -156,6 +156,10 @@ DQ pin, with each pin's read and write bits side by side.
 
 Signals use M1 to M7. M8 and M9 carry power, and the block's straps on M9
 take the supply at the accelerator's bumps, 50 um apart on each rail. The
+block must be placed on the bump field with a VDD column 12.5 um and a VSS
+column 37.5 um east of its west edge, and a bump row 25 um north of its south
+edge, which is where its M9 straps of each rail lie (specification, section
+15). The
 chip must not route over the block on M1 to M7 and must keep every layer out
 of the notch outside the PHY.
 

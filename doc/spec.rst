@@ -507,6 +507,13 @@ the mux is common to both rates, so the 20 ps match between the ``hbm_a`` and
 tree serves both rates and shift, so hold is repaired and checked in all three
 modes at the fast corner.
 
+The tree is built from SLVT buffers, and the mux legs, the test muxes and the
+clock gates are SLVT cells too. No other cell may be SLVT. In LVT the latest
+ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
+(run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). In
+scan shift each tree is held to the 80 ps skew on its own, since every scan
+chain stays inside one tree.
+
 The clock targets are listed below.
 
 ==================================  ===================================
@@ -672,15 +679,38 @@ the response row 8 x 8.36 + 4 x 6 = 91 um. The macros are 33.6 um tall, so the
 =============
 
 The grid uses M1 and M2 rails under the standard cells, M5 straps over the
-macros to reach their M4 supply pins, M6 and M7 straps, and wide M8 and M9
-straps. Signals use M1 to M7 only. For the static IR analysis the block is fed
-at points on the M9 straps, one for each bump of the accelerator's flip-chip
-field, with each rail's bumps 50 um apart. Over the 245 x 135 um outline that
-is about 14 points per rail.
+macros to reach their M4 supply pins, M6 and M7 straps, and M8 and M9 meshes.
+Signals use M1 to M7 only. The block is fed at the bumps of the accelerator's
+flip-chip field, which stand 50 um apart for each rail in rows 25, 75 and
+125 um from the south edge. The VDD columns lie 12.5 um plus a multiple of
+50 um from the west edge and the VSS columns 25 um further east, which puts
+every point of the core within about 30 um of a column of either rail. No
+bump lands in the notch, so each rail has 14 to 16 feed points.
 
-The limit is 3% of the supply per rail, 18.9 mV at 0.63 V, at the workload's
-power. The macros add 2 x 2.0 + 9 x 1.0 + 8 x 0.7 = 18.6 mW. The workload
-power and the IR drop are not yet measured.
+The technology limits M8 and M9 straps to 2 um, and both layers have about
+0.4 ohm a square, so each is a mesh of 2 um straps. The M8 straps are 6 um
+apart for the pair. The M9 pitch is 50/7 um, so that every bump column falls
+on the middle of an M9 strap of its own rail. The straps of the layers are
+listed below.
+
+=====  ========  ============  ============================
+Layer  Width     Pitch (pair)  Direction
+=====  ========  ============  ============================
+M5     0.12 um   5.4 um        vertical, also over macros
+M6     0.288 um  5.4 um        horizontal
+M7     0.544 um  10.8 um       vertical
+M8     2.0 um    6.0 um        horizontal
+M9     2.0 um    7.1428 um     vertical, under the bumps
+=====  ========  ============  ============================
+
+The limit is 3% of the supply per rail at the workload's power. The macros
+add 2 x 2.0 + 9 x 1.0 + 8 x 0.7 = 18.6 mW. The sign-off tool measured 116 mW
+for the whole block at its typical corner (run 9), about 2.8 W/mm2 over the
+core. With M8 and M9 straps of 1.6 um at 21.6 and 50 um pitches, the drop was
+13.0% on VDD and 12.7% on VSS. The meshes above brought it to 2.8% and 4.7% on
+a copy of the run 9 layout with the bump columns at 25 and 50 um, whose worst
+point on VSS was the north-west macro, 41 um from its nearest VSS column.
+That led to the columns at 12.5 and 37.5 um.
 
 16 Timing budget
 ================
@@ -813,7 +843,7 @@ LINK_BYPASS run is an earlier run of the same pipeline.m.
 ====================================  ==========  ===========================================
 Run                                   States      Result
 ====================================  ==========  ===========================================
-request.m                             34,620,276  no error, 169 s on two threads
+request.m                             24,261,346  no error, 126 s on four threads
 pipeline.m                            5,073,763   no error, 77 s on two threads
 request.m, RECORD_GEN false           560,570     FILL installs old data (M1)
 request.m, EARLY_READY true           165,087     MISS answered with old data (M3)

@@ -18,13 +18,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0
-
-# The M9 straps run under the bump columns of the flip-chip field, which
-# stand 50 um apart for each rail, VDD from 25 um and VSS from 50 um east of
-# the die's west edge (signoff/power_sources.tcl gives the same field).
+# M8 and M9 are held to 2 um straps, and they take the current sideways from
+# the bumps, so each is a close mesh of such straps. The M9 pitch is 50 um
+# over 7, so that the bump columns of the flip-chip field, 50 um apart for
+# each rail with VDD from 12.5 um and VSS from 37.5 um east of the die's west
+# edge, fall on the middle of a strap of their own rail (signoff/power_sources.tcl
+# gives the same field).
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {25.0 - $core_x}] \
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.5714 -pitch 7.1428 -offset [expr {12.5 - $core_x}] \
   -starts_with POWER
 
 # The kit's deck wants wider spacing between cuts than pdngen's default arrays

@@ -14,10 +14,12 @@ if {$height eq ""} {
 # Bump field
 # ----------------------------------------------------------------------------
 # Each rail's bumps stand 50 um apart in rows 25 um from the south edge, with
-# the VSS columns half a pitch east of the VDD columns. The M9 straps of each
-# rail must run through its columns.
+# the VSS columns half a pitch east of the VDD columns. The block sits on the
+# field with its first VDD column 12.5 um from its west edge, so that no
+# point of the core is more than about 30 um from a column of either rail.
+# The M9 straps of each rail must run through its columns.
 set pitch 50.0
-set first {VDD {25.0 25.0} VSS {50.0 25.0}}
+set first {VDD {12.5 25.0} VSS {37.5 25.0}}
 
 # The PHY's notch in the southeast corner takes a quarter of the width and a
 # third of the height, and no bump of the block lands there.
