@@ -44,7 +44,7 @@ PLACE_SITE        := asap7sc7p5t
 CORE_UTILIZATION  := 53
 CORE_ASPECT       := 0.5510
 CORE_MARGIN       := 1.08
-DIE_WIDTH         ?=
+DIE_WIDTH         ?= 273.024
 NORTH_BAND        := 40
 SOUTH_BAND        := 10
 NOC_PORT_BAND     := 5.4
@@ -79,8 +79,11 @@ CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_LEG_GATE     := ICGx4_ASAP7_75t_SL
 CTS_TEST_MUX     := AO22x2_ASAP7_75t_SL
 CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_SL
+# Hold is repaired on estimated wires. Extraction after detailed routing
+# read up to 11 ps less (run 10, a victim macro's data pin), so the repair
+# keeps 15 ps in hand.
 SETUP_MARGIN     := 0
-HOLD_MARGIN      := 10
+HOLD_MARGIN      := 15
 
 # ----------------------------------------------------------------------------
 # Routing and finishing settings

@@ -33,7 +33,8 @@ scan_stitch_chains
 # ----------------------------------------------------------------------------
 # Every input that switches must reach the logic through a buffer of its own.
 # Synthesis leaves a buffer on most of them, and the rest get one here.
-# Clock inputs are left to the tree.
+# Clock inputs are left to the tree. The new buffers are kept from later
+# repair, which took the one on noc_rst_n away again in run 9.
 set port_buffer_count 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(CLOCK_PORTS)} continue
@@ -43,7 +44,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
   }
   if {!$bare} continue
-  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_net]
+  [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
   incr port_buffer_count
 }
 puts "port buffers: $port_buffer_count inputs buffered"
