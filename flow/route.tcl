@@ -49,6 +49,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold buffers are the last cells added, and one of them was left driving the
+# write address of seven response macros at 0.40 ns of slew (run 11), so
+# the design rules are repaired once more behind them.
+repair_design
 detailed_placement
 global_route -end_incremental
 
