@@ -23,7 +23,21 @@ Run  Commit      Stage      Cells     Depth   WNS (ps)    TNS (ps)   Hold      O
 2    (tree)      placement  71,050    3       +20.0       0          -10.1     not read    not run      19,145 with macros
 3    cb9f506     placement  72,459    3       -17.7       -66.7      -8.1      1.077 (1%)  not run      22,140 placed, 60.2%
 4    c84e945     route      72,459    3       +29.8 ext   0          +0.2      0           289 markers  23,565, 59%
+5    (tree)      route      72,416    3       not run     not run    not run   0           15 markers   23,401, 58% at the tree
+6    0ff72b4     GDS        72,416    3       +52.8 ext   0          +2.6      0           0            23,661, 59%
+8    (tree)      GDS        72,416    3       +57.0 ext   0          +6.1      0           0            23,521, 58%
+9    c6181f2     GDS        72,416    3       +57.0 ext   0          +6.1      0           0            23,521, 58%
+10   (tree)      GDS        72,416    3       +55.4 ext   0          -0.44     0           0            not read
+11   f384580     GDS        72,416    3       +39.0 ext   0          +6.75     0           0            24,016, 60%
+12   3d2d1d6     GDS        72,416    3       +39.3 ext   0          +9.20     0           0            not read
 ===  ==========  =========  ========  ======  ==========  =========  ========  ==========  ===========  =====================
+
+RTL freeze is declared at commit 5f7b79f, after the last changes that the
+runs called for (the shared encoder and assertions of 478f1cb, and the
+testbench's reference model of 5f7b79f, which changed no RTL). The outline is
+frozen at 273.024 x 150.66 um from commit f384580. Every later RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
 
 2 Records
 =========
@@ -121,3 +135,251 @@ macro-grid M5 straps. The ctl_clk arrival spread is also over the 80 ps skew
 target and needs the tree's skew bound tightened. The routed picture is
 runs/run4_routed.png, made by flow/picture.tcl on the routed DEF and scaled to
 900 pixels.
+
+2.4 Runs 5 and 6: macro pins on the routing tracks
+--------------------------------------------------
+
+Run 4's markers were router vias dropped from M5 onto the west pins of two
+write-data macros, whose M4 landing met the ends of the macro's own supply
+stripes 48 nm inside the edge. The pins of the fakeregfile macros are 24 nm
+stubs on M4, centred 12 nm above a multiple of 48 nm from the macro's origin,
+so a macro on the 0.27 um row grid leaves most of them between M4 tracks.
+
+Run 5 placed every macro on a multiple of the M4 pitch in y, put each pin edge
+10 nm inside the nearest M5 track on both orientations alike, and raised the
+upright macro of each facing pair by one M4 track, so that the pins of the two
+macros never share a track across their channel. The shift in route.tcl was
+removed, and the tree's skew bound went from 70 to 40 ps. Detailed routing
+left 15 markers, all of the same kind, at the west pins of ``g_wdram[7]`` and
+``g_wdram[8]``:
+
+.. code-block:: text
+
+   violation type: Lef58SpacingEndOfLine
+     srcs: net:_024423_ inst:g_wdram\[7\].u_ram.u_macro
+     bbox = (109.0180, 111.7040) - (109.0340, 111.8080) on Layer M4
+
+Run 6 added an M5 obstruction along the inside of every pin edge, from 30 nm
+to 230 nm behind it, which keeps the track just outside the edge free. Every
+pin is then entered along its own M4 track, and detailed routing ended with
+no violation. The layout was finished with fill, and the GDS was merged. The
+figures after fill, with the platform's extraction, are below.
+
+====================  ============  ==========  ==========
+Scene                 Run 4         Run 5       Run 6
+====================  ============  ==========  ==========
+Router markers        289           15          0
+func_6400 SS setup    +29.8 ps      not run     +52.8 ps
+func_4800 SS setup    not read      not run     +79.9 ps
+scan_shift FF hold    +0.23 ps      not run     +3.34 ps
+Hold buffers (logs)   about 12,700  not read    12,519
+====================  ============  ==========  ==========
+
+The whole sign-off ran on run 6 (section 2.5). The clock check measured
+ctl_clk insertion of 423.1 ps from hbm_a and 426.6 ps from hbm_b at SS, over
+the 420 ps limit, and that is taken up in run 8.
+
+2.5 Run 6: first whole sign-off run
+-----------------------------------
+
+The whole sign-off ran on run 6 in a copy of the repository at 0ff72b4, with
+``-j 4`` while other runs shared the machine. It was stopped after 100
+minutes, during the exception audit of the two functional modes at SS, which
+had run for an hour on one thread each, because run 9 had replaced the
+layout by then. Its verdicts are below.
+
+==========================================  ====================================================
+Checks                                      Verdict
+==========================================  ====================================================
+size, structure, design, placement, lvs,    pass
+grid, equiv, rtl, bench, coverage,
+routing, parasitics, corners, slack (63
+items), power, macros, drc, mutants
+crossings                                   fail: 2 crossings with no entry
+electrical                                  fail: port_buffers, 2 inputs with no buffer
+gatesim                                     fail: 8 of 22 items
+ir                                          error: feed points on no wire
+lock                                        N/A in the copy, which has no lock beside it
+clocks, sdc, constrained, exceptions,       not reached
+levels, goals, faults, record
+==========================================  ====================================================
+
+The report's own lines name the causes:
+
+.. code-block:: text
+
+   fail unlisted/func_6400: 2 crossings with no [[crossing]] entry: u_scheduler.clk_sel_b
+        (ctl_clk) to u_clock_mux.enable_a[0] (hbm_a), u_scheduler.clk_sel_b (ctl_clk) to
+        u_clock_mux.enable_b[0] (hbm_b)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: dfi_rddata_valid, noc_rst_n
+   fail synth/test=random,seed=1: fails from seed3, ones: ... response type 1 id 11
+        addr 00003dd26c400305, expected type 4
+   error drop/VDD: power.sources: ['M9', 25.0, 25.0] lies on no wire of VDD
+
+The fixes were the mux select's crossing entry (commit 7bba269),
+a buffer on every input in placement, defaults for the reference model's
+arrays (the testbench, not the design, read a missing entry), and the M9
+straps under the bump columns with the feed points written for the real
+outline. The clock check of the same layout found ctl_clk insertion of
+423.1 ps (hbm_a) and 426.6 ps (hbm_b) at SS, over 420 ps.
+
+2.6 Runs 8 and 9: SLVT clock tree, port buffers and bump straps
+---------------------------------------------------------------
+
+The tree's buffers, the mux legs, the test muxes and the clock gates became
+SLVT cells, which every other step is barred from. The tree builder's
+latency for ctl_clk fell from 341-356 ps to 279-296 ps. Run 8's final stage
+stopped on ``DPL-0050 No fillers found for SLVTN``, since the SLVT cells'
+rows need fillers of their own, and SLVT fillers were added. Run 7, started
+on the same changes without the SLVT tree, was stopped at the tree and is
+not counted.
+
+Run 9 differs from run 8 only in the M9 straps, which pdngen had started
+with VSS, so that the VDD feed points at 25 um lay on VSS straps. The
+floorplan check's new bump item failed it, and the straps now start with
+VDD. Placement, tree and routing came out with the same figures as run 8.
+
+===================================  ==========  ==========
+Figure                               Run 6       Run 9
+===================================  ==========  ==========
+func_6400 SS setup after fill        +52.8 ps    +57.0 ps
+func_4800 SS setup after fill        +79.9 ps    +78.7 ps
+scan_shift FF hold after fill        +3.3 ps     +6.1 ps
+Cells in the final netlist, taps in  101,037     100,002
+SLVT cells                           0           1,472 (1.59%)
+Input port buffers added             0           657
+Router markers                       0           0
+===================================  ==========  ==========
+
+2.7 Runs 10 and 11: port buffers kept, hold margin, IR mesh
+-----------------------------------------------------------
+
+The whole sign-off of run 9 (section 2.8) still failed port_buffers on
+``noc_rst_n``, whose new buffer later repair had taken away, and read an IR
+drop of 13.0% on VDD and 12.7% on VSS. Run 10 made the port buffers
+dont_touch and fixed the outline at 273.024 um. It met setup, but extraction
+after detailed routing read hold -0.44 ps at FF on a victim macro's data pin,
+which the repair had seen with about 11 ps to spare on global routes:
+
+.. code-block:: text
+
+   Startpoint: u_merge_path.rsram_wdata[154]$_DFF_P_
+   Endpoint: g_vram[0].u_ram.u_macro
+     2   51.56   28.97   23.43  231.94 v rebuffer1514/Y (BUFx5_ASAP7_75t_R)
+                 63.95   19.46  251.41 v g_vram[0].u_ram.u_macro/wd_in[154] (fakeram7_64x256)
+                        50.00  251.85   library hold time
+                                 -0.44   slack (VIOLATED)
+
+Run 11 repairs hold with 15 ps in hand instead of 10, and has the M8 and M9
+meshes and the bump field of commit f0023ce. The M9 change was tried first on
+a copy of run 9's layout, where only the grid was rebuilt, and the sign-off's
+IR check read 2.83% on VDD and 4.71% on VSS. The VSS worst point was 41 um
+from its nearest VSS column, which led to the centred field.
+
+=================================  ==========  ==========  ==========
+Figure                             Run 9       Run 10      Run 11
+=================================  ==========  ==========  ==========
+func_6400 SS setup after fill      +57.0 ps    +55.4 ps    +39.0 ps
+func_4800 SS setup after fill      +78.7 ps    +60.0 ps    +59.1 ps
+Hold after fill, FF                +6.05 ps    -0.44 ps    +6.75 ps
+Hold buffers (repair logs)         not read    not read    16,850
+Cells in the final netlist, taps   100,002     not read    106,194
+Utilization after fill             58%         not read    60%
+=================================  ==========  ==========  ==========
+
+The larger margin cost about 4,000 more hold buffers. Most of the hold
+repair sits on paths without logic, such as the scan chains, and a chain order
+that follows the clock tree's leaves would need far fewer; that is not done.
+
+2.8 Run 9: whole sign-off in a copy
+-----------------------------------
+
+The whole sign-off ran on run 9 from a copy of the tree at c6181f2 with the
+reference model of before 5f7b79f, with ``-j 6``. It was stopped after 50
+minutes, during the exception audit, once run 11 had replaced the layout.
+The checks that had ended are below.
+
+========================================================  =============================================
+Checks                                                    Verdict
+========================================================  =============================================
+lock, size, structure, placement, design, crossings,      pass (crossings with the entry of 7bba269)
+equiv, coverage, lvs, grid, parasitics, corners,
+slack (63 items), bench, macros, rtl, power, routing,
+drc, mutants
+electrical                                                fail: port_buffers, noc_rst_n
+ir                                                        fail: VDD 13.0%, VSS 12.7% at 116 mW
+gatesim                                                   fail: 8 of 22, the reference model's defaults
+========================================================  =============================================
+
+The first two are taken up in run 11 (section 2.7). The gate simulation was
+the testbench, fixed in 5f7b79f, after which the check passed 22 of 22 on the
+netlists of run 8 (an ``--only gatesim`` run) and of run 11 (section 2.9).
+
+2.9 Run 11: whole sign-off, and run 12
+--------------------------------------
+
+The whole sign-off ran on run 11 at commit f384580 with ``-j 8`` and
+``--record`` in 77 minutes, and ended SIGNOFF FAIL with 26 checks passed.
+Its verdicts are below, and the lines of the two failures follow.
+
+========================================================  ===========================================
+Checks                                                    Verdict
+========================================================  ===========================================
+lock, size, structure, placement, design, grid,           pass
+bench, equiv, crossings, coverage, lvs, parasitics,
+corners, slack (63 items), rtl, power, gatesim (22
+items), macros, routing, drc, mutants (28 of 30,
+19 of 20)
+electrical                                                fail: 3 slew items, one pin
+ir                                                        fail: VSS 3.71%, VDD 2.26% passes
+sdc, constrained, exceptions, clocks (21 items),          pass
+goals
+levels, faults                                            N/A, no hardened block and no planted fault
+record                                                    written to runs/signoff.csv, not compared
+========================================================  ===========================================
+
+.. code-block:: text
+
+   fail slew/func_6400/SS: 1 pins over; worst hold28774/Y 0.3992 ns (at most 0.32)
+   fail drop/VSS: 3.7106 % (at most 3), 26 mV at g_wdram[0].u_ram.u_macro (8.926, 127.056)
+
+The slew miss was a hold buffer that the repair on global routes had put on
+the write address of seven response macros, after the last repair of the
+design rules. Run 12 repairs them once more behind the hold buffers (commit
+3d2d1d6), from run 11's tree onward, and the command's slack, electrical and
+IR checks were run on it in a copy of the tree:
+
+==================================  ==============  ==============
+Figure                              Run 11          Run 12
+==================================  ==============  ==============
+ctl_clk setup, func_6400, SS        +55.1 ps        +55.6 ps
+noc_clk setup, SS                   +60.1 ps        +59.8 ps
+Hold, worst, FF                     +4.7 ps         +8.8 ps
+electrical                          16 of 19        19 of 19
+Worst slew at SS                    0.399 ns        0.272 ns
+IR drop VDD / VSS                   2.26% / 3.71%   2.26% / 3.71%
+==================================  ==============  ==============
+
+The VSS drop is worst in the north-west corner, at the first write-data macro
+and the cells north of it, 29 um from the nearest VSS bump column, while the
+VDD column lies 4 um away. The M8 and M9 meshes already took it from 12.7%,
+and more metal there, on a layer the signals leave free, is the next step.
+
+The clock check on run 11, with the command's own SPEF, gave the figures
+below (ps, latest late arrival and the larger spread of late or early).
+
+==============================  =========  =========  ======
+Figure                          SS         FF         Limit
+==============================  =========  =========  ======
+ctl_clk skew, both rates        69.1       67.6       80
+noc_clk skew                    53.9       44.1       80
+scan_clk skew, ctl tree         69.1       67.6       80
+scan_clk skew, noc tree         53.9       44.1       80
+Insertion hbm_a to ctl_clk      358.5      252.9      420
+Insertion hbm_b to ctl_clk      363.4      255.2      420
+Insertion noc_clk               244.9      167.6      350
+hbm_a / hbm_b match at DFI      4.9        2.3        20
+==============================  =========  =========  ======
+
+Over both trees, scan_clk spreads 97.2 ps at SS, which the check shows but
+does not judge, since every chain stays inside one tree.
