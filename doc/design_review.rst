@@ -63,9 +63,10 @@ The findings, their fixes and their coverage are listed below.
      - Merging ends at DRAM read issue. One burst has one response slot,
        written once and read once per merged request.
      - stall and directed (slot pool empty, four-way merge in a row-hit
-       stream). One RAM write a cycle and the 6-cycle bound are not checked
-       by the top-level bench.
-     - open
+       stream), and the RTL assertions a_one_write, a_latency and
+       a_line_write, which hold in every bench run and each fail on a kept
+       bad edit (make assertions-fail)
+     - covered
    * - 4
      - FILL(X) reads row r, a READ of row r' in the same bank closes r before
        the write-back. The write lands in the wrong row.
@@ -123,17 +124,16 @@ The findings, their fixes and their coverage are listed below.
      - serious
      - Both victim macros move west. Control runs from x = 110 um to the east
        edge, about 7,000 um2.
-     - floorplan check after the first synthesis and global placement, not
-       yet run
-     - open
+     - floorplan check on run 11 (utilization 60.3%, no keep-out fault)
+     - covered
    * - 11
      - Counted from the ideal edge, 350 ps insertion leaves almost nothing of
        the 470 ps NoC output budget.
      - minor
      - None needed. Budgets count from the mean clock arrival, which the plan
        now states.
-     - sign-off timing of the NoC outputs, both modes, not yet run
-     - open
+     - whole sign-off of run 11 (slack, 63 items, noc_clk setup +60.1 ps)
+     - covered
    * - 12
      - With 14 units a row, 12.5% of the cache is unused and every request
        needs a divider.
@@ -239,14 +239,15 @@ The weaknesses known at the time of writing are listed below.
 * On seeds other than the defaults, reset_noc and directed have failed. The
   failures are being analysed and are believed to be errors of the reference
   model on requests dropped by noc_rst_n.
-* The 6-cycle bound from read beat to response buffer write and the single
-  response-buffer write a cycle are not checked by the top-level bench, which
-  cannot see inside the block. They rest on unit-level benches that are not
-  in the repository, so row 3 stays open.
 * Case 3.1 runs only as random traffic that sends FILLs with a wrong
   generation, not as the directed sequence below. Case 3.2 is not in the
   bench.
-* Rows 10 and 11 wait for the layout and sign-off timing runs.
+* The implementation changed the plan in three places, each found by a
+  run rather than by review: the clock tree is built in SLVT (run 6 read
+  423 to 427 ps of insertion in LVT), M8 and M9 are meshes of 2 um straps
+  (run 9 read 13% of IR drop with the planned straps), and the bump field
+  sits with its VDD columns 12.5 um from the west edge. The VSS drop is still
+  3.71% (run 11). These changes have not had a review of their own.
 
 3 Bench cases from the model
 ============================
