@@ -6,20 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build
 
-passed=0
-failed=0
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@"; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name"
-    failed=$((failed + 1))
-  fi
-}
+source checks/steps.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, testbench, mutants and coverage

@@ -9,22 +9,7 @@ threads=${THREADS:-8}
 cpus=${CPUS:-0-$((threads - 1))}
 out=build/signoff/hbm_dcc
 
-passed=0
-failed=0
-missed=()
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@"; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name"
-    failed=$((failed + 1))
-    missed+=("$name")
-  fi
-}
+source checks/steps.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off command

@@ -1,0 +1,20 @@
+# ============================================================================
+# steps.sh : named check steps with a pass and fail count
+# ============================================================================
+
+passed=0
+failed=0
+missed=()
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
