@@ -85,3 +85,12 @@ output_ns = [0.0, 0.5]
 [[goal]]
 figure = "bench_stream_cycles_per_line"
 max    = 2.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 273.024 x 150.66 um bounding box of the
+# L-shaped die, sized for 53% starting utilization of its core
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 41134
