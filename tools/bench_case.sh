@@ -11,46 +11,19 @@ cd "$(dirname "$0")/.."
 work=$1
 case_script=$2
 shift 2
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cells=$flow_home/platforms/asap7/verilog/stdcell
-
 rm -rf "$work"
-mkdir -p "$work/rtl"
+mkdir -p "$work"
+# shellcheck source=tools/sim_common.sh
+source tools/sim_common.sh
 
-# Edited copy of the RTL
-mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
 period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-sources=()
-changed=0
-for file in "${rtl_files[@]}"; do
-  copy=$work/rtl/$(basename "$file")
-  sed -f "$case_script" "$file" > "$copy"
-  cmp -s "$file" "$copy" || changed=$((changed + 1))
-  sources+=("$copy")
-done
-if [ "$changed" -eq 0 ]; then
-  echo "bench_case: $case_script changed no RTL file"
-  exit 2
-fi
 
-# Option file
-{
-  echo "-nospecify"
-  echo "-Itb"
-  for file in "${sources[@]}"; do
-    echo "$file"
-  done
-  for file in models/*.v; do
-    echo "-v $file"
-  done
-  for library in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
-    echo "-v $cells/asap7sc7p5t_$library.v"
-  done
-  for file in "${bench_files[@]}"; do
-    echo "$file"
-  done
-} > "$work/files.f"
+# Edited copy of the RTL
+rtl_sources bench_case "$work" "$case_script" || exit $?
+rtl_cells
+write_options "$work/files.f" -nospecify -Itb
+printf '%s\n' "${bench_files[@]}" >> "$work/files.f"
 
 # The bench's own period argument comes last, as in the sign-off runs.
 status=0

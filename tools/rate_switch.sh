@@ -10,44 +10,24 @@ cd "$(dirname "$0")/.."
 work=$1
 mode=$2
 argument=${3:-}
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cells=$flow_home/platforms/asap7/verilog/stdcell
 bench_dir=checks/rate_switch
 limit=${RATE_SWITCH_LIMIT:-900}
 
 rm -rf "$work"
 mkdir -p "$work"
+# shellcheck source=tools/sim_common.sh
+source tools/sim_common.sh
 
 # ----------------------------------------------------------------------------
 # Design sources and cell models
 # ----------------------------------------------------------------------------
-sources=()
-libraries=()
-defines=()
+options=(-nospecify)
 case $mode in
   rtl)
     runs=${RATE_SWITCH_RUNS:-8}
     note="RTL${argument:+ edited by $argument}"
-    mkdir -p "$work/rtl"
-    mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-    changed=0
-    for file in "${rtl_files[@]}"; do
-      if [ -n "$argument" ]; then
-        copy=$work/rtl/$(basename "$file")
-        sed -f "$argument" "$file" > "$copy"
-        cmp -s "$file" "$copy" || changed=$((changed + 1))
-        sources+=("$copy")
-      else
-        sources+=("$file")
-      fi
-    done
-    if [ -n "$argument" ] && [ "$changed" -eq 0 ]; then
-      echo "rate switch: $argument changed no RTL file"
-      exit 2
-    fi
-    for library in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
-      libraries+=("$cells/asap7sc7p5t_$library.v")
-    done
+    rtl_sources "rate switch" "$work" "$argument" || exit $?
+    rtl_cells
     ;;
   netlist)
     runs=${RATE_SWITCH_RUNS:-4}
@@ -57,21 +37,9 @@ case $mode in
       exit 1
     fi
     python3 $bench_dir/clock_probes.py "$argument" --output "$work/rate_switch_probes.svh"
-    defines+=("+define+RATE_SWITCH_PROBES" "+incdir+$work")
-    sources+=(rtl/dcc_pkg.sv "$argument")
-
-    # The kit ships models of its R cells only. The L and SL cells have the
-    # same logic, so renamed copies stand in for them.
-    mkdir -p "$work/cells"
-    for file in "$cells"/asap7sc7p5t_*_RVT_*.v; do
-      libraries+=("$file")
-      for vt in L SL; do
-        copy=$work/cells/$(basename "$file" | sed "s/_RVT_/_${vt}VT_/")
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file" > "$copy"
-        libraries+=("$copy")
-      done
-    done
-    libraries+=("$cells/empty.v")
+    options+=("+define+RATE_SWITCH_PROBES" "+incdir+$work")
+    sources=(rtl/dcc_pkg.sv "$argument")
+    netlist_cells "$work"
     ;;
   *)
     echo "rate switch: mode $mode is neither rtl nor netlist"
@@ -82,22 +50,9 @@ esac
 # ----------------------------------------------------------------------------
 # Option file
 # ----------------------------------------------------------------------------
-{
-  echo "-nospecify"
-  for define in "${defines[@]}"; do
-    echo "$define"
-  done
-  for file in "${sources[@]}"; do
-    echo "$file"
-  done
-  for file in models/*.v "${libraries[@]}"; do
-    echo "-v $file"
-  done
-  for file in tb/ref_model.sv tb/dram_model.sv tb/phy_model.sv tb/noc_agent.sv \
-              $bench_dir/clock_phase_monitor.sv $bench_dir/hbm_dcc_rate_switch_tb.sv; do
-    echo "$file"
-  done
-} > "$work/files.f"
+write_options "$work/files.f" "${options[@]}"
+printf '%s\n' tb/ref_model.sv tb/dram_model.sv tb/phy_model.sv tb/noc_agent.sv \
+  $bench_dir/clock_phase_monitor.sv $bench_dir/hbm_dcc_rate_switch_tb.sv >> "$work/files.f"
 
 # ----------------------------------------------------------------------------
 # Runs, hbm_b offsets spread over one hbm_b period
