@@ -297,8 +297,15 @@ module bank_queue
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // A random start state is not a state of the design, so the checks start
+  // at the first reset. The flag is set by an assertion's pass action, which
+  // synthesis leaves out with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      a_reset : assert (rst) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_pop : assert (!pop_valid || valid[pop_bank][pop_slot]);
     end
   end

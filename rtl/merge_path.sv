@@ -968,8 +968,15 @@ module merge_path
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A random start state is not a state of the design, so the checks start
+  // at the first reset. The flag is set by an assertion's pass action, which
+  // synthesis leaves out with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      a_reset : assert (rst) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_lookup   : assert (!burst_push || !lookup_pend || lookup_go);
       a_prefetch : assert (!pfq_push || (pfq_wptr ^ (PFQ_W + 1)'(WB_N)) != pfq_rptr);
       a_word     : assert (!consume || (word_busy[use_sel]
@@ -986,21 +993,21 @@ module merge_path
   // A line to send is in the response RAM in cycle 5, one cycle after the
   // merge, which closes the 6-cycle read budget. Lines of a flushed burst,
   // misses and errors are never written.
-  a_line_write : assert property (@(posedge clk) disable iff (rst)
+  a_line_write : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    in_valid && uses_slot |=> rsram_wen && rsram_waddr == $past(in.ctx.rsp_slot));
 
   // one write into the response RAM a cycle
-  a_one_write  : assert property (@(posedge clk) disable iff (rst)
+  a_one_write  : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    !(in_valid && uses_slot && copy_capture));
 
   // A slot handed back unused must hold no new line, or the pool could give
   // it out again while the egress still reads it.
-  a_slot_used  : assert property (@(posedge clk) disable iff (rst)
+  a_slot_used  : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    rsp_slot_free_valid |-> !(rsram_wen && rsram_waddr == rsp_slot_free));
 
   // The fill records and the shared lookup port expect bursts two cycles
   // apart at the merge stage.
-  a_merge_gap  : assert property (@(posedge clk) disable iff (rst)
+  a_merge_gap  : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    in_valid |=> !in_valid);
 
 endmodule

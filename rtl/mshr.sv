@@ -401,8 +401,15 @@ module mshr
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // A random start state is not a state of the design, so the checks start
+  // at the first reset. The flag is set by an assertion's pass action, which
+  // synthesis leaves out with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      a_reset : assert (rst) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_match : assert (!s2_valid || $onehot0(s2_match));
       a_alloc : assert (!alloc || !valid[alloc_idx]);
       a_issue : assert (!rd_issued_valid || (valid[rd_issued_entry] && head[rd_issued_entry] && queued[rd_issued_entry]));

@@ -274,8 +274,15 @@ module read_path
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // A random start state is not a state of the design, so the checks start
+  // at the first reset. The flag is set by an assertion's pass action, which
+  // synthesis leaves out with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      a_reset : assert (rst) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_beat_pair : assert (!stage1 || take1);
       a_context   : assert (!take0 || ctx_wptr != ctx_rptr);
       a_overflow  : assert (!burst_push || ctx_wptr != (ctx_rptr ^ (CTX_W + 1)'(CTX_N)));
@@ -285,7 +292,7 @@ module read_path
   // Beat 0 registered at the port in cycle 0 reaches the merge stage in
   // cycle 4 with nothing that can hold it, so the merge path writes its line
   // in cycle 5.
-  a_latency : assert property (@(posedge clk) disable iff (rst)
+  a_latency : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                 $past(take0, 4) |-> out_valid);
 
 endmodule

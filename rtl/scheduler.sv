@@ -1030,8 +1030,15 @@ module scheduler
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // A random start state is not a state of the design, so the checks start
+  // at the first reset. The flag is set by an assertion's pass action, which
+  // synthesis leaves out with the assertion.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      a_reset : assert (rst) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_grant  : assert ($onehot0(col_grant) && $onehot0(row_grant));
       a_slot   : assert (!slot_take || slot_free[slot_next]);
       a_return : assert (!ret_valid || !slot_free[ret.rslot]);
@@ -1044,9 +1051,9 @@ module scheduler
   end
 
   // A fused read-modify-write keeps its row open from its RD to its WR.
-  a_row_kept : assert property (@(posedge clk) disable iff (rst)
+  a_row_kept : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                  row_go && (row_cmd == ROW_PRE || row_cmd == ROW_ACT) |-> !write_pending[row_bank]);
-  a_all_kept : assert property (@(posedge clk) disable iff (rst)
+  a_all_kept : assert property (@(posedge clk) disable iff (rst || !reset_seen)
                  row_go && (row_cmd == ROW_PREA || row_cmd == ROW_REF) |-> no_write_pending);
 
 endmodule
