@@ -1,10 +1,9 @@
 # ============================================================================
-# views.tcl : abstract, netlist, parasitics and constraints for hand-off
+# views.tcl : abstract, netlist and constraints for hand-off
 # ============================================================================
 
 source flow/port_order.tcl
 
-set platform_dir $::env(PLATFORM_DIR)
 set design       $::env(DESIGN)
 set view_dir     $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -20,36 +19,41 @@ set lef $view_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef
 order_lef_pins $lef $ports
 
-# Each layer is blocked over the L-shaped outline rather than its bounding
-# box, so that the notch stays free for the PHY's clock generator.
+# The tool blocks each occupied layer over the bounding box. The obstruction
+# is written again as the L-shaped outline, so that the notch stays free for
+# the PHY's clock generator, and on the signal layers and M8 only: M9 holds
+# the supply pins, and the kit's technology LEF has no OVERLAP layer, whose
+# name would make a reader drop every obstruction of the macro.
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set outline {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point x y
   lappend outline [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
-set box [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-              [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[llength $outline] != 12} { error "the die area has [expr {[llength $outline] / 2}] corners, not the six of an L" }
+
 set lines {}
 set in_obstructions 0
-set replaced 0
 foreach line [read_lines $lef] {
-  if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
-  if {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+\s+\S+\s+\S+\s+\S+)\s*;} $line -> indent corners]} {
-    set whole 1
-    foreach value $corners edge $box {
-      if {abs($value - $edge) > 0.0005} { set whole 0 }
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstructions 1
+    continue
+  }
+  if {$in_obstructions} {
+    if {[regexp {^\s*END\s*$} $line]} { set in_obstructions 0 }
+    continue
+  }
+  if {[regexp "^END\\s+$design\\s*\$" $line]} {
+    lappend lines "  OBS"
+    foreach layer $::env(VIEW_BLOCKED_LAYERS) {
+      lappend lines "    LAYER $layer ;" "      POLYGON $outline ;"
     }
-    if {$whole} {
-      set line "${indent}POLYGON $outline ;"
-      incr replaced
-    }
+    lappend lines "  END"
   }
   lappend lines $line
 }
 write_lines $lef $lines
-puts "abstract: [llength $ports] ports, $replaced layers blocked over the outline"
+puts "abstract: [llength $ports] ports, $::env(VIEW_BLOCKED_LAYERS) blocked over the L-shaped outline"
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -67,17 +71,6 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $view_dir/$design.v
 order_netlist_ports $view_dir/$design.v $ports $design
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so every corner gets the same
-# parasitics.
-source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $::env(VIEW_CORNERS) {
-  write_spef $view_dir/${design}_$corner.spef
-}
 
 # ----------------------------------------------------------------------------
 # Constraints
