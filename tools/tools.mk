@@ -39,12 +39,13 @@ TREE_ALLOW          := $(LAYOUT_ALLOW),STA-9738
 # but has nothing to hold the nets to, and it is not counted as a check:
 #   ANT-9700  the LEF has no antenna rule
 ROUTE_ALLOW         := $(TREE_ALLOW),DRT-9890,ANT-9700
-stage_allow          = $(if $(filter route final,$(1)),$(ROUTE_ALLOW),$(if $(filter cts,$(1)),$(TREE_ALLOW),$(LAYOUT_ALLOW)))
+stage_allow          = $(if $(filter route eco final,$(1)),$(ROUTE_ALLOW),$(if $(filter cts,$(1)),$(TREE_ALLOW),$(LAYOUT_ALLOW)))
 FLOORPLAN_CHECKS    := power_grid
 PLACE_CHECKS        := placement power_grid clocked timed
 CTS_CHECKS          := placement power_grid clocked timed
 ROUTE_CHECKS        := placement power_grid clocked timed routed
 FINAL_CHECKS        := placement power_grid clocked timed routed route_violations
+ECO_CHECKS          := $(FINAL_CHECKS)
 
 # run_layout STAGE CHECKS
 run_layout = env STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
