@@ -79,11 +79,16 @@ CTS_MACRO_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_LEG_GATE     := ICGx4_ASAP7_75t_SL
 CTS_TEST_MUX     := AO22x2_ASAP7_75t_SL
 CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_SL
-# Hold is repaired on estimated wires. Extraction after detailed routing
-# read up to 11 ps less (run 10, a victim macro's data pin), so the repair
-# keeps 15 ps in hand.
+SCAN_DELAY_BUFFER  := BUFx2_ASAP7_75t_R
+SCAN_DELAY_BUFFERS := 2
+# Hold is repaired on estimated wires with no margin beyond the SDC's 8 ps,
+# and what the extraction after detailed routing finds short is repaired on
+# the routed database. That repair keeps 5 ps in hand, for the difference
+# between the flow's extraction and the sign-off's (0.4 ps at FF in run 12)
+# and for the block's own clock pins at the top.
 SETUP_MARGIN     := 0
-HOLD_MARGIN      := 15
+HOLD_MARGIN      := 0
+ECO_HOLD_MARGIN  := 5
 
 # ----------------------------------------------------------------------------
 # Routing and finishing settings
@@ -101,7 +106,7 @@ export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL
 export PLACE_DENSITY CLOCK_PORTS PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_CORNER_WIDTH CLOCK_CORNER_HEIGHT CLOCK_CORNER_DENSITY WRITER_REGION_WIDTH WRITER_REGION_DENSITY
 export CTS_WIRE_LAYER CTS_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
-  CTS_MACRO_BUFFER CTS_LEG_GATE CTS_TEST_MUX CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN
+  CTS_MACRO_BUFFER CTS_LEG_GATE CTS_TEST_MUX CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN SCAN_DELAY_BUFFER SCAN_DELAY_BUFFERS
 export ROUTE_ADJUSTMENT ROUTE_SLACK_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 export SDC_HELPER_DIR := $(SIGNOFF_DIR)
 
@@ -124,14 +129,17 @@ PLACE_INPUTS     := $(RESULT_DIR)/floorplan.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) \
 PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_PORTS) $(PORT_BUFFER) $(CLOCK_CORNER_WIDTH) \
                     $(CLOCK_CORNER_HEIGHT) $(CLOCK_CORNER_DENSITY) $(WRITER_REGION_WIDTH) $(WRITER_REGION_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
                     $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
-CTS_INPUTS       := $(RESULT_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl
-CTS_SETTINGS     := $(MODES) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_TEST_MUX) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+CTS_INPUTS       := $(RESULT_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl
+CTS_SETTINGS     := $(MODES) $(SCAN_DELAY_BUFFER) $(SCAN_DELAY_BUFFERS) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_TEST_MUX) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
                     $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
                     $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 ROUTE_INPUTS     := $(RESULT_DIR)/cts.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl flow/reports.tcl
 ROUTE_SETTINGS   := $(MODES) $(CTS_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
-FINAL_INPUTS     := $(RESULT_DIR)/routed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/final.tcl flow/reports.tcl
+ECO_INPUTS       := $(RESULT_DIR)/routed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl flow/reports.tcl
+ECO_SETTINGS     := $(MODES) $(CTS_TRUNK_LAYERS) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+                    $(THREADS) $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
+FINAL_INPUTS     := $(RESULT_DIR)/eco.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/final.tcl flow/reports.tcl
 FINAL_SETTINGS   := $(MODES) $(FILL_CELLS) $(THREADS) $(LAYOUT_TOOL_VERSION)
 
 # stamp STAGE, FILES, SETTINGS
@@ -147,6 +155,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
 
 .PHONY: FORCE
@@ -157,13 +166,14 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 
 synth: $(RESULT_DIR)/synth.v
 floorplan: $(RESULT_DIR)/floorplan.odb
 place: $(RESULT_DIR)/placed.odb
 cts: $(RESULT_DIR)/cts.odb
 route: $(RESULT_DIR)/routed.odb
+eco: $(RESULT_DIR)/eco.odb
 final: $(RESULT_DIR)/final.gds
 
 $(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.sha256
@@ -194,6 +204,12 @@ $(RESULT_DIR)/routed.odb $(RESULT_DIR)/routed.def &: $(RESULT_DIR)/route.sha256
 	$(PIN) $(call run_layout,route,$(ROUTE_CHECKS)) > $(RESULT_DIR)/route.log 2>&1 \
 	  || { tail -40 $(RESULT_DIR)/route.log; cp -f $(RESULT_DIR)/routed.def $(RESULT_DIR)/routed_failed.def 2>/dev/null; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/route.log
+
+$(RESULT_DIR)/eco.odb $(RESULT_DIR)/eco.def &: $(RESULT_DIR)/eco.sha256
+	@rm -f $(RESULT_DIR)/eco.odb
+	$(PIN) $(call run_layout,eco,$(ECO_CHECKS)) > $(RESULT_DIR)/eco.log 2>&1 \
+	  || { tail -40 $(RESULT_DIR)/eco.log; exit 1; }
+	@grep -E '^(eco:|worst slack|tns|Design area)' $(RESULT_DIR)/eco.log
 
 $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.def $(RESULT_DIR)/final.v &: $(RESULT_DIR)/final.sha256
 	@rm -f $(RESULT_DIR)/final.odb
@@ -245,12 +261,16 @@ SCAN_CHAINS      := 16
 MAX_CHAIN_SPREAD := 1.25
 export MAX_UTILIZATION SCAN_CHAINS MAX_CHAIN_SPREAD
 
-run_check = env CHECK_DEF=$(RESULT_DIR)/placed.def CHECK_CASE=$(1) \
+# The chains are stitched again after the clock tree, so make signoff also
+# runs the check on the final DEF (FLOORPLAN_CHECK_DEF), fill cells left out.
+FLOORPLAN_CHECK_DEF ?= $(RESULT_DIR)/placed.def
+
+run_check = env CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CASE=$(1) \
   openroad -no_init -no_splash -exit checks/floorplan_check.tcl
 
-floorplan-check: $(RESULT_DIR)/placed.def
-	$(PIN) $(call run_check,) > $(RESULT_DIR)/floorplan_check.log 2>&1; status=$$?; \
-	  grep -E '^(pass|FAIL) |^floorplan check' $(RESULT_DIR)/floorplan_check.log; exit $$status
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	$(PIN) $(call run_check,) > $(RESULT_DIR)/floorplan_check_$(notdir $(basename $(FLOORPLAN_CHECK_DEF))).log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) |^floorplan check' $(RESULT_DIR)/floorplan_check_$(notdir $(basename $(FLOORPLAN_CHECK_DEF))).log; exit $$status
 
 # The kept bad case must fail the check on the macro, the notch and the bump
 # feed points; this target passes only if it does.

@@ -127,6 +127,7 @@ set core_area [expr {abs($die_area) / 2 - $perimeter * $margin + 4 * $margin * $
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]

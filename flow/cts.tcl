@@ -209,6 +209,38 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Clock mux cells kept as built
+# ----------------------------------------------------------------------------
+# Repair resized the two legs apart (ICGx2 and ICGx1 in run 12) and moved
+# the ctl_clk test mux 60 um away from the legs, so the legs, their OR and
+# both test muxes are kept from every later step.
+foreach name {u_clock_mux.u_icg_a u_clock_mux.u_icg_b u_clock_mux.u_or u_clock_mux.u_scan_mux u_noc_clock_mux.u_scan_mux} {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# scan_clk branch to the noc_clk tree
+# ----------------------------------------------------------------------------
+# In shift, scan_clk reaches the noc_clk tree about 35 ps earlier than the
+# ctl_clk tree, which is deeper (run 11: 291 to 345 ps against 319 to 388 ps
+# at SS, a spread of 97 ps over both). Buffers ahead of the noc_clk test
+# mux's scan input take that branch later; they carry no functional clock.
+set scan_input [get_pins u_noc_clock_mux.u_scan_mux/B1]
+for {set index 0} {$index < $::env(SCAN_DELAY_BUFFERS)} {incr index} {
+  set buffer [insert_buffer -load_pins $scan_input -buffer_cell $::env(SCAN_DELAY_BUFFER) \
+    -buffer_name scan_delay -net_name scan_delay_net]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+}
+puts "scan_clk: $::env(SCAN_DELAY_BUFFERS) delay buffers ahead of u_noc_clock_mux.u_scan_mux/B1"
+
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+source flow/scan.tcl
+source flow/scan_order.tcl
+scan_restitch_by_tree
+
 # The SLVT cells serve the tree alone, so repair may not take them.
 set_dont_use $::env(CLOCK_ONLY_CELLS)
 

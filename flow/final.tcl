@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 
 set result_dir $::env(RESULT_DIR)
-read_db $result_dir/routed.odb
+read_db $result_dir/eco.odb
 define_mode_scenes
 source $platform_dir/setRC.tcl
 set_thread_count $::env(THREADS)

@@ -47,6 +47,11 @@ report_scenes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+
+# Setup repair is taken back where it costs hold slack (RSZ-9930), and with
+# no hold margin from the tree stage it was in run 13. Hold is repaired
+# first, so that setup repair starts from ends that meet it.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -4,7 +4,7 @@
 .PHONY: scan-shift scan-shift-fails
 
 NETLIST          ?= $(RESULT_DIR)/final.v
-SCAN_STITCH_LOG  ?= $(RESULT_DIR)/place.log
+SCAN_STITCH_LOG  ?= $(RESULT_DIR)/cts.log
 SCAN_SHIFT_DIR   := $(RESULT_DIR)/scan_shift
 SCAN_SHIFT_CASE  := tests/cases/scan_shift_cut_chain.sed
 SCAN_CUT_FLOP    := u_scheduler\.wb_entry\[1\]\[0\]
