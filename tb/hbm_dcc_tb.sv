@@ -593,13 +593,28 @@ module hbm_dcc_tb;
       @(posedge noc_clk);
   endtask
 
+  // Requests still queued, on the port or not yet passed to the reference model
+  function automatic bit unit_in_transit(int unit);
+    if (u_noc.driving && int'(u_noc.current.addr[21:0]) == unit)
+      return 1;
+    foreach (u_noc.send_queue[i])
+      if (int'(u_noc.send_queue[i].addr[21:0]) == unit)
+        return 1;
+    foreach (u_noc.accepted[i])
+      if (int'(u_noc.accepted[i].addr[21:0]) == unit)
+        return 1;
+    return 0;
+  endfunction
+
+  // A unit with a request in transit is left alone, because a FILL sent to
+  // it could otherwise meet an uncorrectable unit (random, seeds 44 and 50).
   task automatic inject_error(bit double_error);
     int unit = random_units[$urandom_range(random_units.size() - 1)];
     int word = $urandom_range(3);
     int first = word * 144 + $urandom_range(143);
     int second;
-    if (u_ref.has_pending(unit) || flipped.exists(unit) || !u_phy.u_dram.present(unit) ||
-        unit_bad(unit))
+    if (u_ref.has_pending(unit) || unit_in_transit(unit) || flipped.exists(unit) ||
+        !u_phy.u_dram.present(unit) || unit_bad(unit))
       return;
     if (!u_ref.current.exists(unit))
       void'(u_ref.unit_state(unit));

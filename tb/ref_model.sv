@@ -422,7 +422,7 @@ module ref_model
           record_used[id[3:0]] = seq;
         end
         if (state.bad)
-          fail("bench sent a FILL to an uncorrectable unit");
+          fail($sformatf("bench sent a FILL to uncorrectable unit %h", unit));
         if (!hit && live) begin
           p.live_fill = 1;
           if (state.valid && state.dirty)
