@@ -1005,6 +1005,86 @@ module hbm_dcc_tb;
     random_traffic(60, 12, 0);
   endtask
 
+  // ==========================================================================
+  // Resets in each cycle of a word crossing between the clocks
+  // ==========================================================================
+  // A request word is followed from the noc_clk edge that takes its last flit
+  // at the port, a response word from the ctl_clk edge that registers the
+  // first read beat at the DFI. Both windows run past the word's read from
+  // its crossing FIFO at either rate.
+  int cross_request_noc  = 12;
+  int cross_request_ctl  = 8;
+  int cross_response_ctl = 14;
+  int cross_response_noc = 18;
+
+  task automatic ctl_edges(int n);
+    repeat (n)
+      if (u_phy.on_b)
+        @(posedge hbm_b);
+      else
+        @(posedge hbm_a);
+  endtask
+
+  // The pulse starts at a random point of the counted cycle
+  task automatic cross_reset(bit ctl, bit noc, bit response, bit on_ctl, int offset);
+    int          unit  = (1 << 8) | $urandom_range(255);
+    logic [45:0] addr  = {24'($urandom_range(24'hffffff)), unit[21:0]};
+    logic [45:0] probe = {24'($urandom_range(24'hffffff)), 22'((1 << 8) | ((unit + 1) & 8'hff))};
+    real         period;
+    int          flits;
+    if (response) begin
+      write_full(addr, random_line());
+      wait_quiet();
+      read(addr);
+      @(posedge dfi_rddata_valid);
+      ctl_edges(1);
+    end else begin
+      flits = u_noc.request_flits;
+      write_full(addr, random_line());
+      while (u_noc.request_flits < flits + 2)
+        @(posedge noc_clk);
+    end
+    if (on_ctl) begin
+      ctl_edges(offset);
+      period = u_phy.on_b ? 2.0 * high_b : period_a;
+    end else begin
+      repeat (offset) @(posedge noc_clk);
+      period = 1000.0;
+    end
+    #(real'($urandom_range(int'(period) - 1)));
+    if (noc)
+      u_ref.noc_reset();
+    if (ctl)
+      ctl_rst_n = 1'b0;
+    if (noc)
+      noc_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+    u_noc.send_queue.delete();
+    recover(ctl, noc, offset % 2 == 0, 1, 1, probe);
+    wait_quiet();
+  endtask
+
+  task automatic test_cross(bit ctl, bit noc);
+    home_rate = seed % 2;
+    bring_up(home_rate, 1, 1);
+    step("request word, noc_clk cycles");
+    for (int k = 0; k < cross_request_noc; k++)
+      cross_reset(ctl, noc, 0, 0, k);
+    step("request word, ctl_clk cycles");
+    for (int k = 0; k < cross_request_ctl; k++)
+      cross_reset(ctl, noc, 0, 1, k);
+    step("response word, ctl_clk cycles");
+    for (int k = 0; k < cross_response_ctl; k++)
+      cross_reset(ctl, noc, 1, 1, k);
+    step("response word, noc_clk cycles");
+    for (int k = 0; k < cross_response_noc; k++)
+      cross_reset(ctl, noc, 1, 0, k);
+    pick_units(8, 1, 1, 16);
+    random_traffic(60, 12, 0);
+  endtask
+
   task automatic test_config();
     int refresh_interval = 700;
     // Short refresh interval under traffic
@@ -1476,6 +1556,9 @@ module hbm_dcc_tb;
       "reset_ctl":   test_reset(1, 0);
       "reset_noc":   test_reset(0, 1);
       "reset_both":  test_reset(1, 1);
+      "cross_ctl":   test_cross(1, 0);
+      "cross_noc":   test_cross(0, 1);
+      "cross_both":  test_cross(1, 1);
       "config":      test_config();
       "scan":        test_scan();
       default: begin
