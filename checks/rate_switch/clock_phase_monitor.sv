@@ -11,7 +11,9 @@ module clock_phase_monitor #(
   input logic enable
 );
 
-  localparam real MATCH = 1.0;
+  // State-dependent cell delays move single edges by about a picosecond (the
+  // test mux's delay follows scan_clk), so a period is matched within 5 ps.
+  localparam real MATCH = 5.0;
 
   string name = "clock";
   real   min_high;

@@ -20,12 +20,17 @@ module hbm_dcc_rate_switch_tb;
 `define CTL_CLK_LEAF      dut.u_scheduler.clk
 `define CTL_CLK_LEAF_NAME "u_scheduler.clk"
 `endif
+`ifndef NOC_CLK_LEAF
+`define NOC_CLK_LEAF      dut.u_noc_clock_mux.clk_out
+`define NOC_CLK_LEAF_NAME "u_noc_clock_mux.clk_out"
+`endif
 
   localparam real PERIOD_A     = 1250.0;
   localparam real PERIOD_B     = 1666.7;
   localparam real PERIOD_NOC   = 1000.0;
   localparam real MIN_PHASE    = 500.0;
   localparam int  MIN_LINES    = 4;
+  localparam real SETTLE       = 20.0;
   localparam int  MAX_SWITCHES = 32;
 
   // --------------------------------------------------------------------------
@@ -37,6 +42,20 @@ module hbm_dcc_rate_switch_tb;
   logic scan_clk  = 1'b0;
   logic ctl_rst_n = 1'b0;
   logic noc_rst_n = 1'b0;
+
+  // The PHY and NoC models run on copies of the clocks. With cell delays
+  // (+timed) the copies are delayed by the insertion measured during reset,
+  // so the models launch and sample against the clock at the registers, as
+  // the port budgets do. The PHY copy is a further phy_offset_ps later, when
+  // every DFI output has settled, and the PHY takes the DFI outputs through
+  // a zero-delay register on its own clock edge.
+  logic hbm_a_model   = 1'b0;
+  logic hbm_b_model   = 1'b0;
+  logic noc_clk_model = 1'b0;
+  bit   timed;
+  real  phy_offset_ps;
+  real  phy_delay;
+  real  noc_delay;
 
   int   seed;
   int   switches;
@@ -79,6 +98,24 @@ module hbm_dcc_rate_switch_tb;
   logic                 dfi_init_start;
   logic [1:0]           dfi_frequency;
   logic                 dfi_init_complete;
+
+  // DFI outputs as the PHY model sees them
+  localparam int DFI_OUT_W = 1 + 3 + BANK_W + ROW_W + 1 + 1 + BANK_W + COL_W + 1 + 1 + BEAT_W + 1 + 2;
+  logic [DFI_OUT_W-1:0] dfi_out;
+  logic [DFI_OUT_W-1:0] phy_out;
+  logic                 phy_row_valid;
+  logic [2:0]           phy_row_cmd;
+  logic [BANK_W-1:0]    phy_row_bank;
+  logic [ROW_W-1:0]     phy_row_addr;
+  logic                 phy_col_valid;
+  logic                 phy_col_cmd;
+  logic [BANK_W-1:0]    phy_col_bank;
+  logic [COL_W-1:0]     phy_col_addr;
+  logic                 phy_rddata_en;
+  logic                 phy_wrdata_en;
+  logic [BEAT_W-1:0]    phy_wrdata;
+  logic                 phy_init_start;
+  logic [1:0]           phy_frequency;
   logic [15:0]          scan_out;
 
   hbm_dcc dut (
@@ -126,29 +163,29 @@ module hbm_dcc_rate_switch_tb;
   );
 
   phy_model u_phy (
-    .hbm_a             (hbm_a),
-    .hbm_b             (hbm_b),
+    .hbm_a             (hbm_a_model),
+    .hbm_b             (hbm_b_model),
     .ctl_rst_n         (ctl_rst_n),
-    .dfi_row_valid     (dfi_row_valid),
-    .dfi_row_cmd       (dfi_row_cmd),
-    .dfi_row_bank      (dfi_row_bank),
-    .dfi_row_addr      (dfi_row_addr),
-    .dfi_col_valid     (dfi_col_valid),
-    .dfi_col_cmd       (dfi_col_cmd),
-    .dfi_col_bank      (dfi_col_bank),
-    .dfi_col_addr      (dfi_col_addr),
-    .dfi_rddata_en     (dfi_rddata_en),
+    .dfi_row_valid     (phy_row_valid),
+    .dfi_row_cmd       (phy_row_cmd),
+    .dfi_row_bank      (phy_row_bank),
+    .dfi_row_addr      (phy_row_addr),
+    .dfi_col_valid     (phy_col_valid),
+    .dfi_col_cmd       (phy_col_cmd),
+    .dfi_col_bank      (phy_col_bank),
+    .dfi_col_addr      (phy_col_addr),
+    .dfi_rddata_en     (phy_rddata_en),
     .dfi_rddata        (dfi_rddata),
     .dfi_rddata_valid  (dfi_rddata_valid),
-    .dfi_wrdata_en     (dfi_wrdata_en),
-    .dfi_wrdata        (dfi_wrdata),
-    .dfi_init_start    (dfi_init_start),
-    .dfi_frequency     (dfi_frequency),
+    .dfi_wrdata_en     (phy_wrdata_en),
+    .dfi_wrdata        (phy_wrdata),
+    .dfi_init_start    (phy_init_start),
+    .dfi_frequency     (phy_frequency),
     .dfi_init_complete (dfi_init_complete)
   );
 
   noc_agent u_noc (
-    .noc_clk       (noc_clk),
+    .noc_clk       (noc_clk_model),
     .noc_rst_n     (noc_rst_n),
     .ctl_rst_n     (ctl_rst_n),
     .noc_req_valid (noc_req_valid),
@@ -171,6 +208,87 @@ module hbm_dcc_rate_switch_tb;
   ref_model u_ref ();
 
   // --------------------------------------------------------------------------
+  // Model clocks and the PHY's DFI capture
+  // --------------------------------------------------------------------------
+  always @(hbm_a)
+    if (phy_delay == 0.0)
+      hbm_a_model = hbm_a;
+    else
+      hbm_a_model <= #(phy_delay) hbm_a;
+
+  always @(hbm_b)
+    if (phy_delay == 0.0)
+      hbm_b_model = hbm_b;
+    else
+      hbm_b_model <= #(phy_delay) hbm_b;
+
+  always @(noc_clk)
+    if (noc_delay == 0.0)
+      noc_clk_model = noc_clk;
+    else
+      noc_clk_model <= #(noc_delay) noc_clk;
+
+  assign dfi_out = {dfi_row_valid, dfi_row_cmd, dfi_row_bank, dfi_row_addr, dfi_col_valid,
+                    dfi_col_cmd, dfi_col_bank, dfi_col_addr, dfi_rddata_en, dfi_wrdata_en,
+                    dfi_wrdata, dfi_init_start, dfi_frequency};
+  assign {phy_row_valid, phy_row_cmd, phy_row_bank, phy_row_addr, phy_col_valid, phy_col_cmd,
+          phy_col_bank, phy_col_addr, phy_rddata_en, phy_wrdata_en, phy_wrdata, phy_init_start,
+          phy_frequency} = timed ? phy_out : dfi_out;
+
+  real dfi_changed_at  = -1.0e9;
+  real phy_captured_at = -1.0e9;
+  real min_settle      = 1.0e9;
+  real min_after       = 1.0e9;
+  int  late_outputs    = 0;
+  int  early_outputs   = 0;
+
+  // Every DFI output must settle at least SETTLE before the PHY capture and
+  // must not change again until the next launching edge can have reached
+  // the port (150 ps of skew and clock-to-output allowed). An output
+  // launched by the clock that the PHY does not capture on breaks one of
+  // the two.
+  always @(dfi_out) begin
+    real after;
+    real window;
+    after  = $realtime - phy_captured_at;
+    window = (u_phy.on_b ? PERIOD_B : PERIOD_A) - phy_offset_ps - 150.0;
+    if (timed && !u_phy.scan_hold && monitor_on) begin
+      if (after < min_after)
+        min_after = after;
+      if (after < window) begin
+        early_outputs++;
+        if (early_outputs <= 10)
+          fail($sformatf("DFI output changed %0.1f ps after the PHY capture", after));
+      end
+    end
+    dfi_changed_at = $realtime;
+  end
+
+  task automatic phy_capture();
+    real settle;
+    settle = $realtime - dfi_changed_at;
+    if (!u_phy.scan_hold && monitor_on) begin
+      if (settle < min_settle)
+        min_settle = settle;
+      if (settle < SETTLE) begin
+        late_outputs++;
+        if (late_outputs <= 10)
+          fail($sformatf("DFI output changed %0.1f ps before the PHY capture", settle));
+      end
+    end
+    phy_captured_at = $realtime;
+    phy_out <= dfi_out;
+  endtask
+
+  always @(posedge hbm_a_model)
+    if (timed && !u_phy.on_b)
+      phy_capture();
+
+  always @(posedge hbm_b_model)
+    if (timed && u_phy.on_b)
+      phy_capture();
+
+  // --------------------------------------------------------------------------
   // ctl_clk monitors
   // --------------------------------------------------------------------------
   bit monitor_on = 0;
@@ -180,6 +298,27 @@ module hbm_dcc_rate_switch_tb;
 
   clock_phase_monitor #(.MIN_PHASE(MIN_PHASE), .PERIOD_A(PERIOD_A), .PERIOD_B(PERIOD_B))
     u_leaf_monitor (.clk(`CTL_CLK_LEAF), .enable(monitor_on));
+
+  // Insertion from a clock pin to a leaf, taken at each rising edge of the
+  // leaf from the pin's last rising edge
+  real hbm_a_rise = -1.0;
+  real noc_rise   = -1.0;
+  real ctl_leaf_delay = -1.0;
+  real noc_leaf_delay = -1.0;
+
+  always @(posedge hbm_a)
+    hbm_a_rise = $realtime;
+
+  always @(posedge noc_clk)
+    noc_rise = $realtime;
+
+  always @(posedge `CTL_CLK_LEAF)
+    if (hbm_a_rise >= 0.0)
+      ctl_leaf_delay = $realtime - hbm_a_rise;
+
+  always @(posedge `NOC_CLK_LEAF)
+    if (noc_rise >= 0.0)
+      noc_leaf_delay = $realtime - noc_rise;
 
   initial begin
     u_root_monitor.name = {"ctl_clk at ", `CTL_CLK_ROOT_NAME};
@@ -203,6 +342,7 @@ module hbm_dcc_rate_switch_tb;
   int  segment_of_id  [int];
   int  segment_of_seq [int];
   int  lines_in       [MAX_SWITCHES + 1];
+  int  checked_in     [MAX_SWITCHES + 1];
   int  reads_before   [MAX_SWITCHES];
   int  writes_before  [MAX_SWITCHES];
   int  reads_after    [MAX_SWITCHES];
@@ -242,10 +382,12 @@ module hbm_dcc_rate_switch_tb;
       rsp_count[i] = 0;
     foreach (lines_in[i])
       lines_in[i] = 0;
+    foreach (checked_in[i])
+      checked_in[i] = 0;
     foreach (switch_done_ns[i])
       switch_done_ns[i] = -1.0;
     forever begin
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
       #950;
 
       // Requests in arrival order
@@ -275,6 +417,8 @@ module hbm_dcc_rate_switch_tb;
         u_ref.response(response_type, response_id, u_noc.received[0].addr,
                        u_noc.received[0].data, u_noc.cycle);
         rsp_count[response_type]++;
+        if (response_type != RSP_VICTIM && segment_of_id.exists(response_id))
+          checked_in[segment_of_id[response_id]]++;
         if (response_type == RSP_DATA) begin
           data_lines++;
           if (segment_of_id.exists(response_id))
@@ -361,19 +505,19 @@ module hbm_dcc_rate_switch_tb;
   endfunction
 
   task automatic noc_cycles(int count);
-    repeat (count) @(posedge noc_clk);
+    repeat (count) @(posedge noc_clk_model);
   endtask
 
   task automatic wait_sent();
     while (!u_noc.idle())
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
     noc_cycles(2);
   endtask
 
   task automatic wait_quiet(int limit_cycles = 100000);
     int waited = 0;
     forever begin
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
       waited++;
       if (u_noc.idle() && u_ref.expected_count() == 0 && u_ref.pending.size() == 0 &&
           u_phy.cycle - u_phy.u_dram.t_last_column > 64)
@@ -392,7 +536,7 @@ module hbm_dcc_rate_switch_tb;
       int choice;
       logic [45:0] addr;
       while (u_ref.pending.size() + u_noc.send_queue.size() >= max_pending)
-        @(posedge noc_clk);
+        @(posedge noc_clk_model);
       choice = $urandom_range(99);
       addr   = random_address();
       if (choice < 40)
@@ -402,7 +546,7 @@ module hbm_dcc_rate_switch_tb;
       else
         write_partial(addr);
       while (u_noc.send_queue.size() > 0)
-        @(posedge noc_clk);
+        @(posedge noc_clk_model);
       if ($urandom_range(30) == 0)
         noc_cycles($urandom_range(150));
     end
@@ -431,13 +575,25 @@ module hbm_dcc_rate_switch_tb;
     u_phy.u_dram.set_default_timing();
     ctl_rst_n = 1'b0;
     noc_rst_n = 1'b0;
-    #40000;
+    #30000;
+    if (timed) begin
+      if (ctl_leaf_delay <= 0.0 || ctl_leaf_delay >= PERIOD_A || noc_leaf_delay <= 0.0 ||
+          noc_leaf_delay >= PERIOD_NOC)
+        fail($sformatf("no insertion measured in reset: ctl_clk %0.3f ps, noc_clk %0.3f ps",
+                       ctl_leaf_delay, noc_leaf_delay));
+      phy_delay = ctl_leaf_delay + phy_offset_ps;
+      noc_delay = noc_leaf_delay;
+      $display("rate_switch: cell delays: insertion %0.3f ps from hbm_a to the ctl_clk leaf and %0.3f ps from noc_clk to the noc_clk leaf, PHY model clocks %0.3f ps and NoC model clock %0.3f ps behind the pins",
+               ctl_leaf_delay, noc_leaf_delay, phy_delay, noc_delay);
+    end
+    #10000;
     ctl_rst_n = 1'b1;
     #3000;
     noc_rst_n = 1'b1;
     #10000;
     u_phy.scan_hold = 0;
     monitor_on = 1;
+    $display("rate_switch: monitors on at %0.3f ps", $realtime);
 
     // DFI initialisation at 6.4 Gb/s on the reset timing sets
     inits = u_phy.inits_done;
@@ -445,14 +601,14 @@ module hbm_dcc_rate_switch_tb;
     config_write(CFG_CONTROL, 64'b10);
     wait_sent();
     while (u_phy.inits_done == inits)
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
 
     // INIT of rows 1 and 2
     u_phy.u_dram.init_allowed = 1;
     config_write(CFG_INIT, {31'd0, 1'b1, 2'd0, 14'd2, 2'd0, 14'd1});
     wait_sent();
     while (init_writes < 512)
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
     noc_cycles(20);
     u_phy.u_dram.init_allowed = 0;
   endtask
@@ -467,7 +623,7 @@ module hbm_dcc_rate_switch_tb;
     burst(4);
     random_traffic(20, 14);
     while (u_phy.switches_done == done)
-      @(posedge noc_clk);
+      @(posedge noc_clk_model);
     switch_done_ns[segment] = $realtime / 1000.0;
     count_pending(segment, reads_after[segment - 1], writes_after[segment - 1]);
   endtask
@@ -484,6 +640,13 @@ module hbm_dcc_rate_switch_tb;
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("segment_requests=%d", segment_requests));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    timed         = $test$plusargs("timed");
+    // The slowest DFI output (dfi_frequency) settles about 330 ps after the
+    // leaf at SS, so the PHY captures at 400 ps. It then launches at 500 ps,
+    // later than the 35% input budget at 6.4 Gb/s (437.5 ps), which makes
+    // the DFI inputs' setup only harder.
+    phy_offset_ps = 400.0;
+    void'($value$plusargs("phy_offset_ps=%f", phy_offset_ps));
     if (switches > MAX_SWITCHES)
       switches = MAX_SWITCHES;
     void'($urandom(seed));
@@ -558,16 +721,25 @@ module hbm_dcc_rate_switch_tb;
   // --------------------------------------------------------------------------
   function automatic void finish_run();
     int total;
+    int fewest_checked = 1 << 30;
+    int fewest_lines   = 1 << 30;
 
     for (int k = 1; k <= controls_sent; k++) begin
       if (switch_done_ns[k] < 0.0) begin
         fail($sformatf("switch %0d did not complete", k));
         continue;
       end
-      $display("rate_switch: switch %0d to %s done at %0.1f ns: in flight before %0d reads %0d writes, queued behind %0d reads %0d writes, data lines checked %0d before and %0d after",
+      $display("rate_switch: switch %0d to %s done at %0.1f ns: in flight before %0d reads %0d writes, queued behind %0d reads %0d writes, requests checked %0d before and %0d after, data lines checked %0d before and %0d after",
                k, k % 2 == 1 ? "4.8 Gb/s (hbm_b)" : "6.4 Gb/s (hbm_a)", switch_done_ns[k],
                reads_before[k - 1], writes_before[k - 1], reads_after[k - 1], writes_after[k - 1],
-               lines_in[k - 1], lines_in[k]);
+               checked_in[k - 1], checked_in[k], lines_in[k - 1], lines_in[k]);
+      $display("rate_switch: checked switch=%0d to=%s before=%0d after=%0d lines_before=%0d lines_after=%0d",
+               k, k % 2 == 1 ? "4800" : "6400", checked_in[k - 1], checked_in[k], lines_in[k - 1],
+               lines_in[k]);
+      fewest_checked = checked_in[k - 1] < fewest_checked ? checked_in[k - 1] : fewest_checked;
+      fewest_checked = checked_in[k] < fewest_checked ? checked_in[k] : fewest_checked;
+      fewest_lines   = lines_in[k - 1] < fewest_lines ? lines_in[k - 1] : fewest_lines;
+      fewest_lines   = lines_in[k] < fewest_lines ? lines_in[k] : fewest_lines;
       if (reads_before[k - 1] == 0 || writes_before[k - 1] == 0 || reads_after[k - 1] == 0 ||
           writes_after[k - 1] == 0)
         fail($sformatf("switch %0d without reads and writes in flight on both sides", k));
@@ -589,6 +761,9 @@ module hbm_dcc_rate_switch_tb;
     if (u_root_monitor.highs == 0 || u_leaf_monitor.highs == 0)
       fail("no ctl_clk phase was measured");
 
+    if (controls_sent % 2 != 0)
+      fail($sformatf("%0d switches end on 4.8 Gb/s, so the way back is not covered", controls_sent));
+
     total = bench_errors + u_root_monitor.errors() + u_leaf_monitor.errors() + u_ref.errors +
             u_phy.errors + u_phy.u_dram.errors + u_noc.errors;
     $display("rate_switch: %s", u_root_monitor.report());
@@ -599,14 +774,17 @@ module hbm_dcc_rate_switch_tb;
              rsp_count[RSP_ERROR], rmw_writes, u_ref.current.num());
     $display("rate_switch: DFI launches seen by the PHY model: shortest same-clock gap %0.1f ps, shortest phase across a change %0.1f ps",
              u_phy.min_launch_gap, u_phy.min_phase);
+    if (timed)
+      $display("rate_switch: DFI outputs settled at least %0.1f ps before the PHY capture (%0d later than %0.1f ps) and changed at least %0.1f ps after it (%0d too early)",
+               min_settle, late_outputs, SETTLE, min_after, early_outputs);
     $display("rate_switch: summary seed %0d offset %0.3f ps: %0d switches, %0d data lines checked (%0d DATA, %0d VICTIM), min high %0.3f ps, min low %0.3f ps, leaf min high %0.3f ps, leaf min low %0.3f ps, %0d errors",
              seed, offset_b, u_phy.switches_done, data_lines + victim_lines, data_lines,
              victim_lines, u_root_monitor.min_high, u_root_monitor.min_low,
              u_leaf_monitor.min_high, u_leaf_monitor.min_low, total);
-    $display("rate_switch: figures switches=%0d lines=%0d min_high=%0.3f min_low=%0.3f min_switch_low=%0.3f leaf_min_high=%0.3f leaf_min_low=%0.3f errors=%0d",
-             u_phy.switches_done, data_lines + victim_lines, u_root_monitor.min_high,
-             u_root_monitor.min_low, u_root_monitor.min_switch_low, u_leaf_monitor.min_high,
-             u_leaf_monitor.min_low, total);
+    $display("rate_switch: figures seed=%0d offset=%0.3f switches=%0d lines=%0d checked=%0d fewest_checked=%0d fewest_lines=%0d min_high=%0.3f min_low=%0.3f min_switch_low=%0.3f leaf_min_high=%0.3f leaf_min_low=%0.3f errors=%0d",
+             seed, offset_b, u_phy.switches_done, data_lines + victim_lines, u_ref.responses_checked,
+             fewest_checked, fewest_lines, u_root_monitor.min_high, u_root_monitor.min_low,
+             u_root_monitor.min_switch_low, u_leaf_monitor.min_high, u_leaf_monitor.min_low, total);
     if (total != 0)
       $display("RATE SWITCH FAIL");
     else
