@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match {u_clock_mux.u_icg_?} $name]} {
     set new_master $::env(CTS_LEG_GATE)
+  } elseif {$name eq "u_clock_mux.u_or"} {
+    set new_master $::env(CTS_LEG_OR)
   } elseif {[string match {u_*clock_mux.u_scan_mux} $name]} {
     set new_master $::env(CTS_TEST_MUX)
   } elseif {[string match ICG* $master_name]} {
@@ -61,6 +63,14 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst swapMaster [$db findMaster $new_master]
+}
+
+# The tree builder resized the two legs apart (ICGx2 and ICGx1 in runs 12
+# and 14) and moved the ctl_clk test mux 60 um from the legs, so the legs,
+# their OR and both test muxes are kept from every later step.
+set mux_cells {u_clock_mux.u_icg_a u_clock_mux.u_icg_b u_clock_mux.u_or u_clock_mux.u_scan_mux u_noc_clock_mux.u_scan_mux}
+foreach name $mux_cells {
+  [$block findInst $name] setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------
@@ -210,28 +220,21 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Clock mux cells kept as built
-# ----------------------------------------------------------------------------
-# Repair resized the two legs apart (ICGx2 and ICGx1 in run 12) and moved
-# the ctl_clk test mux 60 um away from the legs, so the legs, their OR and
-# both test muxes are kept from every later step.
-foreach name {u_clock_mux.u_icg_a u_clock_mux.u_icg_b u_clock_mux.u_or u_clock_mux.u_scan_mux u_noc_clock_mux.u_scan_mux} {
-  [$block findInst $name] setDoNotTouch 1
-}
-
-# ----------------------------------------------------------------------------
 # scan_clk branch to the noc_clk tree
 # ----------------------------------------------------------------------------
 # In shift, scan_clk reaches the noc_clk tree about 35 ps earlier than the
 # ctl_clk tree, which is deeper (run 11: 291 to 345 ps against 319 to 388 ps
 # at SS, a spread of 97 ps over both). Buffers ahead of the noc_clk test
 # mux's scan input take that branch later; they carry no functional clock.
+set noc_mux [$block findInst u_noc_clock_mux.u_scan_mux]
+$noc_mux setDoNotTouch 0
 set scan_input [get_pins u_noc_clock_mux.u_scan_mux/B1]
 for {set index 0} {$index < $::env(SCAN_DELAY_BUFFERS)} {incr index} {
   set buffer [insert_buffer -load_pins $scan_input -buffer_cell $::env(SCAN_DELAY_BUFFER) \
     -buffer_name scan_delay -net_name scan_delay_net]
   [$block findInst [get_full_name $buffer]] setDoNotTouch 1
 }
+$noc_mux setDoNotTouch 1
 puts "scan_clk: $::env(SCAN_DELAY_BUFFERS) delay buffers ahead of u_noc_clock_mux.u_scan_mux/B1"
 
 # ----------------------------------------------------------------------------
