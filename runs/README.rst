@@ -383,3 +383,71 @@ hbm_a / hbm_b match at DFI      4.9        2.3        20
 
 Over both trees, scan_clk spreads 97.2 ps at SS, which the check shows but
 does not judge, since every chain stays inside one tree.
+
+2.10 Run 12: IR drop on the north row of bumps
+----------------------------------------------
+
+The drop maps below were drawn by ``runs/ir_map.py`` from the voltage files of
+the IR check: before, the whole sign-off of run 11 (same grid and routing as
+run 12); after, the grid of commit a3d8422 rebuilt alone on run 12's routed
+DEF and checked with ``signoff run --only ir`` in a copy of the tree. Bump
+feed points are black.
+
+.. image:: run11_ir_VSS.png
+.. image:: run12_grid_ir_VSS.png
+
+The drop is not a west-edge effect. On both rails it rises from about 5 mV in
+the south to 15 to 26 mV along the whole north band, whatever the distance
+from the bump columns, as the worst drop per region shows (run 11, mV):
+
+=====================  ======  ======  ======  ======  ======  ======  ======
+VSS, um from column    0-5     5-10    10-15   15-20   20-25   25-30   >30
+=====================  ======  ======  ======  ======  ======  ======  ======
+south, y < 50          4.4     4.5     5.1     5.4     5.1     5.4     5.8
+middle, 50 to 100      11.3    10.1    10.1    11.7    9.8     9.8     9.8
+north, y >= 100        21.4    22.3    22.8    23.2    25.9    26.0    22.3
+=====================  ======  ======  ======  ======  ======  ======  ======
+
+Two causes were read from the solver's own network (its resistor list and
+segment currents, on a copy of the check's script). First, the 19 macros
+draw 108 of the 116 mW (5.97 mW for each write-data macro, of which 1.0 mW
+is the specification's figure and the rest Liberty's), and 99 mW of it sits
+in the north band. On the worst path from g_wdram[0], 9.3 of the 26 mV fell
+within 8 um of the macro, 4.8 mV along M6 to the one M7 VSS strap over it
+and 2.9 mV down that strap to M8. Second, every north-row VSS feed point
+stood 11 to 14 mV above ground within 1.5 um of itself, against 0 mV in the
+row at 75 um. At the 6 um M8 pitch the V8 array under each such bump ended
+0.08 um inside the 2 um feed box, and the solver then left the M9 strap
+between the array and the feed point unjoined, so those bumps fed only the
+25 um of strap north of them. The metal itself is continuous, so this part
+of the drop is the solver's model, not the layout.
+
+The grid now has an M7 pair every 5.4 um, and M8 at a pitch of 50/8 um with
+each bump row in the middle of a gap between a VSS and a VDD strap, so that
+both rails' V8 arrays reach 0.44 um under every bump. An M8 pitch of 6.25 um
+with VSS straps centred on the rows put VSS at 2.74% but took VDD to 3.01%,
+since the VDD bumps then had no V8 within 3 um. The solver's script on a
+copy gave the figures below, and the sign-off run agreed with it to 0.01%.
+
+=====================================  ==========  ==========
+Grid on run 12's routing               VDD         VSS
+=====================================  ==========  ==========
+Run 11 sign-off, run 12 check          2.26%       3.71%
+M7 pair pitch 5.4 um                   2.01%       3.29%
+M8 gaps on the bump rows               2.27%       2.73%
+Both (commit a3d8422), sign-off        2.02%       2.35%
+=====================================  ==========  ==========
+
+.. code-block:: text
+
+   pass drop/VDD: 2.0194 % (at most 3), 14.1 mV at clkmacro_32 (106.974, 142.29)
+   pass drop/VSS: 2.3526 % (at most 3), 16.5 mV at clkmacro_18 (15.066, 142.02)
+
+The new M7 straps cover 7,686 um of run 12's 57,922 um of M7 signal wire
+(1,825 segments on 1,093 nets), so the next layout must route those nets
+around them. Power then takes about a quarter of the M7 tracks, where the
+signals used 9% in run 12. pdngen gave the same four PDN-0110 warnings (no
+V5 at four points on VSS over the macros) as with the old grid. DRC and
+routing were not checked on the regridded copy, whose M7 signals overlap the
+new straps, and wait for the next layout. The pending row for drop/VSS
+stays until that layout passes.
