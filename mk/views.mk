@@ -109,3 +109,5 @@ views-check-fails: $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)
 	grep -E '^FAIL (obstruction M3|notch|signal pins):' $(dir $(VIEW_BAD_LEF))lef_check.log
 	@test $$(grep -cE '^FAIL ' $(dir $(VIEW_BAD_LEF))lef_check.log) -eq 3
 	@grep -q '^FAIL signal pins: .*hbm_b on M9' $(dir $(VIEW_BAD_LEF))lef_check.log
+
+include mk/port_compare.mk
