@@ -688,18 +688,22 @@ every point of the core within about 30 um of a column of either rail. No
 bump lands in the notch, so each rail has 14 to 16 feed points.
 
 The technology limits M8 and M9 straps to 2 um, and both layers have about
-0.4 ohm a square, so each is a mesh of 2 um straps. The M8 straps are 6 um
-apart for the pair. The M9 pitch is 50/7 um, so that every bump column falls
-on the middle of an M9 strap of its own rail. The straps of the layers are
-listed below.
+0.4 ohm a square, so each is a mesh of 2 um straps. The M9 pitch is 50/7 um,
+so that every bump column falls on the middle of an M9 strap of its own
+rail. The M8 pitch is 50/8 um, so that every bump row falls on the middle of
+the 1.125 um gap between a VSS and a VDD strap, and the V8 arrays of both
+rails reach 0.44 um under each 2 um bump landing. A write-data macro draws
+about 6 mW (8.5 mA) through M6 straps 0.288 um wide, so M7 has a pair every
+5.4 um, which puts one M7 strap of each rail within 2.7 um of any point of
+a macro. The straps of the layers are listed below.
 
 =====  ========  ============  ============================
 Layer  Width     Pitch (pair)  Direction
 =====  ========  ============  ============================
 M5     0.12 um   5.4 um        vertical, also over macros
 M6     0.288 um  5.4 um        horizontal
-M7     0.544 um  10.8 um       vertical
-M8     2.0 um    6.0 um        horizontal
+M7     0.544 um  5.4 um        vertical
+M8     2.0 um    6.25 um       horizontal
 M9     2.0 um    7.1428 um     vertical, under the bumps
 =====  ========  ============  ============================
 
@@ -710,7 +714,13 @@ core. With M8 and M9 straps of 1.6 um at 21.6 and 50 um pitches, the drop was
 13.0% on VDD and 12.7% on VSS. The meshes above brought it to 2.8% and 4.7% on
 a copy of the run 9 layout with the bump columns at 25 and 50 um, whose worst
 point on VSS was the north-west macro, 41 um from its nearest VSS column.
-That led to the columns at 12.5 and 37.5 um.
+That led to the columns at 12.5 and 37.5 um, with which run 11 read 2.26% on
+VDD and 3.71% on VSS. Of the 116 mW, the macros draw 108 mW (Liberty's
+figures plus those above), 99 mW of it in the north band. With M7 at 10.8 um
+and M8 at 6 um, a third of the worst VSS drop fell within 8 um of its macro,
+and the V8 arrays ended at the edge of the north row's VSS bumps, where the
+sign-off solver did not join the M9 strap to the feed point. The grid above
+reads 2.02% on VDD and 2.35% on VSS on the routing of run 12.
 
 16 Timing budget
 ================

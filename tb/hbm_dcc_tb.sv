@@ -411,12 +411,12 @@ module hbm_dcc_tb;
   // --------------------------------------------------------------------------
   // Bring-up: resets, timing sets, DFI initialisation, INIT of rows
   // --------------------------------------------------------------------------
+  // Both resets at the minimum length, which must also clear a random start
   task automatic apply_resets();
     ctl_rst_n = 1'b0;
     noc_rst_n = 1'b0;
-    #40000;
+    #20000;
     ctl_rst_n = 1'b1;
-    #3000;
     noc_rst_n = 1'b1;
   endtask
 

@@ -143,6 +143,12 @@ module phy_model
   // any clock is accepted from the assertion on.
   always @(negedge ctl_rst_n) any_clock = 1;
 
+  // From a random start both legs of the clock mux can be on until the first
+  // ctl_rst_n has cleared them, so launches are judged only after its release.
+  bit powered_up = 0;
+
+  always @(posedge ctl_rst_n) powered_up = 1;
+
   always @(dfi_row_valid or dfi_row_cmd or dfi_row_bank or dfi_row_addr or dfi_col_valid or
            dfi_col_cmd or dfi_col_bank or dfi_col_addr or dfi_rddata_en or dfi_wrdata_en or
            dfi_wrdata or dfi_init_start or dfi_frequency) begin
@@ -153,7 +159,7 @@ module phy_model
     now    = $realtime;
     from_a = (now == last_rise_a);
     from_b = (now == last_rise_b);
-    if (now > 0.0 && !scan_hold) begin
+    if (now > 0.0 && !scan_hold && powered_up) begin
       if (!from_a && !from_b)
         fail($sformatf("DFI output changed at %0.3f ps, on no clock edge", now));
       else if (!any_clock && (on_b ? !from_b : !from_a))
