@@ -208,11 +208,13 @@ foreach entry $insertions {
 # ----------------------------------------------------------------------------
 # Each functional mode runs ctl_clk from one PHY pin, so the latency from
 # hbm_a is read in the mode whose ctl_clk has hbm_a as master and the one
-# from hbm_b in the other, at the same corner. The early and the late means
-# are both compared.
+# from hbm_b in the other, at the same corner. Every DFI port register is
+# compared with itself, early against early and late against late, and the
+# worst register is judged and named. Its gap bounds the gap of the means,
+# which is printed beside it.
 puts $rule
 foreach corner $corners {
-  set means {}
+  set timed {}
   foreach source {hbm_a hbm_b} {
     foreach name [array names master *,$corner,ctl_clk] {
       if {$master($name) ne $source} continue
@@ -220,27 +222,51 @@ foreach corner $corners {
       set at_dfi {}
       if {![info exists rows($mode,$corner,ctl_clk)]} { set rows($mode,$corner,ctl_clk) {} }
       foreach row $rows($mode,$corner,ctl_clk) {
-        if {[lindex $row 4]} { lappend at_dfi $row }
+        lassign $row pin kind early late dfi
+        if {$dfi} { dict set at_dfi $pin [list $early $late] }
       }
-      if {![llength $at_dfi]} {
+      if {![dict size $at_dfi]} {
         problem "match $mode $corner: no DFI port register on ctl_clk"
         continue
       }
-      set early [mean [lmap row $at_dfi { lindex $row 2 }]]
-      set late [mean [lmap row $at_dfi { lindex $row 3 }]]
-      dict set means $source [list $mode [llength $at_dfi] $early $late]
-      puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f" "dfi mean" $mode $corner $source [llength $at_dfi] $early $late]
+      set early [mean [lmap times [dict values $at_dfi] { lindex $times 0 }]]
+      set late [mean [lmap times [dict values $at_dfi] { lindex $times 1 }]]
+      dict set timed $source [list $mode $at_dfi $early $late]
+      puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f" "dfi mean" $mode $corner $source [dict size $at_dfi] $early $late]
     }
   }
-  if {[dict size $means] != 2} {
+  if {[dict size $timed] != 2} {
     problem "match $corner: the latency from hbm_a and from hbm_b are not both timed"
     continue
   }
-  lassign [dict get $means hbm_a] mode_a count_a early_a late_a
-  lassign [dict get $means hbm_b] mode_b count_b early_b late_b
-  set apart [expr {max(abs($early_a - $early_b), abs($late_a - $late_b))}]
-  puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f %7s  %s" match "both" $corner hbm_a/b "" "" "" $apart $max_match \
-    [judge [expr {$apart <= $max_match}]]]
+  lassign [dict get $timed hbm_a] mode_a registers_a early_a late_a
+  lassign [dict get $timed hbm_b] mode_b registers_b early_b late_b
+  set missing [lmap pin [lsort -unique [concat [dict keys $registers_a] [dict keys $registers_b]]] {
+    if {[dict exists $registers_a $pin] && [dict exists $registers_b $pin]} continue
+    set pin
+  }]
+  if {[llength $missing]} {
+    problem "match $corner: [llength $missing] DFI port registers timed in one mode only, first [lindex $missing 0]"
+    continue
+  }
+  set worst -1
+  dict for {pin times_a} $registers_a {
+    set times_b [dict get $registers_b $pin]
+    set apart [expr {max(abs([lindex $times_a 0] - [lindex $times_b 0]), abs([lindex $times_a 1] - [lindex $times_b 1]))}]
+    if {$apart > $worst} {
+      set worst $apart
+      set worst_pin $pin
+    }
+  }
+  set means_apart [expr {max(abs($early_a - $early_b), abs($late_a - $late_b))}]
+  puts [format "%-10s %-10s %-6s %-13s %6d %9s %9s %9.1f %7s  %s" match "both" $corner hbm_a/b [dict size $registers_a] \
+    "" "" $worst $max_match [judge [expr {$worst <= $max_match}]]]
+  lassign [dict get $registers_a $worst_pin] pin_early_a pin_late_a
+  lassign [dict get $registers_b $worst_pin] pin_early_b pin_late_b
+  puts [format "%-10s %s" "  worst" $worst_pin]
+  puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_a $corner hbm_a "" $pin_early_a $pin_late_a]
+  puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_b $corner hbm_b "" $pin_early_b $pin_late_b]
+  puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f" "  means" "" $corner hbm_a/b "" "" "" $means_apart]
 }
 
 # ----------------------------------------------------------------------------
