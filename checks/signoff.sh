@@ -29,20 +29,24 @@ step signoff run_signoff
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
 # ----------------------------------------------------------------------------
-step clock_check           make clock-check
-step clock_check_fails     make clock-check-fails
-step scan_shift            make scan-shift
-step scan_shift_fails      make scan-shift-fails
-step rate_switch           make rate-switch
-step rate_switch_netlist   make rate-switch-netlist
-step rate_switch_fails     make rate-switch-fails
-step slvt_check            make slvt-check
-step slvt_check_fails      make slvt-check-fails
-step fourstate             make fourstate
-step fourstate_fails       make fourstate-fails
-step floorplan_check       make floorplan-check
-step floorplan_check_final make floorplan-check FLOORPLAN_CHECK_DEF=build/hbm_dcc/final.def
-step floorplan_check_fails make floorplan-check-fails
+step clock_check                make clock-check
+step clock_check_fails          make clock-check-fails
+step scan_shift                 make scan-shift
+step scan_shift_fails           make scan-shift-fails
+step rate_switch                make rate-switch
+step rate_switch_netlist        make rate-switch-netlist
+step rate_switch_fails          make rate-switch-fails
+step rate_switch_timed          make rate-switch-timed
+step rate_switch_timed_fails    make rate-switch-timed-fails
+step rate_switch_enables        make rate-switch-enables
+step rate_switch_enables_fails  make rate-switch-enables-fails
+step slvt_check                 make slvt-check
+step slvt_check_fails           make slvt-check-fails
+step fourstate                  make fourstate
+step fourstate_fails            make fourstate-fails
+step floorplan_check            make floorplan-check
+step floorplan_check_final      make floorplan-check FLOORPLAN_CHECK_DEF=build/hbm_dcc/final.def
+step floorplan_check_fails      make floorplan-check-fails
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]

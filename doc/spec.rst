@@ -510,9 +510,24 @@ modes at the fast corner.
 The tree is built from SLVT buffers, and the mux legs, the test muxes and the
 clock gates are SLVT cells too. No other cell may be SLVT. In LVT the latest
 ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
-(run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). In
-scan shift each tree is held to the 80 ps skew on its own, since every scan
-chain stays inside one tree.
+(run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). The
+legs (ICGx4), their OR (OR2x6) and both test muxes are sized before the tree
+is built and kept from every later step, so that the two legs stay alike and
+the ctl_clk test mux stays beside them.
+
+In scan shift, ``scan_clk`` is one domain over both trees, and the 80 ps skew
+holds over all its sinks. The ctl_clk tree is the deeper of the two (run 11:
+scan_clk reached the noc_clk flops from 291 ps and the ctl_clk flops from
+319 ps at SS, a spread of 97 ps over both). Two BUFx2 buffers stand ahead of
+the noc_clk test mux's scan input, where no functional clock passes, and take
+that tree about 30 ps later in shift only.
+
+The 16 scan chains are split between the trees in proportion to their flops
+(14 on ctl_clk, 2 on noc_clk) and stitched once the tree is built: depth first
+through the tree, the flops of one leaf net in a row and then the nearest
+branch, cut into chains of equal length. Most links then join flops of one
+leaf, so shift needs few hold buffers. No chain ends on a synchronizer's first
+stage.
 
 The clock targets are listed below.
 
@@ -770,6 +785,18 @@ clock arrival (at most the 80 ps skew) and the wire to the pin. NoC port
 registers therefore sit within a few microns of their pins and drive the port
 through a buffer sized for the load. A macro read (218 ps, 240 ps derated) goes
 straight into a register. Hold uncertainty is 8 ps in every mode.
+
+16.3 Hold
+---------
+
+Hold is repaired at FF in all three modes against the SDC's 8 ps of
+uncertainty, after the tree and again on global routes, ahead of setup
+repair there. The routed database is then extracted, and an ECO stage
+buffers the ends left under 5 ps and routes only the changed nets. The 5 ps
+cover the difference between the flow's extraction and the sign-off's
+(0.4 ps at FF in run 12) and leave a little for the block's clock pins at
+the top. Run 12 repaired with 15 ps in hand before routing and its chains in
+placement order, and needed 16,850 hold buffers.
 
 17 Port drivers and loads
 =========================
