@@ -331,3 +331,4 @@ include mk/clock_check.mk
 include mk/rate_switch.mk
 include mk/assertions.mk
 include mk/model.mk
+include mk/regress.mk
