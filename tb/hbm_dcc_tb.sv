@@ -1278,6 +1278,14 @@ module hbm_dcc_tb;
       write_full(line(24'h0, (k / 16) * 2, k % 16, 15), '0);
     wait_quiet();
 
+    step("Case 3.1: record handed out again for the same line, old FILL held");
+    record_reuse();
+
+    step("Case 3.2: WRITE linked in the cycle in which a READ completes");
+    link_at_completion(0, 13);
+    step("Case 3.2: WRITE linked in the cycle of a write-back");
+    link_at_completion(1, 14);
+
     step("Findings 7 and 8 once each");
     pick_units(6, 1, 1, 8);
     reset_mid_traffic(1, 0, 2, 0, 2);
@@ -1286,6 +1294,86 @@ module hbm_dcc_tb;
     reset_mid_traffic(0, 1, 0, 0, 2);
     step("Finding 8: noc_rst_n between the read and the write of a victim install");
     victim_install_reset(9, 1);
+  endtask
+
+  // ==========================================================================
+  // Cases from the protocol model
+  // ==========================================================================
+  task automatic record_reuse();
+    logic [45:0] x = line(24'h313131, 1, 14, 3);
+    logic [45:0] w = line(24'h323232, 1, 14, 3);
+    int          r;
+    int          generation;
+    read(x);
+    wait_quiet();
+    r = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    generation = u_ref.record_generation[r];
+    write_full(x, random_line());
+    write_full(w, random_line());
+    wait_quiet();
+
+    // Fifteen notices bring the round-robin pointer back to r
+    for (int slot = 0; slot < bound_16 - 1; slot++)
+      read(line(24'h333333, 1, 15, slot));
+    wait_quiet();
+    read(x);
+    wait_quiet();
+    if (u_ref.miss_records[u_ref.miss_records.size() - 1] != r ||
+        u_ref.record_generation[r] != (generation + 1) % 16)
+      fail($sformatf("READ X took record %0d generation %0d, expected record %0d generation %0d",
+                     u_ref.miss_records[u_ref.miss_records.size() - 1],
+                     u_ref.record_generation[r], r, (generation + 1) % 16));
+
+    // The held FILL must be dropped, so X still misses and a current FILL installs it
+    fill_generation(x, r, generation);
+    wait_quiet();
+    read(x);
+    wait_quiet();
+    fill(x, u_ref.miss_records[u_ref.miss_records.size() - 1]);
+    read(x);
+    wait_quiet();
+  endtask
+
+  // The WRITE goes out 12 to 39 noc_clk cycles after the RD of the first
+  // access of the unit, twice at each delay with the clock phases moved on,
+  // so that some reach stage 2 of the miss-status file in the cycle in which
+  // that access completes: the READ's burst at the merge stage (about 22
+  // cycles at 4.8 Gb/s), or the write-back of a partial WRITE (about 28).
+  int link_first = 12;
+  int link_last  = 39;
+
+  task automatic link_at_completion(bit write_back, int bank);
+    for (int attempt = 0; attempt < 2 * (link_last - link_first + 1); attempt++) begin
+      int          delay  = link_first + attempt / 2;
+      logic [45:0] target = line(24'h3a3a3a + attempt, 2, bank, attempt % 16);
+      int          unit   = int'(target[21:0]);
+      bit          issued = 0;
+      write_full(target, random_line());
+      wait_quiet();
+      u_phy.u_dram.command_log.delete();
+      u_phy.u_dram.log_enable = 1;
+      u_noc.hold_ready_low = 1;
+      if (write_back)
+        write_partial(target, random_partial_be(), random_line());
+      else
+        read(target);
+      while (!issued) begin
+        @(posedge noc_clk);
+        foreach (u_phy.u_dram.command_log[i])
+          if (u_phy.u_dram.command_log[i].kind == 4'd8 &&
+              {u_phy.u_dram.command_log[i].row, u_phy.u_dram.command_log[i].bank,
+               u_phy.u_dram.command_log[i].col} == unit[21:0])
+            issued = 1;
+      end
+      u_phy.u_dram.log_enable = 0;
+      noc_cycles(delay);
+      write_full(target, random_line());
+      wait_sent();
+      noc_cycles(40);
+      u_noc.hold_ready_low = 0;
+      read(target);
+      wait_quiet();
+    end
   endtask
 
   // --------------------------------------------------------------------------
