@@ -26,9 +26,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -off
 # the bumps, so each is a close mesh of such straps. The M8 pitch is 50/8 um,
 # so that every bump row (25, 75 and 125 um) falls on the middle of the gap
 # between a VSS and a VDD strap, and the V8 arrays of both rails reach
-# 0.44 um under each bump. At a 6 um pitch the VSS arrays
-# ended at the edge of the north row's bumps, where the sign-off solver left
-# the M9 strap unjoined to the feed point.
+# 0.44 um under each bump. At a 6 um pitch the VSS arrays ended at the edge
+# of the north row's bumps, where the sign-off solver left the M9 strap
+# unjoined to the feed point.
 set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset [expr {4.6875 - $core_y}] \
   -starts_with GROUND
