@@ -263,7 +263,7 @@ foreach corner $corners {
     "" "" $worst $max_match [judge [expr {$worst <= $max_match}]]]
   lassign [dict get $registers_a $worst_pin] pin_early_a pin_late_a
   lassign [dict get $registers_b $worst_pin] pin_early_b pin_late_b
-  puts [format "%-10s %s" "  worst" $worst_pin]
+  puts [format "%-10s %s, %.2f ps" "  worst" $worst_pin $worst]
   puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_a $corner hbm_a "" $pin_early_a $pin_late_a]
   puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_b $corner hbm_b "" $pin_early_b $pin_late_b]
   puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f" "  means" "" $corner hbm_a/b "" "" "" $means_apart]

@@ -106,7 +106,7 @@ proc number {text} {
   format %.1f $text
 }
 
-set widths [list 17 9 {*}[lrepeat [expr {2 * [llength $corners]}] 8] 28]
+set widths [list 18 9 {*}[lrepeat [expr {2 * [llength $corners]}] 8] 28]
 array set corner_tag {slow SS fast FF}
 foreach mode $modes {
   if {![info exists groups($mode)]} continue
