@@ -171,6 +171,9 @@ foreach {mode clocks} $domains {
           puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f %9.1f %7s  %s" "  tree" $mode $corner $tree [llength $values] \
             [tcl::mathfunc::min {*}$tree_late] [tcl::mathfunc::max {*}$tree_late] $tree_skew $max_skew \
             [judge [expr {$tree_skew <= $max_skew}]]]
+          puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f %9.1f" "    range" "" "" "" "" \
+            [tcl::mathfunc::min {*}$tree_early] [tcl::mathfunc::max {*}$tree_late] \
+            [expr {[tcl::mathfunc::max {*}$tree_late] - [tcl::mathfunc::min {*}$tree_early]}]]
         }
       }
     }
