@@ -143,8 +143,8 @@ foreach {mode clocks} $domains {
       set skew [expr {max([spread $late], [spread $early])}]
 
       # A clock that serves several trees in one mode (scan_clk in shift) is
-      # judged tree by tree, 80 ps per tree as the plan gives it, since every
-      # scan chain stays inside one tree. The spread over all trees is shown.
+      # judged over all its sinks, since shift also times capture paths
+      # between the trees. Each tree's own spread is shown below it.
       set trees {}
       foreach row $rows($mode,$corner,$clock) {
         set pin [lindex $row 0]
@@ -153,7 +153,7 @@ foreach {mode clocks} $domains {
         }
       }
       set per_tree [expr {[dict size $trees] > 1}]
-      set verdict [expr {$per_tree ? "per tree" : [judge [expr {$skew <= $max_skew}]]}]
+      set verdict [judge [expr {$skew <= $max_skew}]]
       puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f %9.1f %7s  %s" skew $mode $corner $clock [llength $late] \
         [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $skew $max_skew $verdict]
       puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f %9.1f" "  range" "" "" "" "" \
@@ -169,8 +169,7 @@ foreach {mode clocks} $domains {
           set tree_late  [lmap value $values { lindex $value 1 }]
           set tree_skew  [expr {max([spread $tree_late], [spread $tree_early])}]
           puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f %9.1f %7s  %s" "  tree" $mode $corner $tree [llength $values] \
-            [tcl::mathfunc::min {*}$tree_late] [tcl::mathfunc::max {*}$tree_late] $tree_skew $max_skew \
-            [judge [expr {$tree_skew <= $max_skew}]]]
+            [tcl::mathfunc::min {*}$tree_late] [tcl::mathfunc::max {*}$tree_late] $tree_skew $max_skew info]
           puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f %9.1f" "    range" "" "" "" "" \
             [tcl::mathfunc::min {*}$tree_early] [tcl::mathfunc::max {*}$tree_late] \
             [expr {[tcl::mathfunc::max {*}$tree_late] - [tcl::mathfunc::min {*}$tree_early]}]]
