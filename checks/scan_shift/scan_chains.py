@@ -47,6 +47,7 @@ def read_netlist(path, outputs):
     ports = {"input": set(), "output": set()}
     instances = {}
     drivers = {}
+    aliases = []
     statement = re.compile(r"\s*(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
     pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
     for item in body.split(";"):
@@ -65,7 +66,13 @@ def read_netlist(path, outputs):
             else:
                 ports[keyword].update(n for n in re.split(r"[\s,]+", declaration.strip()) if n)
             continue
-        if keyword in ("wire", "inout", "assign"):
+        if keyword in ("wire", "inout"):
+            continue
+        if keyword == "assign":
+            alias = re.match(r"assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", item)
+            if alias is None:
+                sys.exit(f"scan chains: cannot read statement: {item[:80]}")
+            aliases.append((plain(alias.group(1)), plain(alias.group(2))))
             continue
         match = statement.match(item)
         if match is None:
@@ -78,6 +85,13 @@ def read_netlist(path, outputs):
             net = pins.get(pin_name, "")
             if net:
                 drivers[net] = (name, pin_name)
+
+    # An output port on a net of another name is written as an assign.
+    for target, source in aliases:
+        if source in drivers:
+            drivers[target] = drivers[source]
+        elif source in ports["input"]:
+            ports["input"].add(target)
     return ports, instances, drivers
 
 
