@@ -30,6 +30,11 @@ Run  Commit      Stage      Cells     Depth   WNS (ps)    TNS (ps)   Hold      O
 10   (tree)      GDS        72,416    3       +55.4 ext   0          -0.44     0           0            not read
 11   f384580     GDS        72,416    3       +39.0 ext   0          +6.75     0           0            24,016, 60%
 12   3d2d1d6     GDS        72,416    3       +39.3 ext   0          +9.20     0           0            not read
+13   (tree)      GDS        72,416    3       +26.0 ext   0          +9.59     0           0            23,254, 58%
+13b  (tree)      route      72,416    3       +50.2 ext   0          +9.33     0           0            23,352, 58%
+14   (tree)      GDS        72,416    3       +47.4 ext   0          +13.36    0           0            not read
+15   (tree)      GDS        72,416    3       +36.4 ext   0          +14.23    0           0            not read
+16   633942f     GDS        72,416    3       +46.8 ext   0          +14.30    0           0            23,432, 58%
 ===  ==========  =========  ========  ======  ==========  =========  ========  ==========  ===========  =====================
 
 RTL freeze is declared at commit 5f7b79f, after the last changes that the
@@ -451,3 +456,60 @@ V5 at four points on VSS over the macros) as with the old grid. DRC and
 routing were not checked on the regridded copy, whose M7 signals overlap the
 new straps, and wait for the next layout. The pending row for drop/VSS
 stays until that layout passes.
+
+2.11 Runs 13 to 16: chains in tree order, routed hold repair, new grid
+----------------------------------------------------------------------
+
+Run 12 carried 16,850 hold buffers, 9,023 of them in front of scan inputs,
+where a chain linked flops on far leaves of the tree. From run 13 the chains
+are stitched again after the tree in its depth-first order
+(flow/scan_order.tcl), the hold margin before routing is 0 instead of
+15 ps, and a new eco stage repairs hold on the extracted routed database
+with 5 ps in hand. Run 13 lost 13 ps of setup, because the repair on global
+routes was taken back:
+
+.. code-block:: text
+
+   [INFO RSZ-9930] The repair is taken back (WNS 16.360, TNS 0.0, area +0.3%): it cost hold slack.
+
+Run 13b repairs hold on global routes ahead of setup and kept the setup
+repair. Run 14 added two buffers ahead of the noc_clk test mux's scan input
+to balance scan_clk over both trees. Runs 12 and 14 had the mux legs at
+ICGx2 and ICGx1 and the ctl_clk test mux 60 um from them, so run 15 keeps
+those cells from the tree builder on, and run 16 gives the OR its OR2x6 and
+takes the new grid of commit a3d8422 (section 2.10).
+
+Run 16 is commit 633942f, built by ``make final`` on 8 threads. The sign-off
+command's slack, electrical, ir, drc, routing, clocks, grid, placement and
+equiv checks ran on it with ``--only`` (build/signoff_run16):
+
+=====================================  ===========  ===========
+Figure                                 Run 12       Run 16
+=====================================  ===========  ===========
+Hold buffers (repair logs)             16,850       8,340
+Cells, taps left out                   98,846       90,644
+Standard-cell area after repair        24,017 um2   23,432 um2
+func_6400 setup, SS, sign-off          +55.6 ps     +53.9 ps
+Hold, FF, sign-off                     +8.8 ps      +12.7 ps
+Hold, FF, scan_shift, sign-off         not read     +12.7 ps
+Legs of the ctl_clk mux                ICGx2, x1    ICGx4, x4
+IR drop VDD / VSS, sign-off            2.26/3.71%   1.93/2.29%
+scan_clk skew over both trees, SS/FF   97.2/82.0    69.9/74.5
+hbm_a / hbm_b match, SS / FF           4.9/2.3 ps   2.0/1.5 ps
+SLVT share                             1.43%        1.72%
+=====================================  ===========  ===========
+
+The drc, routing, grid, placement and equiv checks passed, the IR figures
+are the command's (the grid of section 2.10 on a new routing), and the
+clock check used the command's SPEF of this run. Scan shift, the project's
+other scripts and the whole sign-off were not run on run 16 in this record.
+The electrical check failed on one pin:
+
+.. code-block:: text
+
+   fail slew/func_6400/SS: 1 pins over; worst u_clock_mux.u_scan_mux/A2 0.3277 ns (at most 0.32)
+
+A2 is the test mux's static select, which now stands at the PHY pins with
+the legs and is kept from repair, so the select's long net was left without
+a buffer. A buffer ahead of A2, inserted before the cells are kept, is the
+next change; it is not run.
