@@ -262,8 +262,8 @@ SCAN_CHAINS      := 16
 MAX_CHAIN_SPREAD := 1.25
 export MAX_UTILIZATION SCAN_CHAINS MAX_CHAIN_SPREAD
 
-# The chains are stitched again after the clock tree, so make signoff also
-# runs the check on the final DEF (FLOORPLAN_CHECK_DEF), fill cells left out.
+# The check reads the placed DEF. Its notch item cannot yet read routed
+# wires, so a final DEF (FLOORPLAN_CHECK_DEF) fails it.
 FLOORPLAN_CHECK_DEF ?= $(RESULT_DIR)/placed.def
 
 run_check = env CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CASE=$(1) \

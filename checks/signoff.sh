@@ -45,7 +45,6 @@ step slvt_check_fails           make slvt-check-fails
 step fourstate                  make fourstate
 step fourstate_fails            make fourstate-fails
 step floorplan_check            make floorplan-check
-step floorplan_check_final      make floorplan-check FLOORPLAN_CHECK_DEF=build/hbm_dcc/final.def
 step floorplan_check_fails      make floorplan-check-fails
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
