@@ -242,12 +242,94 @@ The weaknesses known at the time of writing are listed below.
 * Case 3.1 runs only as random traffic that sends FILLs with a wrong
   generation, not as the directed sequence below. Case 3.2 is not in the
   bench.
-* The implementation changed the plan in three places, each found by a
-  run rather than by review: the clock tree is built in SLVT (run 6 read
-  423 to 427 ps of insertion in LVT), M8 and M9 are meshes of 2 um straps
-  (run 9 read 13% of IR drop with the planned straps), and the bump field
-  sits with its VDD columns 12.5 um from the west edge. The VSS drop is still
-  3.71% (run 11). These changes have not had a review of their own.
+
+2.1 Review of the plan changes
+------------------------------
+
+Three plan changes were forced by runs: the clock tree in SLVT, the M8 and
+M9 meshes, and the bump field that the IR analysis assumes. They had a
+review of their own, from the requirements and the specification alone, by a
+reviewer with no part in them, who worked each case through by reading and
+arithmetic on run 11 and 12 outputs. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - VSS drop 3.71% (run 11). The north row of VSS feed points sat off
+       the M8 VSS straps, so each bump fed its M9 strap over 2.4 um before
+       the first V8, and the drop was over 21 mV along the whole north band,
+       not only in the north-west corner.
+     - serious
+     - M8 at 50/8 um with each bump row centred between a VSS and a VDD
+       strap, and M7 power pairs every 5.4 um (a3d8422, specification
+       section 15).
+     - ir of the sign-off on run 16: VDD 1.93%, VSS 2.29%
+       (runs/README.rst, section 2.11)
+     - covered
+   * - R2
+     - The IR analysis loads each macro with the kit's Liberty power plus
+       the specification's figure (107.7 mW of macros against 18.6 mW), so
+       the analysed 116 mW is about four times the stated load.
+     - serious
+     - None in the design. The figures passed are therefore conservative;
+       the load is stated in the integration notes.
+     - ir of the sign-off
+     - open
+   * - R3
+     - The abstract LEF blocked M8, M9 and the pad layer over the whole L,
+       so no bump could land on the M9 supply pins.
+     - serious
+     - Obstructions on M1 to M8 only (9bb0a0a), checked by the LEF check.
+     - views-check and its bad case
+     - covered
+   * - R4
+     - The bump field is not stated by the requirements, VSS leaves 36 um
+       at the west edge (not "about 30"), and abutting instances cannot keep
+       the field's offsets.
+     - minor
+     - State the field as an assumption for chip integration to confirm.
+     - integration notes
+     - open
+   * - R5
+     - scan_clk spread 97.2 ps over both trees in shift (80 ps), judged
+       per tree only.
+     - serious
+     - Two buffers ahead of the noc_clk test mux's scan input (d31226e).
+     - clock check on run 16, scan_clk judged over both trees: 69.9 ps
+       at SS, 74.5 ps at FF
+     - covered
+   * - R6
+     - The mux legs ended as ICGx2 and ICGx1, the OR and the ctl_clk test
+       mux were resized and moved by the tree builder and repair.
+     - minor
+     - Legs, OR and test muxes sized before the tree and kept (633942f).
+       The SLVT check still tests only the share.
+     - final.def of run 16 (both legs ICGx4, OR2x6)
+     - covered
+   * - R7
+     - Current density is not checked, and the block spends the whole 3%
+       of drop from ideal feed points, leaving no share for the chip.
+     - minor
+     - None. The block's drop and the feed-point assumption are given to
+       integration.
+     - none
+     - open
+   * - R8
+     - The documents disagreed with the build (macro M5 pitch, SLVT wording,
+       OR cell, macro power, 30 um claim).
+     - minor
+     - The SLVT and OR wording of the specification are corrected; the
+       others stand.
+     - none
+     - open
 
 3 Bench cases from the model
 ============================
