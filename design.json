@@ -82,6 +82,7 @@
       "+test=reset_ctl",
       "+test=reset_noc",
       "+test=reset_both",
+      "+test=cross_both +seed=1",
       "+test=config",
       "+test=scan"
     ]
