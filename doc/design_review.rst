@@ -17,12 +17,13 @@ protocol model check added rows M1 to M3, and the top-level testbench found
 the faults in rows B1 and B2 in the RTL.
 
 A row is covered when every test or run that it names exists and passes, and
-open otherwise. The bench runs are workload, random (seeds 1 and 2, with ECC
-errors injected on seed 2), directed, stall, rate_switch, reset_ctl,
-reset_noc, reset_both and config. Every run other than random uses seed 1.
-Under the sign-off bench check on the current RTL all ten runs pass at these
-seeds, and the workload gives 2.000 ctl_clk cycles a line. The model runs are
-those of ``make model`` (Specification, section 18.3).
+open otherwise. The bench runs are described in the testbench document. The
+sign-off bench check runs workload, random (seeds 1 and 2, with ECC errors
+injected on seed 2), directed, stall, rate_switch, reset_ctl, reset_noc,
+reset_both, cross_both, config and scan, every run other than random at seed
+1, and the workload gives 2.000 ctl_clk cycles a line. The seed regression
+(``make regress``) runs every bench run for 50 seeds in both simulators. The
+model runs are those of ``make model`` (Specification, section 18.3).
 
 2 Findings
 ==========
@@ -99,7 +100,8 @@ The findings, their fixes and their coverage are listed below.
      - The noc side resets at a packet boundary. It finishes a response and
        absorbs the rest of a request.
      - reset_ctl (20 ns pulse at each flit of a two-flit request and
-       response, port monitor)
+       response, port monitor), cross_ctl and cross_both (each cycle of a
+       word crossing between the clocks)
      - covered
    * - 8
      - noc_rst_n after the read of a dirty-victim install loses Y, and the
@@ -198,8 +200,8 @@ The findings, their fixes and their coverage are listed below.
      - Fixed. Each record has a 4-bit generation, returned in MISS and WMISS
        and named by the FILL, which installs only on a match. The pair
        repeats after 256 notices, which the capacity side must bound.
-     - random (FILLs naming a wrong generation), request model (fails
-       without the generation)
+     - directed (case 3.1), random (FILLs naming a wrong generation),
+       request model (fails without the generation)
      - covered
    * - M2
      - A request linked behind an entry in the cycle that entry completes
@@ -207,8 +209,10 @@ The findings, their fixes and their coverage are listed below.
      - serious
      - The new entry becomes head when its predecessor completes in the same
        cycle.
-     - pipeline model. Bench case 3.2 is not written.
-     - open
+     - directed (case 3.2 after a READ and after a write-back; the run
+       stalls with the link made behind the completing entry), pipeline
+       model
+     - covered
    * - M3
      - With noc_req_ready raised before the victims are resent, a READ of the
        victim line is answered from stale capacity memory.
@@ -236,12 +240,10 @@ The findings, their fixes and their coverage are listed below.
 
 The weaknesses known at the time of writing are listed below.
 
-* On seeds other than the defaults, reset_noc and directed have failed. The
-  failures are being analysed and are believed to be errors of the reference
-  model on requests dropped by noc_rst_n.
-* Case 3.1 runs only as random traffic that sends FILLs with a wrong
-  generation, not as the directed sequence below. Case 3.2 is not in the
-  bench.
+* The seed regression found two faults of the bench and none of the RTL
+  (runs/README.rst, section 2.11). Case 3.2 reaches the cycle of completion
+  only at the delays that the directed run sweeps, which a probe of the
+  miss-status file confirmed at seeds 1 to 8, and at 4.8 Gb/s only.
 
 2.1 Review of the plan changes
 ------------------------------
@@ -348,9 +350,11 @@ The case runs on one unit with lines X and W. The steps are:
 
 The FILL must be dropped, and a READ X must then return the written data. With
 record numbers alone the FILL installs the old data. The request model finds
-this without the generation and passes with it. In the bench the check is made
-by the random runs, which send FILLs naming a record's current line with a
-wrong generation and expect them to be dropped.
+this without the generation and passes with it. The directed run makes the
+sequence with 15 READ misses of other units between the two uses of r0, and
+checks that the second READ X got r0 and g + 1. It then sends a READ X, which
+must miss, and a current FILL. The random runs also send FILLs naming a
+record's current line with a wrong generation.
 
 3.2 Link in the cycle of completion
 -----------------------------------
@@ -359,8 +363,12 @@ A READ of unit U is in flight while the response port is stalled. A WRITE to U
 is sent so that the miss-status file links it in the cycle in which the READ's
 last response header is queued. The WRITE must issue after the READ completes,
 and a READ of U afterwards must return its data. The case is repeated with the
-link in the cycle of a read-modify-write's write-back. The pipeline model
-covers it, and the bench case is not yet written.
+link in the cycle of a read-modify-write's write-back. The directed run sends
+the WRITE 12 to 39 noc_clk cycles after the RD of the earlier access, twice at
+each delay. At every seed tried, four sends met the READ's completion (delays
+22 and 23) and two the write-back (delay 28). With stage 2 linking behind an
+entry freed in that cycle, an RTL edit made only to check the case, the run
+stops with the unit stalled.
 
 3.3 Request port after noc_rst_n
 --------------------------------
