@@ -240,8 +240,9 @@ The findings, their fixes and their coverage are listed below.
 
 The weaknesses known at the time of writing are listed below.
 
-* The seed regression found two faults of the bench and none of the RTL
-  (runs/README.rst, section 2.11). Case 3.2 reaches the cycle of completion
+* The seed regression found two faults of the bench and one of the RTL
+  assertions' guard, none in the design's logic (runs/README.rst, section
+  2.12). Case 3.2 reaches the cycle of completion
   only at the delays that the directed run sweeps, which a probe of the
   miss-status file confirmed at seeds 1 to 8, and at 4.8 Gb/s only.
 

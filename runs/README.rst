@@ -513,3 +513,64 @@ A2 is the test mux's static select, which now stands at the PHY pins with
 the legs and is kept from repair, so the select's long net was left without
 a buffer. A buffer ahead of A2, inserted before the cells are kept, is the
 next change; it is not run.
+
+2.12 Seed regression of the testbench
+-------------------------------------
+
+The sign-off bench check runs each bench run at one seed. ``make regress``
+(doc/testbench.rst, section 3) runs all 13 bench runs for seeds 1 to 50 in
+Poppy and in Verilator, the six reset and cross runs also from a random start
+state of the design, and the two kept seeds, 1,902 runs four at a time on
+four CPUs. A first sweep of the ten runs of that time, 500 runs in Verilator
+on 9f6689a, came before the script. The sweeps are listed below.
+
+==========================================  =======  =====  ======  ===============================
+Sweep                                       Commit   Runs   Failed  Failing seeds
+==========================================  =======  =====  ======  ===============================
+Verilator, 10 runs, seeds 1 to 50           9f6689a  500    2       random 44 and 50
+make regress                                b8e16ce  1,902  42      random start: 11, 29, 32, 37
+                                                                    (Poppy), 15, 22, 46 (Verilator)
+make regress                                fea5fa3  1,902  0       none
+==========================================  =======  =====  ======  ===============================
+
+Random seeds 44 and 50 (ECC errors injected) failed on a fault of the bench.
+
+.. code-block:: text
+
+   ERROR: REF 2092663000: bench sent a FILL to an uncorrectable unit
+
+A probe showed the double error injected into unit 0x312 while the driver was
+presenting a FILL to that unit that the port had not yet taken. The injection
+checked only requests already passed to the reference model. It now also
+skips units with a request in the send queue, on the port or taken but not yet
+passed on (87d85e0). Both seeds are kept in the regression list.
+
+Every random-start run of seven seeds failed in the first cycles of the
+bring-up reset, on the PHY model's check of DFI launches.
+
+.. code-block:: text
+
+   ERROR: tb/phy_model.sv:94: PHY cycle 2: ctl clock phase of 104.3 ps across the clock change
+
+The enables of the clock mux legs have no reset, so a random start can enable
+both legs, and ``ctl_clk`` is then the OR of ``hbm_a`` and ``hbm_b`` until the
+first ``ctl_rst_n`` has cleared the ``hbm_b`` leg (100 to 321 ps phases were
+seen). This happens only inside that reset, which then still runs its
+specified length on a clean clock, and the same runs passed every later check.
+The PHY model now judges launches from the first release of ``ctl_rst_n``, and
+the bring-up reset was cut from 40 ns to the specified 20 ns, so that the
+random-start runs show the minimum length clearing the start state (5b9cec2).
+The RTL assertions had the same fault from a random start (a_match, a_issue
+and a_credit at the first ``ctl_clk`` edge of reset_ctl, start 3). They now
+wait for a flag set by an assertion's pass action while the reset is high
+(d06d85a). The synthesized netlist was byte-identical before and after, and
+``make assertions-fail`` still fired all 7 kept bad edits.
+
+On fea5fa3 the whole regression passed in about 40 minutes, and the sign-off
+bench check, with cross_both at seed 1 added as its twelfth run (83505c5),
+passed 18 of 18 items with about 18 s of Verilator runs. The regression is not
+part of CI. Random starts were run for the reset and cross runs only, and
+Verilator's random reset also fills the bench's own variables. The crossing
+windows of the cross runs and the link cycles of case 3.2 were read by probes
+at a few seeds, and case 3.2 runs at 4.8 Gb/s only. Netlists were not
+simulated by the regression.
