@@ -106,5 +106,6 @@ random reset in Verilator), and the kept seeds of fixed failures
 gives the commit, the runs, the seeds and the failing seeds of each run, and
 the target fails if any seed fails. ``make regress-fails`` runs the
 regression on RTL that never merges partial WRITE bytes and passes only if
-seeds fail. The regression runs outside CI, and its results are recorded in
-runs/README.rst.
+seeds fail. The regression runs outside CI. On fea5fa3 all 1,902 runs passed
+(runs/README.rst, section 2.12), and the sign-off bench check passed its 12
+runs with cross_both at seed 1 among them.
