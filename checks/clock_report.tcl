@@ -3,10 +3,7 @@
 # ============================================================================
 # Run in sta from the repository root. clock_verdict.tcl reads the table.
 
-proc fail {message} {
-  puts "ERROR: $message"
-  exit 1
-}
+source checks/corner_libraries.tcl
 
 proc ps {seconds} {
   format %.2f [expr {$seconds * 1e12}]
@@ -28,20 +25,7 @@ set started [clock seconds]
 array set corner_tag {slow SS fast FF typical TT}
 if {![info exists corner_tag($corner)]} { fail "unknown corner $corner" }
 set tag     $corner_tag($corner)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-
-suppress_msg 1212
-foreach vt $::env(LAYOUT_VT) {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
-    if {![llength $found]} { fail "no $group ${vt}VT $tag Liberty in $lib_dir" }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $macros {
-  if {![file exists $lib_dir/$macro.lib]} { fail "no Liberty for $macro" }
-  read_liberty $lib_dir/$macro.lib
-}
+read_corner_libraries $tag
 
 # ----------------------------------------------------------------------------
 # Netlist and parasitics

@@ -2,10 +2,7 @@
 # port_timing.tcl : port timing of the block or its model
 # ============================================================================
 
-proc fail {message} {
-  puts "ERROR: $message"
-  exit 1
-}
+source checks/corner_libraries.tcl
 
 proc ps {value} {
   format %.2f [expr {$value * 1e12}]
@@ -26,26 +23,13 @@ set started [clock seconds]
 array set corner_tag {slow SS fast FF}
 if {![info exists corner_tag($corner)]} { fail "unknown corner $corner" }
 set tag     $corner_tag($corner)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-proc cell_library {group vt tag} {
-  set found [lsort [glob -nocomplain $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
-  if {![llength $found]} { fail "no $group ${vt}VT $tag Liberty in $::lib_dir" }
-  read_liberty [lindex $found 0]
-}
-
-suppress_msg 1212
 if {$side eq "flat"} {
-  foreach vt $::env(LAYOUT_VT) {
-    foreach group {AO INVBUF OA SEQ SIMPLE} { cell_library $group $vt $tag }
-  }
-  foreach macro $::env(MACROS) {
-    if {![file exists $lib_dir/$macro.lib]} { fail "no Liberty for $macro" }
-    read_liberty $lib_dir/$macro.lib
-  }
+  read_corner_libraries $tag
 } elseif {$side eq "model"} {
   # The port drivers come from the kit's buffer library.
-  cell_library INVBUF R $tag
+  suppress_msg 1212
+  read_cell_library INVBUF R $tag
   if {![info exists ::env(PORT_MODEL)] || ![file exists $::env(PORT_MODEL)]} { fail "no timing model given" }
   read_liberty $::env(PORT_MODEL)
 } else {

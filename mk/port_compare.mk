@@ -17,13 +17,13 @@ port_session = env PORT_SIDE=$(1) PORT_MODE=$(2) PORT_CORNER=$(3) PORT_NETLIST=$
   || { grep -E '^(ERROR|Error)' $(PORT_DIR)/$(1).$(2).$(3).log; echo "port timing: session $(1) $(2) $(3) failed"; exit 1; }
 
 define port_tables
-$(PORT_DIR)/flat.$(1).$(2).tsv: $(VIEW_DIR)/$(DESIGN).v $(PORT_SPEF_DIR)/$(DESIGN)_$(2).spef checks/port_timing.tcl $(SDC_FILES)
+$(PORT_DIR)/flat.$(1).$(2).tsv: $(VIEW_DIR)/$(DESIGN).v $(PORT_SPEF_DIR)/$(DESIGN)_$(2).spef checks/port_timing.tcl checks/corner_libraries.tcl $(SDC_FILES)
 	@mkdir -p $(PORT_DIR)
 	@rm -f $$@
 	$(call port_session,flat,$(1),$(2))
 	@tail -1 $(PORT_DIR)/flat.$(1).$(2).log
 
-$(PORT_DIR)/model.$(1).$(2).tsv: $(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEW_DIR)/$(DESIGN).v checks/port_timing.tcl $(SDC_FILES)
+$(PORT_DIR)/model.$(1).$(2).tsv: $(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEW_DIR)/$(DESIGN).v checks/port_timing.tcl checks/corner_libraries.tcl $(SDC_FILES)
 	@mkdir -p $(PORT_DIR)
 	@rm -f $$@
 	$(call port_session,model,$(1),$(2))

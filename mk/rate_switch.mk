@@ -39,7 +39,7 @@ sdf_tag = $(if $(filter slow,$(1)),SS,FF)
 
 define rate_switch_sdf
 $(RATE_SWITCH_SDF_DIR)/$(1).sdf: $(NETLIST) $(RATE_SWITCH_SPEF_DIR)/$(call sdf_tag,$(1)).spef \
-    checks/rate_switch/write_sdf.tcl checks/rate_switch/libraries.tcl constraints/ports.sdc
+    checks/rate_switch/write_sdf.tcl checks/rate_switch/libraries.tcl checks/corner_libraries.tcl constraints/ports.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	env SDF_CORNER=$(1) SDF_NETLIST=$(NETLIST) SDF_SPEF=$(RATE_SWITCH_SPEF_DIR)/$(call sdf_tag,$(1)).spef SDF_FILE=$$@ \

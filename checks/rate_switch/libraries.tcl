@@ -4,10 +4,7 @@
 # Sourced by the rate-switch timing sessions, which set corner, netlist and
 # spef first.
 
-proc fail {message} {
-  puts "ERROR: $message"
-  exit 1
-}
+source checks/corner_libraries.tcl
 
 foreach name {PLATFORM_DIR LAYOUT_VT MACROS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
@@ -18,21 +15,8 @@ foreach name {PLATFORM_DIR LAYOUT_VT MACROS} {
 # ----------------------------------------------------------------------------
 array set corner_tag {slow SS fast FF}
 if {![info exists corner_tag($corner)]} { fail "unknown corner $corner" }
-set tag     $corner_tag($corner)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-
-suppress_msg 1212
-foreach vt $::env(LAYOUT_VT) {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
-    if {![llength $found]} { fail "no $group ${vt}VT $tag Liberty in $lib_dir" }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $::env(MACROS) {
-  if {![file exists $lib_dir/$macro.lib]} { fail "no Liberty for $macro" }
-  read_liberty $lib_dir/$macro.lib
-}
+set tag $corner_tag($corner)
+read_corner_libraries $tag
 
 # ----------------------------------------------------------------------------
 # Netlist and parasitics
