@@ -53,6 +53,13 @@ run_layout = env STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
   -exit tools/layout_stage.tcl
 
 # ----------------------------------------------------------------------------
+# Seed regression
+# ----------------------------------------------------------------------------
+# tools/regress.sh runs the bench in the four-state simulator and in
+# Verilator; the first is the one the bad case runs in.
+REGRESS_SIMULATORS ?= poppy verilator
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 EQUIV_TOOL_VERSION := $(shell eqcheck --version 2>/dev/null)
