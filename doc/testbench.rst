@@ -97,10 +97,11 @@ way.
 3 Seed regression
 =================
 
-``make regress`` runs every bench run for 50 seeds in Poppy and in Verilator,
-the six reset and cross runs also from a random start state of every register
-and memory of the design (two-state random start of ``hbm_dcc`` in Poppy,
-random reset in Verilator), and the kept seeds of fixed failures
+``make regress`` runs every bench run for 50 seeds in the four-state
+simulator and in Verilator, the six reset and cross runs also from a random
+start state of every register and memory of the design (two-state random
+start of ``hbm_dcc`` in the four-state simulator, random reset in
+Verilator), and the kept seeds of fixed failures
 (``tests/cases/regress_kept.txt``). Four runs go side by side on the CPUs that
 ``CPUS`` names. The summary (``regress/summary.txt`` in the result folder)
 gives the commit, the runs, the seeds and the failing seeds of each run, and

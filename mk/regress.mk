@@ -5,7 +5,6 @@
 REGRESS_DIR        ?= $(RESULT_DIR)/regress
 REGRESS_SEEDS      ?= 50
 REGRESS_JOBS       ?= 4
-REGRESS_SIMULATORS ?= poppy verilator
 REGRESS_TESTS      := workload random directed stall rate_switch reset_ctl reset_noc reset_both \
                       config scan cross_ctl cross_noc cross_both
 REGRESS_RANDOM     := reset_ctl reset_noc reset_both cross_ctl cross_noc cross_both
@@ -28,7 +27,7 @@ regress:
 REGRESS_BAD_CASE := tests/cases/regress_lost_merge.sed
 regress-fails:
 	@mkdir -p $(REGRESS_DIR)_bad
-	@echo "poppy random x 1 2 3 4" > $(REGRESS_DIR)_bad/list.txt
+	@echo "$(firstword $(REGRESS_SIMULATORS)) random x 1 2 3 4" > $(REGRESS_DIR)_bad/list.txt
 	! REGRESS_JOBS=$(REGRESS_JOBS) $(PIN) tools/regress.sh $(REGRESS_DIR)_bad/runs $(REGRESS_DIR)_bad/list.txt \
 	  $(REGRESS_BAD_CASE) > $(REGRESS_DIR)_bad/regress.log 2>&1
 	grep -E '^failures +[1-9]' $(REGRESS_DIR)_bad/runs/summary.txt

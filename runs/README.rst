@@ -501,8 +501,10 @@ SLVT share                             1.43%        1.72%
 
 The drc, routing, grid, placement and equiv checks passed, the IR figures
 are the command's (the grid of section 2.10 on a new routing), and the
-clock check used the command's SPEF of this run. Scan shift, the project's
-other scripts and the whole sign-off were not run on run 16 in this record.
+clock check used the command's SPEF of this run. The scan shift check
+passed all 16 chains of run 16's netlist, the longest 1,509 flops. The
+project's other scripts and the whole sign-off were not run on run 16 in
+this record.
 The electrical check failed on one pin:
 
 .. code-block:: text
@@ -519,9 +521,9 @@ next change; it is not run.
 
 The sign-off bench check runs each bench run at one seed. ``make regress``
 (doc/testbench.rst, section 3) runs all 13 bench runs for seeds 1 to 50 in
-Poppy and in Verilator, the six reset and cross runs also from a random start
-state of the design, and the two kept seeds, 1,902 runs four at a time on
-four CPUs. A first sweep of the ten runs of that time, 500 runs in Verilator
+the four-state simulator and in Verilator, the six reset and cross runs also
+from a random start state of the design, and the two kept seeds, 1,902 runs
+four at a time on four CPUs. A first sweep of the ten runs of that time, 500 runs in Verilator
 on 9f6689a, came before the script. The sweeps are listed below.
 
 ==========================================  =======  =====  ======  ===============================
@@ -529,7 +531,7 @@ Sweep                                       Commit   Runs   Failed  Failing seed
 ==========================================  =======  =====  ======  ===============================
 Verilator, 10 runs, seeds 1 to 50           9f6689a  500    2       random 44 and 50
 make regress                                b8e16ce  1,902  42      random start: 11, 29, 32, 37
-                                                                    (Poppy), 15, 22, 46 (Verilator)
+                                                                    (four-state), 15, 22, 46 (Verilator)
 make regress                                fea5fa3  1,902  0       none
 ==========================================  =======  =====  ======  ===============================
 
