@@ -46,6 +46,12 @@ step fourstate                  make fourstate
 step fourstate_fails            make fourstate-fails
 step floorplan_check            make floorplan-check
 step floorplan_check_fails      make floorplan-check-fails
+step views_check                make views-check
+step views_check_fails          make views-check-fails
+step port_compare               make port-compare
+step model                      make model
+step assertions_fail            make assertions-fail
+step regress_fails              make regress-fails
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]
