@@ -37,8 +37,21 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   incr moved
 }
+
+# The static selects of the ctl_clk test mux come from cells that placement
+# put by the mux's first place: in run 16 an INVx1 drove A2 over 140 um and
+# read 0.328 ns of slew at SS, and the mux is kept from repair below. Each
+# select gets a buffer next to the mux here; the long net ahead of it has no
+# kept cell on it and is left to repair.
+set select_x [expr {$pin_x / double($dbu)}]
+set select_y [expr {$mux_y / double($dbu)}]
+foreach pin {A2 B2} {
+  insert_buffer -load_pins [get_pins u_clock_mux.u_scan_mux/$pin] -buffer_cell $::env(TEST_SELECT_BUFFER) \
+    -location [list $select_x $select_y] -buffer_name test_select -net_name test_select_net
+}
 detailed_placement
-puts [format "clock mux: %d cells moved to %.1f %.1f um" $moved [expr {$pin_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+puts [format "clock mux: %d cells moved to %.1f %.1f um, select buffers ahead of u_clock_mux.u_scan_mux/A2 and B2" \
+  $moved $select_x $select_y]
 
 # ----------------------------------------------------------------------------
 # Clock path cells
