@@ -4,13 +4,7 @@
 # tclsh checks/clock_verdict.tcl DIR, with the tables that clock_report.tcl
 # wrote for every mode and corner in DIR.
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setting $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] settings.tcl]
 
 set folder      [lindex $argv 0]
 set modes       [setting CLOCK_MODES]

@@ -2,13 +2,7 @@
 # port_compare.tcl : timing models against the block's own port timing
 # ============================================================================
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setting $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] settings.tcl]
 
 set folder  [lindex $argv 0]
 set modes   [setting PORT_MODES]

@@ -35,7 +35,7 @@ PORT_TABLES := $(foreach side,flat model,$(foreach mode,$(MODES),$(foreach corne
 
 .PHONY: port-compare
 
-port-compare: $(PORT_TABLES) checks/port_compare.tcl
+port-compare: $(PORT_TABLES) checks/port_compare.tcl checks/settings.tcl
 	env PORT_MODES='$(MODES)' PORT_CORNERS='$(VIEW_CORNERS)' PORT_RUN='$(PORT_RUN)' \
 	  tclsh checks/port_compare.tcl $(PORT_DIR) > $(PORT_DIR)/port_compare.log 2>&1; \
 	  status=$$?; cat $(PORT_DIR)/port_compare.log; exit $$status
