@@ -320,8 +320,12 @@ check:
 # Rebuilds every stage whose inputs changed, to the GDS and the hand-off
 # views, then runs the sign-off command and every check of the project.
 .PHONY: signoff
+# The project's checks run on the CPUs that the sign-off command leaves.
+# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars.
+CHECK_CPUS      ?= $(shell n=$$(nproc); if [ $$n -gt $(THREADS) ]; then echo $(THREADS)-$$((n - 1)); else echo $(CPUS); fi)
+SIGNOFF_RELEASE ?= 0
 signoff: final views
-	THREADS=$(THREADS) CPUS=$(CPUS) bash checks/signoff.sh
+	THREADS=$(THREADS) CPUS=$(CPUS) CHECK_CPUS=$(CHECK_CPUS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash checks/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design and protocol models
@@ -333,3 +337,4 @@ include mk/rate_switch.mk
 include mk/assertions.mk
 include mk/model.mk
 include mk/regress.mk
+include mk/picture.mk

@@ -7,24 +7,32 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 cpus=${CPUS:-0-$((threads - 1))}
+check_cpus=${CHECK_CPUS:-$cpus}
 out=build/signoff/hbm_dcc
+release=()
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
 
 source checks/steps.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
-# SIGNOFF OPEN exits 0 while items stand in signoff/pending, so only the
-# verdict line decides this step.
-run_signoff() {
-  mkdir -p build/signoff
-  taskset -c "$cpus" signoff run signoff/hbm_dcc.toml -j "$threads" --out "$out" > build/signoff/hbm_dcc.log 2>&1
+# The sign-off command runs on its own CPUs while the project's checks run
+# on the others. SIGNOFF OPEN exits 0 while items stand in signoff/pending,
+# so only the verdict line decides this step.
+mkdir -p build/signoff
+taskset -c "$cpus" signoff run signoff/hbm_dcc.toml -j "$threads" "${release[@]}" --out "$out" \
+  > build/signoff/hbm_dcc.log 2>&1 &
+signoff_pid=$!
+export CPUS=$check_cpus
+
+judge_signoff() {
+  wait "$signoff_pid"
   local status=$?
   grep -E '^(FAIL|OPEN|PASS) ' build/signoff/hbm_dcc.log | grep -v '^PASS' | head -60
   tail -1 build/signoff/hbm_dcc.log
   [ $status -eq 0 ] && tail -1 build/signoff/hbm_dcc.log | grep -q '^SIGNOFF PASS'
 }
-step signoff run_signoff
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
@@ -52,6 +60,9 @@ step port_compare               make port-compare
 step model                      make model
 step assertions_fail            make assertions-fail
 step regress_fails              make regress-fails
+step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
+step unit_picture_fails         make unit-picture-fails
+step signoff                    judge_signoff
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]
