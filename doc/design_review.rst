@@ -298,9 +298,14 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
        at the west edge (not "about 30"), and abutting instances cannot keep
        the field's offsets.
      - minor
-     - State the field as an assumption for chip integration to confirm.
-     - integration notes
-     - open
+     - The integration notes state the field that the IR analysis used as an
+       assumption for chip integration to confirm, with the 36.4 um that VSS
+       leaves at the west edge and the 50 um grid that the field puts on the
+       instances' places (at least 300 um apart in a row, 200 um in a
+       column).
+     - integration notes, section 6.3, against the feed points of the
+       sign-off settings and the rows of run 17
+     - covered
    * - R5
      - scan_clk spread 97.2 ps over both trees in shift (80 ps), judged
        per tree only.
@@ -321,18 +326,24 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
      - Current density is not checked, and the block spends the whole 3%
        of drop from ideal feed points, leaving no share for the chip.
      - minor
-     - None. The block's drop and the feed-point assumption are given to
-       integration.
+     - None. ASAP7's technology LEF carries no DCCURRENTDENSITY, so no
+       current-density check can be made with this kit. The integration
+       notes list it among what the views leave out, and give the block's
+       drop from ideal feed points and the assumed field.
      - none
      - open
    * - R8
      - The documents disagreed with the build (macro M5 pitch, SLVT wording,
        OR cell, macro power, 30 um claim).
      - minor
-     - The SLVT and OR wording of the specification are corrected; the
-       others stand.
-     - none
-     - open
+     - The SLVT and OR wording of the specification are corrected. Its power
+       grid section now gives the M5 straps over the macros at 2.7 um, the
+       write-data macro's 6 mW as the analysis load (Liberty's power and the
+       specified 1.0 mW), and the 36.4 um that VSS leaves at the west edge
+       in place of the 30 um claim.
+     - specification, section 15, and integration notes, section 6.3,
+       against flow/pdn.tcl, the sign-off settings and the DEF of run 17
+     - covered
 
 3 Bench cases from the model
 ============================

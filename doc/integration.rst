@@ -16,13 +16,15 @@ carries 128 instances. This note lists what the chip must provide and what it
 receives. Ports, packets and registers are defined in the Interface
 specification.
 
-The layout figures below come from run 12, and the power and IR figures from
-the sign-off of run 11, which has the same floorplan, grid and clock tree.
-They will be replaced by those of the final layout. Each table names the
-make target whose report gives its figures. The verdict of ``make
-clock-check`` gives the insertion delay (its range lines), the skew and the
-DFI latency match, and ``make port-compare`` prints the port figures in the
-rows of section 7.
+The layout figures below are those of run 17 (commit f3824de), built by
+``make final`` on 8 threads, and of its hand-off views. The clock figures come
+from ``make clock-check`` on the parasitics that the sign-off command
+extracted from run 17, and the port figures from ``make port-compare`` on the
+views. The power figures come from the sign-off command's power check on
+run 17. The static IR figures are those of run 16 (commit 633942f), whose
+power grid run 17 keeps unchanged, and the rate-switch figures those of run 11
+(commit f384580). Each table names its run and the make target or check that
+gave it.
 
 2 Clocks
 ========
@@ -30,7 +32,7 @@ rows of section 7.
 2.1 Clock pins
 --------------
 
-The clocks and their sources are listed below.
+The clocks and their sources are listed below (Specification, section 11).
 
 ==========  ============================  ==========  ===================================
 Clock       Source                        Frequency   Requirement
@@ -55,28 +57,34 @@ runs on ``scan_clk``.
 The insertion delay runs from the clock pin to the registers and macros of
 its tree, through the mux for ctl_clk. The figures below are the earliest and
 the latest arrival at SS and FF with 5% OCV, from extracted parasitics and one
-corner per timing session (``make clock-check``, run 12, in ps). Skew is the
-larger spread of early or of late arrivals over one tree.
+corner per timing session (``make clock-check``, run 17, in ps). Skew is the
+larger spread of early or of late arrivals over the sinks of the row.
 
-==========  ===================  ==============  ==============  =====  =====
-Mode        Clock pin, tree      SS insertion    FF insertion    Skew   Skew
-                                 early, late     early, late     SS     FF
-==========  ===================  ==============  ==============  =====  =====
-func_6400   hbm_a, ctl_clk       240.0, 358.1    156.9, 252.6    69.0   67.5
-func_6400   noc_clk              159.6, 244.9    104.8, 167.6    53.8   44.0
-func_4800   hbm_b, ctl_clk       244.6, 363.0    159.2, 254.8    69.1   67.5
-func_4800   noc_clk              159.6, 244.9    104.8, 167.6    53.8   44.0
-scan_shift  scan_clk, ctl tree   268.1, 387.9    181.3, 278.9    69.0   67.5
-scan_shift  scan_clk, noc tree   247.3, 343.6    169.3, 240.1    53.8   44.0
-==========  ===================  ==============  ==============  =====  =====
+==========  =====================  ==============  ==============  =====  =====
+Mode        Clock pin, tree        SS insertion    FF insertion    Skew   Skew
+                                   early, late     early, late     SS     FF
+==========  =====================  ==============  ==============  =====  =====
+func_6400   hbm_a, ctl_clk         247.1, 361.8    164.7, 251.7    61.8   57.8
+func_6400   noc_clk                164.8, 251.3    105.7, 171.5    53.2   45.9
+func_4800   hbm_b, ctl_clk         247.1, 361.3    165.0, 251.7    61.8   57.8
+func_4800   noc_clk                164.8, 251.3    105.7, 171.5    53.2   45.9
+scan_shift  scan_clk, both trees   300.4, 426.9    195.7, 303.5    75.6   76.7
+scan_shift  scan_clk, ctl tree     305.9, 426.9    211.3, 303.5    61.8   57.8
+scan_shift  scan_clk, noc tree     300.4, 404.6    195.7, 272.7    53.2   45.9
+==========  =====================  ==============  ==============  =====  =====
 
 The limits are 420 ps from either PHY pin and 350 ps on noc_clk, and 80 ps
-of skew in every tree. The latest arrivals are at macro clock pins, and the
-latest register comes 15 ps earlier on ctl_clk and 31 ps earlier on noc_clk.
-In scan_shift each scan chain stays inside one tree, so each tree is held to
-the skew limit on its own. The two legs of the mux also clock their own enable
-and reset synchronizers straight from the pins, 261 to 295 ps after the pin
-at SS.
+of skew in every domain. scan_clk has no insertion limit. In scan_shift,
+scan_clk is one domain over both trees and is judged over all its sinks,
+because shift also times the capture paths between the trees. The rows of
+the two trees are given for reference. Two buffers ahead of the noc_clk test
+mux's scan input delay the noc tree in shift only.
+
+The latest arrivals are at macro clock pins. At SS the latest register comes
+1.5 ps earlier on ctl_clk and 33.0 ps earlier on noc_clk. The two legs of the
+mux also clock their own enable and reset synchronizers straight from the
+pins, 261.1 to 294.1 ps after ``hbm_a`` and 279.7 to 315.2 ps after ``hbm_b``
+at SS (``make port-compare``, run 17).
 
 2.3 Latency match at the DFI registers
 --------------------------------------
@@ -85,17 +93,17 @@ The PHY's DFI timing assumes one clock latency, so the latency from ``hbm_a``
 in func_6400 and from ``hbm_b`` in func_4800 must be matched within 20 ps at
 every DFI port register. Each of the 615 registers is compared with itself,
 early against early and late against late, and the worst is named below
-(``make clock-check``, run 12, in ps).
+(``make clock-check``, run 17, in ps).
 
-======  ========================================  ============  ============  =====
-Corner  Worst register                            hbm_a early,  hbm_b early,  Gap
-                                                  late          late
-======  ========================================  ============  ============  =====
-SS      ``u_merge_path.dfi_wrdata[100]$_DFF_P_``  251.0, 295.3  255.5, 300.2  4.92
-FF      ``u_merge_path.dfi_wrdata[0]$_DFF_P_``    169.6, 197.9  171.9, 200.1  2.30
-======  ========================================  ============  ============  =====
+======  ==========================================  ============  ============  =====
+Corner  Worst register                              hbm_a early,  hbm_b early,  Gap
+                                                    late          late
+======  ==========================================  ============  ============  =====
+SS      ``u_merge_path.dfi_wrdata[0]$_DFF_P_``      265.1, 310.1  265.1, 309.6  0.48
+FF      ``u_merge_path.dfi_wrdata[103]$_DFF_P_``    173.3, 200.9  173.6, 200.9  0.32
+======  ==========================================  ============  ============  =====
 
-The gap of the means over all 615 registers is 4.9 ps at SS and 2.3 ps at
+The gap of the means over all 615 registers is 0.5 ps at SS and 0.3 ps at
 FF. Everything after the mux is shared by both rates, so the gap is the
 difference of the two legs and is nearly the same at every register. The two
 clock pins must still be driven with matched delay from the PHY's clock
@@ -165,9 +173,9 @@ CONTROL with a new rate switches the rate under traffic.
 4.2 Rate switch at the ports
 ----------------------------
 
-A CONTROL with enable set and a new rate starts the sequence below. The
-request port keeps accepting flits into the buffers throughout, and responses
-that are ready keep leaving.
+A CONTROL with enable set and a new rate starts the sequence below
+(Specification, section 9.2). The request port keeps accepting flits into the
+buffers throughout, and responses that are ready keep leaving.
 
 =====  ==========================================================  ===========
 Step   Seen at the ports                                           Clock
@@ -179,16 +187,22 @@ Step   Seen at the ports                                           Clock
        ``dfi_init_start`` rises
 4      the PHY drops ``dfi_init_complete``, and                    old
        ``dfi_init_start`` falls
-5      the mux moves ctl_clk to the new pin, with no high or low   none
-       phase shorter than 625 ps
+5      the mux stops ctl_clk and restarts it from the new pin      none
+       without a short phase
 6      the PHY raises ``dfi_init_complete``                        new
 7      SRX, and commands resume tXS later with the new timing set  new
 =====  ==========================================================  ===========
 
 No DFI output is launched by one clock while the PHY captures it on the other,
 because the PHY is told of the change before the mux moves. The rate-switch
-simulation of run 12's netlist, without cell delays, saw 16 switches under
-traffic with every ctl_clk phase at 625 ps against the 500 ps limit.
+simulation ran on the netlist of run 11, without delays and with SS and FF
+delays from that run's sign-off parasitics, 16 switches under traffic in each
+(Rate-switch record, section 3). The shortest ctl_clk phase was 608.2 ps
+against the 500 ps limit. It is a low phase at a leaf in the SS run and comes
+from the tree's rise and fall delays on the 625 ps phases of ``hbm_a``, not
+from a switch. In the runs with delays the low phase that spans a switch
+was never shorter than 2128 ps. The netlist of run 17 has not been simulated
+in this sequence.
 
 5 Capacity side
 ===============
@@ -229,8 +243,9 @@ READ of the line misses again.
 -------------------------
 
 The outline is an L, a bounding box with the PHY's clock generator and
-calibration block in its south-east notch. It was frozen at RTL freeze, and
-its figures are listed below.
+calibration block in its south-east notch. It was frozen at RTL freeze. Its
+figures are listed below, from the LEF of run 17 (``make views``), the
+DIEAREA of its final DEF and the LEF check of ``make views-check``.
 
 ===========================  ==================================================
 Item                         Value
@@ -240,7 +255,7 @@ Notch                        68.256 x 50.22 um (W/4 x H/3), x from 204.768 um,
                              y up to 50.22 um
 Block area                   37,706 um2
 Blocked layers               M1 to M8, over the L
-Supply pins                  M9
+Supply pins                  M9, VDD 37 straps, VSS 36 straps
 ===========================  ==================================================
 
 The LEF states the L as one POLYGON obstruction on each of M1 to M8, and no
@@ -256,41 +271,52 @@ notch on any layer, so the notch is free for the PHY on every layer.
 
 Every signal pin is a 24 x 200 nm rectangle at the outline, on M5 on the
 north and south edges and on M4 on the west edge. The groups and their places
-along each edge are listed below (run 12).
+along each edge are listed below, from the LEF of run 17 (``make views``).
+An extent runs from the lower edge of the first pin to the upper edge of the
+last, and a single pin is given by its lower edge.
 
-=====  ==============================================  =====  ================  =====
-Edge   Pins, west to east or south to north            Count  Extent (um)       Layer
-=====  ==============================================  =====  ================  =====
-South  ``dfi_rddata`` and ``dfi_wrdata`` interleaved,  576    x 1.15 to 187.85  M5
+=====  ==============================================  =====  ====================  =====
+Edge   Pins, west to east or south to north            Count  Extent (um)           Layer
+=====  ==============================================  =====  ====================  =====
+South  ``dfi_rddata`` and ``dfi_wrdata`` interleaved,  576    x 1.152 to 187.848    M5
        bit 0 first
-South  ``dfi_rddata_valid``, ``dfi_rddata_en``,        39     x 188.2 to 200.1  M5
+South  ``dfi_rddata_valid``, ``dfi_rddata_en``,        39     x 188.160 to 200.136  M5
        ``dfi_wrdata_en``, row and column commands,
        init and frequency handshake
-South  ``hbm_b``, ``hbm_a``, beside the notch          2      x 201.5, 203.1    M5
-North  ``noc_req_data``, ``noc_req_be``,               347    x 1.2 to 134.8    M5
+South  ``hbm_b``, ``hbm_a``, beside the notch          2      x 201.504, 203.040    M5
+North  ``noc_req_data``, ``noc_req_be``,               347    x 1.200 to 134.856    M5
        ``noc_req_addr``, ``noc_req_id``, op, last,
        valid, ready
-North  ``noc_clk``, ``noc_rst_n``                      2      x 135.8, 137.3    M5
-North  ``noc_rsp_ready``, valid, last, type, id,       316    x 138.3 to 271.8  M5
+North  ``noc_clk``, ``noc_rst_n``                      2      x 135.744, 137.280    M5
+North  ``noc_rsp_ready``, valid, last, type, id,       316    x 138.240 to 271.848  M5
        ``noc_rsp_addr``, ``noc_rsp_data``
-West   ``ctl_rst_n``, ``scan_clk``, ``scan_en``,       36     y 10.7 to 59.0    M4
+West   ``ctl_rst_n``, ``scan_clk``, ``scan_en``,       36     y 10.704 to 59.016    M4
        ``scan_mode``, ``scan_in[0:15]``,
        ``scan_out[0:15]``
-=====  ==============================================  =====  ================  =====
+=====  ==============================================  =====  ====================  =====
 
-The south pins stand at a pitch of 0.288 to 0.336 um and the north pins at
-0.384 um. The pins of the LEF, the Liberty models and the netlist are in the
-RTL's port order, buses from the left index of their range, and the supply
-pins follow the signal pins. ``make views-check`` holds all views to that
-order, and the LEF to the outline, the notch, the layers and the edges above.
+The south pins stand at a pitch of 0.288 to 0.336 um, the north pins at 0.384
+to 0.432 um and the west pins at 1.344 to 1.392 um. The pins of the LEF, the
+Liberty models and the netlist are in the RTL's port order, buses from the
+left index of their range, and the supply pins follow the signal pins.
+``make views-check`` holds all views to that order (1,318 signal pins in each
+of the eight views of run 17), and the LEF to the outline, the notch, the
+layers and the edges above.
 
 6.3 Layers, power and bumps
 ---------------------------
 
 Signals use M1 to M7. M8 and M9 carry the block's mesh of 2 um straps, and
-the M9 straps are its supply pins. The block takes its supply at the
-accelerator's flip-chip bumps, which stand 50 um apart for each rail. It must
-be placed so that the bumps listed below land on its own M9 straps.
+the M9 straps are its supply pins, at a pitch of 50/7 um.
+
+The requirements do not give the accelerator's bump field. The IR analysis
+assumed the flip-chip field described here, and chip integration must confirm
+it. Each rail's bumps stand 50 um apart, in rows 25 um plus a multiple of
+50 um from the south edge, with the VDD columns 12.5 um and the VSS columns
+37.5 um plus a multiple of 50 um from the west edge. No bump lands in the
+notch. The block must be placed so that every bump falls on the middle of an
+M9 strap of its own rail. The bumps that then land on the block are listed
+below, as signoff/power_sources.tcl writes them for the sign-off settings.
 
 =====  ===================================  ==========================  ======
 Rail   Bump columns, from the west edge     Bump rows, from the south   Bumps
@@ -301,26 +327,50 @@ VSS    37.5, 87.5, 137.5, 187.5, 237.5 um   25, 75, 125 (none in the    14
                                             notch)
 =====  ===================================  ==========================  ======
 
-The sign-off of run 11 measured the power and the static drop below, at its
-typical corner, in func_6400, over the testbench's sustained workload of
-24.1 us.
+Between the outermost columns every point of the core lies within 25 um of a
+column of each rail. At the edges the VSS columns leave more. The core runs
+from 1.08 to 271.944 um east of the west edge, so it reaches 36.4 um west of
+the first VSS column and 34.4 um east of the last. Because the block's offsets
+on the field are fixed, instances in a row must stand a multiple of 50 um
+apart, and the 273.024 um width then gives a pitch of at least 300 um.
+Instances in a column likewise need at least 200 um for the 150.66 um height.
+Abutted instances would not keep the field.
+
+The power below is that of the sign-off command's power check on run 17
+(its report in build/signoff_run17), at its typical corner, in func_6400,
+over the testbench's sustained workload of 24.1 us.
 
 ==========================  ============  =================================
 Figure                      Value         Note
 ==========================  ============  =================================
-Total power                 116.2 mW      the IR analysis assumed this
-Standard cells              8.5 mW        clock tree 4.3 mW
-Macros, from Liberty        89.1 mW       typical views only, estimate
-Macros, specified           18.6 mW       added by the sign-off settings
-IR drop VDD                 2.26%         15.8 mV, limit 3%
-IR drop VSS                 3.71%         26 mV, limit 3%, open
+Total power                 116.0 mW
+Clock tree                  4.2 mW
+Sequential cells            3.6 mW
+Combinational cells         0.5 mW
+Macros                      107.7 mW      estimate, 89.1 mW from Liberty
+                                          and 18.6 mW specified
 ==========================  ============  =================================
 
-The macro figures are estimates. The sign-off counts both the register files'
-own Liberty power (about 5 mW each) and the specified 2.0, 1.0 and 0.7 mW per
-macro, so the drop rests on a pessimistic total. The VSS drop is worst at the
-north-west write-data macro and is listed as open in the sign-off record. The
-drop of the chip's grid above the bumps adds to these figures.
+The macro figures are estimates, because the macros have typical views only.
+The sign-off counts both their own Liberty power and the specified 2.0, 1.0
+and 0.7 mW per macro, so the drop rests on a pessimistic total.
+
+The static drop below is that of run 16 (commit 633942f), from the sign-off
+command's ir check on the grid and bump field above, which run 17 keeps
+(runs/README.rst, section 2.11). That check loaded the block with 116 mW,
+the total above.
+
+==========================  ============  =================================
+Rail                        Drop          Worst point
+==========================  ============  =================================
+VDD                         1.93%         13.5 mV, limit 3%, clock buffer
+                                          at (46.98, 142.29) um
+VSS                         2.29%         16.0 mV, limit 3%, north-west
+                                          write-data macro
+==========================  ============  =================================
+
+The drop figures are static, with ideal supplies at the bump points above,
+and the chip's grid and bumps add their own drop to them.
 
 7 Port timing
 =============
@@ -328,8 +378,9 @@ drop of the chip's grid above the bumps adds to these figures.
 7.1 Environment
 ---------------
 
-The block and its models are timed with the environment listed below. The
-chip's drivers and loads must not be weaker or heavier.
+The block and its models are timed with the environment listed below
+(Specification, sections 16.2 and 17). The chip's drivers and loads must not
+be weaker or heavier.
 
 ==============  ===================================================
 Ports           Environment
@@ -345,9 +396,9 @@ NoC outputs     500 ps outside the block
 
 In the block's own constraints the port delays count from the mean clock
 arrival at its port registers. For the DFI that is the one latency which the
-PHY's DFI timing assumes, 251.6 ps early and 297.9 ps late after ``hbm_a`` at
-SS in run 12 (section 2.3). The figures of section 7.2 are stated at the pins
-instead.
+PHY's DFI timing assumes, 263.6 ps early and 308.0 ps late after ``hbm_a`` at
+SS in run 17 (``make clock-check``). The figures of section 7.2 are stated at
+the pins instead.
 
 7.2 Timing at the pins
 ----------------------
@@ -358,43 +409,44 @@ of the clock at its pin (``hbm_a`` in func_6400, ``hbm_b`` in func_4800,
 before that edge until its hold time after it, and a negative setup time lets
 it change after the edge. An output changes no earlier than its early figure
 and settles no later than its late figure after the edge. The worst port of
-each group is given (``make port-compare``, run 12, in ps, the model columns).
+each group is given (``make port-compare``, run 17, in ps, the model columns).
 
 ===========  =========  ==========  ==========  ==========  ==========
 Ports        Figure     func_6400   func_6400   func_4800   func_4800
                         SS          FF          SS          FF
 ===========  =========  ==========  ==========  ==========  ==========
-DFI inputs   setup      -31.0       -59.9       -35.6       -62.2
-DFI inputs   hold       186.5       139.2       191.5       141.4
-DFI outputs  late       642.7       348.4       647.6       350.6
-DFI outputs  early      360.9       220.1       365.5       222.4
-NoC inputs   setup      160.9       67.6        160.9       67.6
-NoC inputs   hold       100.1       86.9        100.1       86.9
-NoC outputs  late       463.4       250.8       463.4       250.8
-NoC outputs  early      298.6       175.5       298.6       175.5
+DFI inputs   setup      4.9         -48.4       4.9         -48.7
+DFI inputs   hold       166.7       133.2       166.2       133.2
+DFI outputs  late       669.5       368.4       669.0       368.4
+DFI outputs  early      369.4       227.0       369.4       227.3
+NoC inputs   setup      160.1       69.8        160.1       69.8
+NoC inputs   hold       105.0       86.5        105.0       86.5
+NoC outputs  late       474.3       257.1       474.3       257.1
+NoC outputs  early      317.2       184.9       317.2       184.9
 ===========  =========  ==========  ==========  ==========  ==========
 
-The DFI read data must therefore be held at the pins until 187 ps after the
-``hbm_a`` edge at SS, because the DFI registers are clocked about 300 ps after
-the pin and the path from the pin to them is shorter. The PHY's launch must
-allow for this. In scan_shift every port is timed against ``scan_clk``, and the model
-gives the figures below.
+The DFI read data must therefore be stable at the pins from 4.9 ps before
+until 167 ps after the clock edge at SS, because the DFI registers are
+clocked about 308 ps after the pin and the path from the pin to them is
+shorter. The PHY's launch must allow for this. In scan_shift every port is
+timed against ``scan_clk``, and the model gives the figures below
+(``make port-compare``, run 17, in ps).
 
 ============  =========  ==========  ==========
 Ports         Figure     SS          FF
 ============  =========  ==========  ==========
-DFI inputs    setup      -58.5       -84.1
-DFI inputs    hold       215.9       165.2
-DFI outputs   late       672.1       374.4
-DFI outputs   early      388.5       244.3
-NoC inputs    setup      73.2        3.1
-NoC inputs    hold       198.8       159.4
-NoC outputs   late       562.2       323.3
-NoC outputs   early      386.3       239.8
-Scan inputs   setup      1658.4      761.9
-Scan inputs   hold       207.5       162.2
-Scan outputs  late       724.0       425.8
-Scan outputs  early      438.5       266.4
+DFI inputs    setup      -54.0       -95.1
+DFI inputs    hold       231.9       185.1
+DFI outputs   late       734.6       420.2
+DFI outputs   early      428.3       273.7
+NoC inputs    setup      24.6        -20.1
+NoC inputs    hold       258.1       187.7
+NoC outputs   late       627.4       358.3
+NoC outputs   early      452.7       274.6
+Scan inputs   setup      1673.5      732.2
+Scan inputs   hold       242.6       185.7
+Scan outputs  late       746.8       441.8
+Scan outputs  early      485.5       301.8
 ============  =========  ==========  ==========
 
 The scan inputs include ``scan_en``, whose buffer tree sets their setup time.
@@ -406,26 +458,28 @@ bound of section 3.1.
 
 ``make port-compare`` times every port of the flat block, from the hand-off
 netlist and SPEF with 5% OCV, and the same port on each model as the one cell
-of a top level, with the same drivers, loads and derates. On run 12 the two
-agree within 3 ps at every port, mode and corner (the largest is ``scan_en``
-in scan_shift, 3.0 ps). This holds on one condition: the models' delay arcs
-carry no OCV derate, while their setup and hold arcs already carry the
-block's, so the chip must apply its 5% derate to the models' delays as to any
-cell, and no derate to their checks. Without it, the models' late output
-figures are about 20 ps early and their early figures about 20 ps late.
+of a top level, with the same drivers, loads and derates. On run 17 the two
+agree within 2.4 ps at every port, mode and corner (the largest is the setup
+time of ``dfi_rddata[136]`` in func_6400 at SS). This holds on one condition:
+the models' delay arcs carry no OCV derate, while their setup and hold arcs
+already carry the block's, so the chip must apply its 5% derate to the
+models' delays as to any cell, and no derate to their checks. Without it, the
+models' late output figures come early and their early figures late by the
+derate of the path.
 
 The insertion delay that the models state (``max_clock_tree_path`` and
 ``min_clock_tree_path``) is neither derated nor inclusive of the macros, and
-differs from the block's as listed below (run 12, in ps, SS).
+differs from the block's as listed below (``make port-compare``, run 17, in
+ps, SS).
 
 ==========  ===========  =============  =============
 Mode        Clock pin    Block          Model
                          early, late    early, late
 ==========  ===========  =============  =============
-func_6400   hbm_a        240.0, 358.1   253.1, 341.3
-func_4800   hbm_b        244.6, 363.0   257.9, 346.0
-both        noc_clk      159.6, 244.9   168.0, 206.6
-scan_shift  scan_clk     247.3, 387.9   260.4, 369.3
+func_6400   hbm_a        247.1, 361.8   260.2, 344.9
+func_4800   hbm_b        247.1, 361.3   260.3, 344.5
+both        noc_clk      164.8, 251.3   173.6, 213.7
+scan_shift  scan_clk     300.4, 426.9   316.2, 407.0
 ==========  ===========  =============  =============
 
 A chip tree balanced against the block's clock pins must use the block
@@ -441,21 +495,39 @@ at 1 shifts the chains, and at 0 the flops capture. In function both
 ``scan_mode`` and ``scan_en`` must be tied to 0. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` and stays inside one clock tree. The kit's
 scan flop has an inverting output only, so some chains deliver their input
-inverted. The chains of run 12 are listed below.
+inverted.
 
-================  ======  ==========  =========
-Chains            Tree    Flops each  Output
-================  ======  ==========  =========
-0, 2, 4 ... 12    ctl     1,508       direct
-1, 3, 5 ... 13    ctl     1,509       inverted
-14                noc     1,417       inverted
-15                noc     1,418       direct
-================  ======  ==========  =========
+The chains of run 17 are listed below. ``make final`` stitches them after
+the clock tree and lists them in its clock tree log, and ``make scan-shift``
+traced and shifted every chain of the routed netlist with the same lengths
+and polarities, 16 of 16 passing.
 
-The 23,954 scanned flops take 1,509 shift cycles to load, 15.1 us at
-100 MHz. Twelve flops are not scanned: the enable synchronizers of the two
-mux legs, which run on the PHY pins, and the four reset synchronizers. ``make scan-shift`` simulates a shift
-through every chain of the routed netlist.
+=====  ===============  ================  ====  =====  ========
+Chain  Input            Output            Tree  Flops  Output
+                                                       polarity
+=====  ===============  ================  ====  =====  ========
+0      ``scan_in[0]``   ``scan_out[0]``   ctl   1,508  direct
+1      ``scan_in[1]``   ``scan_out[1]``   ctl   1,509  inverted
+2      ``scan_in[2]``   ``scan_out[2]``   ctl   1,508  direct
+3      ``scan_in[3]``   ``scan_out[3]``   ctl   1,509  inverted
+4      ``scan_in[4]``   ``scan_out[4]``   ctl   1,508  direct
+5      ``scan_in[5]``   ``scan_out[5]``   ctl   1,509  inverted
+6      ``scan_in[6]``   ``scan_out[6]``   ctl   1,508  direct
+7      ``scan_in[7]``   ``scan_out[7]``   ctl   1,509  inverted
+8      ``scan_in[8]``   ``scan_out[8]``   ctl   1,508  direct
+9      ``scan_in[9]``   ``scan_out[9]``   ctl   1,509  inverted
+10     ``scan_in[10]``  ``scan_out[10]``  ctl   1,508  direct
+11     ``scan_in[11]``  ``scan_out[11]``  ctl   1,509  inverted
+12     ``scan_in[12]``  ``scan_out[12]``  ctl   1,508  direct
+13     ``scan_in[13]``  ``scan_out[13]``  ctl   1,509  inverted
+14     ``scan_in[14]``  ``scan_out[14]``  noc   1,417  inverted
+15     ``scan_in[15]``  ``scan_out[15]``  noc   1,418  direct
+=====  ===============  ================  ====  =====  ========
+
+The 23,954 scanned flops take 1,509 shift cycles to load, 15.09 us at
+100 MHz. Twelve flops of the netlist are not scanned: the four enable
+synchronizer flops of the two mux legs, which run on the PHY pins, and the
+eight flops of the four reset synchronizers.
 
 9 Hand-off views
 ================
@@ -464,9 +536,10 @@ through every chain of the routed netlist.
 ---------
 
 ``make views`` writes the views below from the routed database, in the
-result folder's ``views/``. Each timing model is written in a session that
-loads one corner only, from the mode's constraints without
-``set_driving_cell``, so that no driver delay is counted into its arcs.
+result folder's ``views/``. Each Liberty model covers one mode at SS or FF.
+It is written (flow/timing_model.tcl) in a session that loads that corner's
+libraries only, from the mode's constraints without ``set_driving_cell``, so
+that no driver delay is counted into its arcs.
 
 ===============================  ===================================================
 File                             Content
@@ -489,7 +562,8 @@ The items below are not in the views or rest on estimates.
 
 * The 19 SRAM macros have typical timing views only. Sign-off derates them by
   10%, and every figure that passes through them, the latest insertion delay
-  among them, is an estimate. Their power is an estimate too (section 6.3).
+  among them, is an estimate. Their power, and the IR drop that rests on it,
+  are estimates too (section 6.3).
 * The macros have no layout, so they are empty cells in the GDS.
 * The timing models leave out the exceptions inside the block (crossings
   between clocks and the reset bounds), which can only make them tighter.
@@ -500,7 +574,14 @@ The items below are not in the views or rest on estimates.
   name internal pins of the flat netlist, so they serve timing of the block
   itself only.
 * The LEF gives no antenna figures for its pins.
-* The rate-switch simulation has no cell delays.
+* No current-density check has been made, because the kit's technology LEF
+  gives no DCCURRENTDENSITY for any layer. The straps and vias of the grid
+  are not checked for electromigration.
+* The power figures take their activity from a simulation without cell
+  delays, so glitch power is left out.
+* The rate-switch simulation ran on the netlist of run 11, with nominal
+  delays at each corner and no OCV or crosstalk (section 4.2).
+* The bump field of section 6.3 is assumed, not given by the chip.
 
 10 What the chip provides
 =========================
@@ -517,6 +598,7 @@ The chip must provide the items listed below.
 * A capacity-side agent that keeps the rules of section 5.
 * ``scan_mode`` and ``scan_en`` tied to 0 in function, and the tester's
   ``scan_clk`` with the 16 chains.
-* The bumps of section 6.3 on the block's M9 straps, no routing over it on M1
-  to M8, and the notch kept for the PHY.
+* The bump field of section 6.3, confirmed or replaced, with the bumps on the
+  block's M9 straps, no routing over the block on M1 to M8, and the notch kept
+  for the PHY.
 * A 5% OCV derate on the delay arcs of the timing models.

@@ -698,24 +698,32 @@ macros to reach their M4 supply pins, M6 and M7 straps, and M8 and M9 meshes.
 Signals use M1 to M7 only. The block is fed at the bumps of the accelerator's
 flip-chip field, which stand 50 um apart for each rail in rows 25, 75 and
 125 um from the south edge. The VDD columns lie 12.5 um plus a multiple of
-50 um from the west edge and the VSS columns 25 um further east, which puts
-every point of the core within about 30 um of a column of either rail. No
-bump lands in the notch, so each rail has 14 to 16 feed points.
+50 um from the west edge and the VSS columns 25 um further east. Between the
+outermost columns every point of the core lies within 25 um of a column of
+each rail. At the edges the VSS columns leave more, because the core reaches
+36.4 um west of the first VSS column and 34.4 um east of the last. No bump
+lands in the notch, so each rail has 14 to 16 feed points. The requirements do
+not give the field, so it is an assumption of the IR analysis that chip
+integration must confirm (Integration notes, section 6.3).
 
 The technology limits M8 and M9 straps to 2 um, and both layers have about
 0.4 ohm a square, so each is a mesh of 2 um straps. The M9 pitch is 50/7 um,
 so that every bump column falls on the middle of an M9 strap of its own
 rail. The M8 pitch is 50/8 um, so that every bump row falls on the middle of
 the 1.125 um gap between a VSS and a VDD strap, and the V8 arrays of both
-rails reach 0.44 um under each 2 um bump landing. A write-data macro draws
-about 6 mW (8.5 mA) through M6 straps 0.288 um wide, so M7 has a pair every
-5.4 um, which puts one M7 strap of each rail within 2.7 um of any point of
-a macro. The straps of the layers are listed below.
+rails reach 0.44 um under each 2 um bump landing. In the IR analysis a
+write-data macro draws about 6 mW (8.5 mA), its typical Liberty power and the
+specified 1.0 mW, through M6 straps 0.288 um wide. M7 therefore has a pair
+every 5.4 um, which puts one M7 strap of each rail within 2.7 um of any point
+of a macro. Over each macro the M5 straps stand at half the pitch of the
+standard-cell area, to drop onto the macro's M4 supply pins. The straps of
+the layers are listed below.
 
 =====  ========  ============  ============================
 Layer  Width     Pitch (pair)  Direction
 =====  ========  ============  ============================
-M5     0.12 um   5.4 um        vertical, also over macros
+M5     0.12 um   5.4 um        vertical, over standard cells
+M5     0.12 um   2.7 um        vertical, over each macro
 M6     0.288 um  5.4 um        horizontal
 M7     0.544 um  5.4 um        vertical
 M8     2.0 um    6.25 um       horizontal
