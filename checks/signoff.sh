@@ -37,17 +37,11 @@ judge_signoff() {
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
 # ----------------------------------------------------------------------------
-step clock_check                make clock-check
-step clock_check_fails          make clock-check-fails
 step scan_shift                 make scan-shift
 step scan_shift_fails           make scan-shift-fails
 step rate_switch                make rate-switch
 step rate_switch_netlist        make rate-switch-netlist
 step rate_switch_fails          make rate-switch-fails
-step rate_switch_timed          make rate-switch-timed
-step rate_switch_timed_fails    make rate-switch-timed-fails
-step rate_switch_enables        make rate-switch-enables
-step rate_switch_enables_fails  make rate-switch-enables-fails
 step slvt_check                 make slvt-check
 step slvt_check_fails           make slvt-check-fails
 step fourstate                  make fourstate
@@ -63,6 +57,18 @@ step regress_fails              make regress-fails
 step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
 step unit_picture_fails         make unit-picture-fails
 step signoff                    judge_signoff
+
+# ----------------------------------------------------------------------------
+# Checks on the sign-off command's parasitics
+# ----------------------------------------------------------------------------
+# These read the SPEF that the command extracts, so they wait for its end.
+export CPUS=$cpus
+step clock_check                make clock-check
+step clock_check_fails          make clock-check-fails
+step rate_switch_timed          make rate-switch-timed
+step rate_switch_timed_fails    make rate-switch-timed-fails
+step rate_switch_enables        make rate-switch-enables
+step rate_switch_enables_fails  make rate-switch-enables-fails
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]
