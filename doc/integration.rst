@@ -16,15 +16,16 @@ carries 128 instances. This note lists what the chip must provide and what it
 receives. Ports, packets and registers are defined in the Interface
 specification.
 
-The layout figures below are those of run 17 (commit f3824de), built by
-``make final`` on 8 threads, and of its hand-off views. The clock figures come
-from ``make clock-check`` on the parasitics that the sign-off command
-extracted from run 17, and the port figures from ``make port-compare`` on the
-views. The power figures come from the sign-off command's power check on
-run 17. The static IR figures are those of run 16 (commit 633942f), whose
-power grid run 17 keeps unchanged, and the rate-switch figures those of run 11
-(commit f384580). Each table names its run and the make target or check that
-gave it.
+The block is released as version 1.0 from commit 2b06866. Its release run,
+``make signoff`` from a clean checkout of that commit, rebuilt a layout
+byte-identical to run 17 (commit f3824de, ``make final`` on 8 threads) and
+gave SIGNOFF PASS with the sign-off command's release bars (runs/README.rst,
+section 2.13). The layout figures below are those of run 17 and of its
+hand-off views, and so of the release. The clock figures come from
+``make clock-check`` on the parasitics that the sign-off command extracted,
+and the port figures from ``make port-compare`` on the views. The power and
+static IR figures and the rate-switch figures come from the release run. Each
+table names its run and the make target or check that gave it.
 
 2 Clocks
 ========
@@ -195,14 +196,13 @@ Step   Seen at the ports                                           Clock
 
 No DFI output is launched by one clock while the PHY captures it on the other,
 because the PHY is told of the change before the mux moves. The rate-switch
-simulation ran on the netlist of run 11, without delays and with SS and FF
-delays from that run's sign-off parasitics, 16 switches under traffic in each
-(Rate-switch record, section 3). The shortest ctl_clk phase was 608.2 ps
-against the 500 ps limit. It is a low phase at a leaf in the SS run and comes
-from the tree's rise and fall delays on the 625 ps phases of ``hbm_a``, not
-from a switch. In the runs with delays the low phase that spans a switch
-was never shorter than 2128 ps. The netlist of run 17 has not been simulated
-in this sequence.
+simulation of the release run ran on the routed netlist, without delays and
+with SS and FF delays from the sign-off parasitics, 16 switches under traffic
+in each (Rate-switch record, section 3). The shortest ctl_clk phase was
+603.0 ps against the 500 ps limit. It is a low phase at a leaf in the SS run
+and comes from the tree's rise and fall delays on the 625 ps phases of
+``hbm_a``, not from a switch. In the runs with delays the low phase that
+spans a switch was never shorter than 2220 ps.
 
 5 Capacity side
 ===============
@@ -336,8 +336,8 @@ apart, and the 273.024 um width then gives a pitch of at least 300 um.
 Instances in a column likewise need at least 200 um for the 150.66 um height.
 Abutted instances would not keep the field.
 
-The power below is that of the sign-off command's power check on run 17
-(its report in build/signoff_run17), at its typical corner, in func_6400,
+The power below is that of the sign-off command's power check in the release
+run (on run 17's layout; the same figures as its ``--only`` run), at its typical corner, in func_6400,
 over the testbench's sustained workload of 24.1 us.
 
 ==========================  ============  =================================
@@ -355,18 +355,17 @@ The macro figures are estimates, because the macros have typical views only.
 The sign-off counts both their own Liberty power and the specified 2.0, 1.0
 and 0.7 mW per macro, so the drop rests on a pessimistic total.
 
-The static drop below is that of run 16 (commit 633942f), from the sign-off
-command's ir check on the grid and bump field above, which run 17 keeps
-(runs/README.rst, section 2.11). That check loaded the block with 116 mW,
-the total above.
+The static drop below is that of the sign-off command's ir check in the
+release run, on the grid and bump field above (runs/README.rst,
+section 2.13). That check loaded the block with 116 mW, the total above.
 
 ==========================  ============  =================================
 Rail                        Drop          Worst point
 ==========================  ============  =================================
-VDD                         1.93%         13.5 mV, limit 3%, clock buffer
-                                          at (46.98, 142.29) um
-VSS                         2.29%         16.0 mV, limit 3%, north-west
-                                          write-data macro
+VDD                         1.93%         13.5 mV, limit 3%, macro clock
+                                          buffer at (15.07, 142.29) um
+VSS                         2.36%         16.5 mV, limit 3%, north-west
+                                          corner at (15.15, 142.02) um
 ==========================  ============  =================================
 
 The drop figures are static, with ideal supplies at the bump points above,
@@ -579,8 +578,8 @@ The items below are not in the views or rest on estimates.
   are not checked for electromigration.
 * The power figures take their activity from a simulation without cell
   delays, so glitch power is left out.
-* The rate-switch simulation ran on the netlist of run 11, with nominal
-  delays at each corner and no OCV or crosstalk (section 4.2).
+* The rate-switch simulation ran with nominal delays at each corner and no
+  OCV or crosstalk (section 4.2).
 * The bump field of section 6.3 is assumed, not given by the chip.
 
 10 What the chip provides

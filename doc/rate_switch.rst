@@ -47,40 +47,38 @@ only makes the setup of the DFI inputs harder.
 2 Layout
 ========
 
-The timed runs and the enable timing use the layout of run 11 (commit
-f384580) as exported by the sign-off command, whose parasitics are the
-sign-off's own, and the zero-delay netlist runs use the same netlist. The
-copies were taken into a private build folder before the database was
-rebuilt. Run 12's netlist (build/hbm_dcc/final.v) was not used, because the
-sign-off parasitics are older than it and belong to run 11, which differs
-from it in a few buffers and their placement. The SDF annotated every cell and every
-IOPATH, and 300,199 of 300,856 interconnect entries with none unresolved.
+The runs below are those of the release run: ``make signoff`` at commit
+2b06866 from a clean checkout, whose layout is byte-identical to run 17.
+The timed runs and the enable timing take the sign-off command's parasitics
+of that run (build/signoff/hbm_dcc/parasitics), written after the command
+had ended, and the zero-delay runs use the same netlist (build/hbm_dcc/final.v).
 
 3 Results
 =========
 
-The runs at commit 5ad23a0 are listed below. Phases are in ps. Every run of
-a row gave the same minimum phases, so the run named is the first (seed 1).
-Request counts are responses checked by the reference model, attributed to
-the side of the switch on which the request was sent.
+The runs of the release run are listed below. Phases are in ps. The minimum
+phases are the lowest over the runs of a row, and the run that gave each is
+named in the text. Request counts are responses checked by the reference
+model, attributed to the side of the switch on which the request was sent.
 
 =====================  ====  ========  ==========  ==============  ==============  =======
 Design and delays      Runs  Switches  Requests,   Mux output      Leaf            Verdict
                                        lines       high / low      high / low
 =====================  ====  ========  ==========  ==============  ==============  =======
 RTL                    8     32        4189, 2074  625.0 / 625.0   625.0 / 625.0   pass
-Run 11, no delays      4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
-Run 11, SS late        4     16        2072, 997   633.6 / 613.3   638.7 / 608.2   pass
-Run 11, FF early       4     16        2072, 997   628.2 / 619.8   631.9 / 616.1   pass
+Run 17, no delays      4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
+Run 17, SS late        4     16        2072, 997   632.0 / 614.2   643.2 / 603.0   pass
+Run 17, FF early       4     16        2072, 997   625.1 / 622.7   631.2 / 616.6   pass
 =====================  ====  ========  ==========  ==============  ==============  =======
 
-The shortest ctl_clk phase is therefore 608.2 ps, a low phase at the leaf in
-the SS run with seed 1 and an ``hbm_b`` offset of 159.170 ps. It comes from
-the different rise and fall delays of the tree on the 625 ps phases of
-``hbm_a``, and not from a switch. The low phase that spans a switch was never
-shorter than 2128 ps in the timed runs (1693.5 ps in the RTL runs). In every run at least 58 requests and 10 data lines
-were checked on each side of every switch. The counts of the SS run with
-seed 1 are listed below.
+The shortest ctl_clk phase is therefore 603.0 ps, a low phase at the leaf
+(``u_scheduler.all_wait[0]``, 7 repeaters below the mux) in the SS run with
+seed 1 and an ``hbm_b`` offset of 159.170 ps. It lies between two 625 ps
+phases of ``hbm_a`` and comes from the different rise and fall delays of the
+tree, not from a switch. The low phase that spans a switch was never shorter
+than 2220.0 ps in the timed runs (1693.5 ps in the RTL runs). In every run at
+least 58 requests and 10 data lines were checked on each side of every
+switch. The counts of the SS run with seed 1 are listed below.
 
 ======  ==============  ========  ========  ============  ===========
 Switch  To              Requests  Requests  Lines before  Lines after
@@ -92,10 +90,12 @@ Switch  To              Requests  Requests  Lines before  Lines after
 4       6.4 Gb/s        79        80        21            22
 ======  ==============  ========  ========  ============  ===========
 
-In the timed runs the DFI outputs settled at least 71.2 ps (SS) and 256.0 ps
-(FF) before the PHY capture. The only timing-check violations were at
-synchronizer first stages (4 to 210 in a run), none at a mux leg gate, a
-port register or elsewhere.
+In the SS run with seed 1 the DFI outputs settled at least 58.5 ps before
+the PHY capture, and 253.5 ps in the FF run with seed 1. The only
+timing-check violations were at synchronizer first stages (2 to 296 in a
+run), none at a mux leg gate, a port register or elsewhere. On run 11
+(the runs at commit 5ad23a0) the same table gave 608.2 ps as the shortest
+phase.
 
 4 Mux gate enables
 ==================
@@ -110,25 +110,25 @@ enable moves during a switch. Each enable is launched and checked on its own
 PHY clock, so the slacks do not depend on the mode. The test mux select is
 the constant ``scan_mode`` in both modes and has no enable to time, so the
 check requires the functional side held at 1 and the scan side at 0. The
-slacks of run 11 are listed below in ps.
+slacks of the release run are listed below in ps.
 
 ================  ===========  ==========  ===========  ==========
 Pin               Setup SS     Hold SS     Setup FF     Hold FF
 ================  ===========  ==========  ===========  ==========
-u_icg_a/ENA       +810.16      +328.56     +969.15      +197.26
-u_icg_b/ENA       +1155.02     +378.49     +1347.94     +217.94
+u_icg_a/ENA       +559.71      +533.69     +835.37      +308.69
+u_icg_b/ENA       +938.82      +555.79     +1222.84     +321.99
 ================  ===========  ==========  ===========  ==========
 
 Both functional modes gave these figures, and ``u_scan_mux`` A2 was 1 and
-B2 was 0 in all four sessions. With at least 197 ps of hold slack and
-810 ps of setup slack, neither enable can change near the rising edge at
+B2 was 0 in all four sessions. With at least 308 ps of hold slack and
+559 ps of setup slack, neither enable can change near the rising edge at
 which its gate's latch closes, so each leg starts and stops only on whole
 phases.
 
 5 Bad cases
 ===========
 
-Each check was seen to fail on its kept bad case, listed below.
+Each check failed on its kept bad case in the release run, as listed below.
 
 ==========================  ============================  =================================
 Target                      Case                          Result
@@ -136,9 +136,9 @@ Target                      Case                          Result
 rate-switch-fails           rate_switch_no_handoff.sed    8 of 8 runs fail, low phase
                                                           down to 14.8 ps
 rate-switch-timed-fails     rate_switch_slow_rise.sed     4 of 4 runs fail, high phase
-                                                          460.8 ps at the mux, 465.9 ps
+                                                          455.7 ps at the mux, 466.9 ps
                                                           at the leaf
-rate-switch-enables-fails   rate_switch_late_enable.tcl   u_icg_a setup -134.61 ps, no
+rate-switch-enables-fails   rate_switch_late_enable.tcl   u_icg_a setup -362.25 ps, no
                                                           setup or hold check on u_icg_b
 ==========================  ============================  =================================
 
@@ -148,6 +148,5 @@ rate-switch-enables-fails   rate_switch_late_enable.tcl   u_icg_a setup -134.61 
 The timed runs use nominal SDF delays at each corner, without OCV, and no
 crosstalk. The PHY model captures and launches at one point, so the 40%
 output budget is checked more tightly and the 35% input budget more loosely
-than the constraints state. Run 12 and the database rebuilt after it have
-not been simulated with delays. checks/signoff.sh does not yet run the timed
-and enable targets or their bad cases.
+than the constraints state. All of these checks and their bad cases are
+steps of ``make signoff``.
