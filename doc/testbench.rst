@@ -108,5 +108,5 @@ gives the commit, the runs, the seeds and the failing seeds of each run, and
 the target fails if any seed fails. ``make regress-fails`` runs the
 regression on RTL that never merges partial WRITE bytes and passes only if
 seeds fail. The regression runs outside CI. On fea5fa3 all 1,902 runs passed
-(runs/README.rst, section 2.12), and the sign-off bench check passed its 12
+(runs/README.rst, section 2.14), and the sign-off bench check passed its 12
 runs with cross_both at seed 1 among them.

@@ -35,6 +35,8 @@ Run  Commit      Stage      Cells     Depth   WNS (ps)    TNS (ps)   Hold      O
 14   (tree)      GDS        72,416    3       +47.4 ext   0          +13.36    0           0            not read
 15   (tree)      GDS        72,416    3       +36.4 ext   0          +14.23    0           0            not read
 16   633942f     GDS        72,416    3       +46.8 ext   0          +14.30    0           0            23,432, 58%
+17   f3824de     GDS        72,416    3       +44.4 ext   0          +13.92    0           0            23,395, 58%
+R1   2b06866     release    72,416    3       +44.4 ext   0          +13.92    0           0            23,395, 58%
 ===  ==========  =========  ========  ======  ==========  =========  ========  ==========  ===========  =====================
 
 RTL freeze is declared at commit 5f7b79f, after the last changes that the
@@ -516,7 +518,133 @@ the legs and is kept from repair, so the select's long net was left without
 a buffer. A buffer ahead of A2, inserted before the cells are kept, is the
 next change; it is not run.
 
-2.12 Seed regression of the testbench
+2.12 Run 17: buffers on the test mux selects
+--------------------------------------------
+
+Run 16 failed the electrical check on the one pin named in section 2.11.
+The INVx1 that drives ``func_mode`` had been placed by the mux's first
+place and stayed about 140 um away when the mux and its legs were moved to
+the PHY pins and kept from repair. From run 17 (commit f3824de) each static
+select of the ctl_clk test mux (A2 and B2) gets a BUFx4 next to the mux
+before the cells are kept, so the long net ahead of it has no kept cell and
+is repaired. Run 17 was built by ``make final`` on 8 threads, and the sign-off
+command's size, placement, routing, slack, electrical, power and exceptions
+checks ran on it with ``--only`` and ``--record`` (build/signoff_run17, about
+91 minutes, most of it the exception audit on one thread a mode).
+
+=====================================  ===========  ===========
+Figure                                 Run 16       Run 17
+=====================================  ===========  ===========
+Worst slew, SS, sign-off               0.3277 ns    0.2513 ns
+Electrical items failed                3            0
+func_6400 setup, SS, sign-off          +53.9 ps     +55.9 ps
+Hold, sign-off                         +12.7 ps     +13.0 ps
+Hold buffers (repair logs)             8,340        8,036
+Standard-cell area after repair        23,432 um2   23,395 um2
+Power at the workload, sign-off        not run      116.04 mW
+ctl_clk / noc_clk skew, SS             57.9/50.4    61.8/53.2
+scan_clk skew over both trees, SS/FF   69.9/74.5    75.6/76.7
+hbm_a / hbm_b match, SS / FF           2.0/1.5 ps   0.5/0.3 ps
+=====================================  ===========  ===========
+
+The worst slew at SS moved from the select to rebuffer6111/Y (0.2513 ns of
+0.32). The electrical check's only failures on run 17 were the three pending rows,
+under which nothing failed any more, so they were removed and the pending
+list is empty. The figures were recorded in runs/signoff.csv (1f1ce52). The
+scan_clk skew rose by 2 to 6 ps on the new routing, whose cause was not
+traced, and is 3.3 ps under its 80 ps limit at FF, the least margin of any
+clock figure.
+The clock check used the command's SPEF of this run, and the scan shift
+check passed all 16 chains.
+
+2.13 Release run: make signoff from a clean checkout
+----------------------------------------------------
+
+Release 1.0 is commit 2b06866. A clean clone of it, with build/ a link to an
+empty folder, ran ``make signoff THREADS=8 SIGNOFF_RELEASE=1`` as one command
+on 24 December 2026, from 18:34 to 20:43 UTC: 7,706 s (128 minutes), exit 0.
+The command synthesized, laid out and merged the GDS in about 15 minutes,
+wrote the views, and ran the sign-off command with ``--release`` on CPUs 0-7
+(5,392 s, most of it the exception audit and the clocks check) while the
+project's checks ran on CPUs 8-14. The final DEF and netlist are
+byte-identical to those of run 17 (sha256 b6250634... and b926f847...), so
+the release layout is run 17's, and the row R1 above repeats its figures. The
+sign-off command's verdict lines are below.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  bench        18 of 18 items passed, 178 s
+   PASS  crossings    14 of 14 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  coverage     3 of 3 items passed, 283 s
+   PASS  lvs          7 of 7 items passed, 553 s
+   PASS  grid         7 of 7 items passed, 596 s
+   PASS  rtl          7 of 7 items passed, 940 s
+   PASS  electrical   19 of 19 items passed, 1012 s
+   PASS  parasitics   3 of 3 items passed, 1021 s
+   PASS  corners      14 of 14 items passed, 1030 s
+   PASS  slack        63 of 63 items passed, 1033 s
+   PASS  power        6 of 6 items passed, 1615 s
+   PASS  ir           2 of 2 items passed, 2103 s
+   PASS  gatesim      24 of 24 items passed, 2167 s
+   PASS  drc          3 of 3 items passed, 2168 s
+   PASS  macros       15 of 15 items passed, 2184 s
+   PASS  routing      6 of 6 items passed, 2271 s
+   PASS  mutants      2 of 2 items passed, 2557 s
+   PASS  exceptions   3 of 3 items passed, 5390 s
+   PASS  constrained  26 of 26 items passed, 5390 s
+   PASS  clocks       21 of 21 items passed, 5390 s
+   PASS  sdc          32 of 32 items passed, 5392 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hbm_dcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks all passed (``26 passed, 0 failed``): scan shift
+(16 of 16 chains), rate switch on the RTL, the netlist without delays and
+with SDF delays at SS and FF, leg enables, SLVT share, four-state reset,
+floorplan, views, port comparison, the Murphi models, the assertion cases,
+the regression's bad case, the unit picture, the clock check, and every
+bad case of them. The figures against run 16, the last layout with a
+sign-off run, are listed below.
+
+=====================================  ===========  ===========
+Figure                                 Run 16       Release
+=====================================  ===========  ===========
+Sign-off verdict                       not whole    PASS, release
+Electrical items failed                3            0
+func_6400 setup, SS                    +53.9 ps     +55.9 ps
+ctl_clk setup, func_6400 / 4800, SS    not read     +60.5/+464.7 ps
+Hold, FF                               +12.7 ps     +13.0 ps
+IR drop VDD / VSS                      1.93/2.29%   1.93/2.36%
+Power at the workload, TT              not run      116.0 mW
+Hold buffers (repair logs)             8,340        8,036
+Placed cells, taps left out            90,644       89,947
+Coverage, lines / branches             not run      99.2/97.5%
+Mutants, all / control                 not run      28/30, 19/20
+Clock check skew ctl / noc, SS         57.9/50.4    61.8/53.2 ps
+scan_clk skew over both trees, SS/FF   69.9/74.5    75.6/76.7 ps
+hbm_a / hbm_b match, SS / FF           2.0/1.5 ps   0.5/0.3 ps
+Rate switch, shortest phase            608.2 ps     603.0 ps
+                                       (run 11)
+=====================================  ===========  ===========
+
+The VSS drop rose from 2.29% to 2.36% on the new routing, with the worst
+point still in the north-west corner. The ctl_clk figures are the first
+path of each group in the command's setup report. Nothing stands in
+signoff/pending. CI (``.ci/run`` with an empty HOME on a clean clone of
+2b06866) passed 10 of 10 steps in 1,149 s while the release run went on.
+
+2.14 Seed regression of the testbench
 -------------------------------------
 
 The sign-off bench check runs each bench run at one seed. ``make regress``
