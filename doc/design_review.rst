@@ -25,6 +25,13 @@ reset_both, cross_both, config and scan, every run other than random at seed
 (``make regress``) runs every bench run for 50 seeds in both simulators. The
 model runs are those of ``make model`` (Specification, section 18.3).
 
+The release run of commit 2b06866 (runs/README.rst, section 2.13) passed the
+whole sign-off with its release bars and the 26 project checks of
+``make signoff``, so every row covered by one of those checks was covered
+again on the released layout. The seed regression is not part of that run.
+Rows R2 and R7 stay open, because the check passes at a conservative load
+and the kit gives no current limits, and neither is a failing item.
+
 2 Findings
 ==========
 
