@@ -243,7 +243,8 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt
 # ----------------------------------------------------------------------------
 # Views and checks of the placed design
 # ----------------------------------------------------------------------------
-.PHONY: picture equivalence early floorplan-check floorplan-check-fails check
+.PHONY: picture equivalence early floorplan-check floorplan-check-fails floorplan-check-routed \
+        floorplan-check-routed-fails check
 
 picture: $(RESULT_DIR)/placed.png $(RESULT_DIR)/final.png
 
@@ -263,8 +264,7 @@ SCAN_CHAINS      := 16
 MAX_CHAIN_SPREAD := 1.25
 export MAX_UTILIZATION SCAN_CHAINS MAX_CHAIN_SPREAD
 
-# The check reads the placed DEF. Its notch item cannot yet read routed
-# wires, so a final DEF (FLOORPLAN_CHECK_DEF) fails it.
+# The check reads the placed DEF in CI, and the final DEF in make signoff.
 FLOORPLAN_CHECK_DEF ?= $(RESULT_DIR)/placed.def
 
 run_check = env CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CASE=$(1) \
@@ -280,6 +280,17 @@ floorplan-check-fails: $(RESULT_DIR)/placed.def
 	! $(PIN) $(call run_check,tests/cases/bad_floorplan.tcl) > $(RESULT_DIR)/floorplan_check_bad.log 2>&1
 	grep -E '^FAIL +(macros|notch|bumps) ' $(RESULT_DIR)/floorplan_check_bad.log
 	@test $$(grep -cE '^FAIL +(macros|notch|bumps) ' $(RESULT_DIR)/floorplan_check_bad.log) -eq 3
+
+floorplan-check-routed:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(RESULT_DIR)/final.def
+
+# The kept routed bad case adds a signal wire on M8 inside the notch, and
+# must fail the check on both the notch and the routing layers.
+floorplan-check-routed-fails: $(RESULT_DIR)/final.def
+	! $(PIN) env CHECK_DEF=$< CHECK_CASE=tests/cases/bad_routed_wire.tcl openroad -no_init -no_splash -exit \
+	  checks/floorplan_check.tcl > $(RESULT_DIR)/floorplan_check_routed_bad.log 2>&1
+	grep -E '^FAIL +(notch|routing_layers) ' $(RESULT_DIR)/floorplan_check_routed_bad.log
+	@test $$(grep -cE '^FAIL ' $(RESULT_DIR)/floorplan_check_routed_bad.log) -eq 2
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation and SLVT share

@@ -44,6 +44,25 @@ proc polygon_points {polygon} {
   return $found
 }
 
+# Routed segments and vias of a net, in um, with the layer that each ends on.
+# The wire's own bounding box comes back as a type that Tcl cannot read.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      lappend shapes [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] [$piece cget -layer]]
+    }
+  }
+  return $shapes
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -98,11 +117,11 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set bbox [$wire getBBox]
-    if {$bbox ne "NULL" && [in_notch [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]} {
+  foreach shape [wire_shapes $net] {
+    lassign $shape x1 y1 x2 y2
+    if {[in_notch $x1 $y1 $x2 $y2]} {
       lappend intruders [$net getName]
+      break
     }
   }
 }
@@ -218,9 +237,9 @@ foreach layer [lsort -unique $layers] {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getRoutingLevel] > $limit} { lappend high [$net getName] } }
+  foreach shape [wire_shapes $net] {
+    if {[[lindex $shape 4] getRoutingLevel] > $limit} { lappend high [$net getName] }
+  }
 }
 judge routing_layers [expr {$top_signal <= $limit && [llength $high] == 0}] \
   "signals up to $::env(MAX_ROUTING_LAYER), pins on [lsort -unique $layers], [llength $high] shapes above M7"

@@ -48,6 +48,8 @@ step fourstate                  make fourstate
 step fourstate_fails            make fourstate-fails
 step floorplan_check            make floorplan-check
 step floorplan_check_fails      make floorplan-check-fails
+step floorplan_routed           make floorplan-check-routed
+step floorplan_routed_fails     make floorplan-check-routed-fails
 step views_check                make views-check
 step views_check_fails          make views-check-fails
 step port_compare               make port-compare
