@@ -330,11 +330,14 @@ check:
 # ----------------------------------------------------------------------------
 # Rebuilds every stage whose inputs changed, to the GDS and the hand-off
 # views, then runs the sign-off command and every check of the project.
-.PHONY: signoff
 # The project's checks run on the CPUs that the sign-off command leaves.
-# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars.
-CHECK_CPUS      ?= $(shell n=$$(nproc); if [ $$n -gt $(THREADS) ]; then echo $(THREADS)-$$((n - 1)); else echo $(CPUS); fi)
-SIGNOFF_RELEASE ?= 0
+# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars. The
+# checks of clocks and rate-switch timing read the command's parasitics.
+CHECK_CPUS         ?= $(shell n=$$(nproc); if [ $$n -gt $(THREADS) ]; then echo $(THREADS)-$$((n - 1)); else echo $(CPUS); fi)
+SIGNOFF_RELEASE    ?= 0
+SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+
+.PHONY: signoff
 signoff: final views
 	THREADS=$(THREADS) CPUS=$(CPUS) CHECK_CPUS=$(CHECK_CPUS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash checks/signoff.sh
 

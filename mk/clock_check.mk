@@ -4,7 +4,7 @@
 
 CLOCK_CHECK_DIR ?= $(RESULT_DIR)/clock_check
 CLOCK_BAD_DIR   ?= $(RESULT_DIR)/clock_check_bad
-CLOCK_SPEF_DIR  ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_SPEF_DIR  ?= $(SIGNOFF_PARASITICS)
 CLOCK_NETLIST   ?= $(RESULT_DIR)/final.v
 CLOCK_BAD_CASE  := tests/cases/clock_slow_buffer.tcl
 

@@ -5,7 +5,7 @@
 RATE_SWITCH_DIR        := $(RESULT_DIR)/rate_switch
 RATE_SWITCH_CASE       := tests/cases/rate_switch_no_handoff.sed
 RATE_SWITCH_DELAY_CASE := tests/cases/rate_switch_slow_rise.sed
-RATE_SWITCH_SPEF_DIR   ?= build/signoff/$(DESIGN)/parasitics
+RATE_SWITCH_SPEF_DIR   ?= $(SIGNOFF_PARASITICS)
 RATE_SWITCH_SDF_DIR    := $(RATE_SWITCH_DIR)/sdf
 NETLIST                ?= $(RESULT_DIR)/final.v
 

@@ -15,8 +15,10 @@ if {$height eq ""} {
 # ----------------------------------------------------------------------------
 # Each rail's bumps stand 50 um apart in rows 25 um from the south edge, with
 # the VSS columns half a pitch east of the VDD columns. The block sits on the
-# field with its first VDD column 12.5 um from its west edge, so that no
-# point of the core is more than about 30 um from a column of either rail.
+# field with its first VDD column 12.5 um from its west edge. Between the
+# outer columns no point of the core is more than 25 um from a column of
+# either rail, and at the west edge the core reaches 36.4 um past the first
+# VSS column.
 # The M9 straps of each rail must run through its columns.
 set pitch 50.0
 set first {VDD {12.5 25.0} VSS {37.5 25.0}}
