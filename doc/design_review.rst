@@ -17,11 +17,13 @@ protocol model check added rows M1 to M3, and the top-level testbench found
 the faults in rows B1 and B2 in the RTL.
 
 A row is covered when every test or run that it names exists and passes, and
-open otherwise. The bench runs are described in the testbench document. The
+open otherwise. A row whose fix is a change of the documents alone, with
+nothing to run, is marked fixed in documents. The bench runs are described in the testbench document. The
 sign-off bench check runs workload, random (seeds 1 and 2, with ECC errors
 injected on seed 2), directed, stall, rate_switch, reset_ctl, reset_noc,
 reset_both, cross_both, config and scan, every run other than random at seed
-1, and the workload gives 2.000 ctl_clk cycles a line. The seed regression
+1. In the release run the workload gave 2.0 ctl_clk cycles a line (sign-off
+goal). The seed regression
 (``make regress``) runs every bench run for 50 seeds in both simulators. The
 model runs are those of ``make model`` (Specification, section 18.3).
 
@@ -98,7 +100,8 @@ The findings, their fixes and their coverage are listed below.
      - minor
      - The workload opens one row in each bank first and reads the 256 units
        of those rows, with no refresh due.
-     - workload (2.000 cycles a line, no ACT or PRE in the stream)
+     - workload (2.0 cycles a line in the release run, no ACT or PRE in
+       the stream)
      - covered
    * - 7
      - ctl_rst_n between the two flits of a DATA or a WRITE leaves the router
@@ -249,9 +252,9 @@ The weaknesses known at the time of writing are listed below.
 
 * The seed regression found two faults of the bench and one of the RTL
   assertions' guard, none in the design's logic (runs/README.rst, section
-  2.12). Case 3.2 reaches the cycle of completion
-  only at the delays that the directed run sweeps, which a probe of the
-  miss-status file confirmed at seeds 1 to 8, and at 4.8 Gb/s only.
+  2.14). Case 3.2 reaches the cycle of completion only at the delays that
+  the directed run sweeps, as a probe of the miss-status file showed at
+  seeds 1 to 8 on fea5fa3, and at 4.8 Gb/s only.
 
 2.1 Review of the plan changes
 ------------------------------
@@ -281,13 +284,14 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
      - M8 at 50/8 um with each bump row centred between a VSS and a VDD
        strap, and M7 power pairs every 5.4 um (a3d8422, specification
        section 15).
-     - ir of the sign-off on run 16: VDD 1.93%, VSS 2.29%
-       (runs/README.rst, section 2.11)
+     - ir of the release run: VDD 1.93%, VSS 2.36% (runs/README.rst,
+       section 2.13)
      - covered
    * - R2
      - The IR analysis loads each macro with the kit's Liberty power plus
-       the specification's figure (107.7 mW of macros against 18.6 mW), so
-       the analysed 116 mW is about four times the stated load.
+       the specification's figure (107.7 mW of macros against 18.6 mW, 5.8
+       times), so the analysed load is about 4.3 times the block's load with
+       the specified macro figures (116 mW against about 27 mW).
      - serious
      - None in the design. The figures passed are therefore conservative;
        the load is stated in the integration notes.
@@ -310,16 +314,17 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
        leaves at the west edge and the 50 um grid that the field puts on the
        instances' places (at least 300 um apart in a row, 200 um in a
        column).
-     - integration notes, section 6.3, against the feed points of the
-       sign-off settings and the rows of run 17
+     - floorplan check, item bumps (every feed point on its rail's M9
+       straps), and ir of the release run, both on the field of the
+       integration notes, section 6.3
      - covered
    * - R5
      - scan_clk spread 97.2 ps over both trees in shift (80 ps), judged
        per tree only.
      - serious
      - Two buffers ahead of the noc_clk test mux's scan input (d31226e).
-     - clock check on run 16, scan_clk judged over both trees: 69.9 ps
-       at SS, 74.5 ps at FF
+     - clock check of the release run, scan_clk judged over both trees:
+       75.6 ps at SS, 76.7 ps at FF
      - covered
    * - R6
      - The mux legs ended as ICGx2 and ICGx1, the OR and the ctl_clk test
@@ -327,7 +332,8 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
      - minor
      - Legs, OR and test muxes sized before the tree and kept (633942f).
        The SLVT check still tests only the share.
-     - final.def of run 16 (both legs ICGx4, OR2x6)
+     - electrical of the release run, with both legs ICGx4 and the OR
+       OR2x6 in its final netlist
      - covered
    * - R7
      - Current density is not checked, and the block spends the whole 3%
@@ -349,8 +355,9 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
        specified 1.0 mW), and the 36.4 um that VSS leaves at the west edge
        in place of the 30 um claim.
      - specification, section 15, and integration notes, section 6.3,
-       against flow/pdn.tcl, the sign-off settings and the DEF of run 17
-     - covered
+       read against flow/pdn.tcl, the sign-off settings and the DEF of
+       run 17
+     - fixed in documents
 
 3 Bench cases from the model
 ============================

@@ -40,7 +40,8 @@ the DFI outputs through a register 400 ps after the leaf clock and launches
 its own outputs 100 ps later. Every DFI output must settle at least 20 ps
 before that capture, and must not change again before the next launching
 edge can reach the port. The capture point is set by the slowest DFI output
-(``dfi_frequency``, about 330 ps after the leaf at SS). The PHY's launch at
+(``dfi_frequency``, about 330 ps after the leaf at SS in the first timed
+runs, on run 11's layout at commit 5ad23a0). The PHY's launch at
 500 ps then lies beyond the 35% input budget at 6.4 Gb/s (437.5 ps), which
 only makes the setup of the DFI inputs harder.
 

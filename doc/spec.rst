@@ -520,7 +520,8 @@ holds over all its sinks. The ctl_clk tree is the deeper of the two (run 11:
 scan_clk reached the noc_clk flops from 291 ps and the ctl_clk flops from
 319 ps at SS, a spread of 97 ps over both). Two BUFx2 buffers stand ahead of
 the noc_clk test mux's scan input, where no functional clock passes, and take
-that tree about 30 ps later in shift only.
+that tree later in shift only (34 ps at FF on the clock path of a noc_clk
+flop in the release layout).
 
 The 16 scan chains are split between the trees in proportion to their flops
 (14 on ctl_clk, 2 on noc_clk) and stitched once the tree is built: depth first
@@ -636,12 +637,16 @@ of L-shaped core, or a 32,960 um2 bounding box. The width is set by the south
 edge, where the DFI pins have only the west three quarters. The first outline
 is 245 x 135 um (33,075 um2, core 30,319 um2, 52.8%), with a notch of
 61.25 x 45 um. It is recomputed from the first synthesis and frozen at RTL
-freeze.
+freeze. The frozen outline (commit f384580) is 273.024 x 150.66 um with a
+notch of 68.256 x 50.22 um.
 
 14.2 Pins
 ---------
 
-The pin groups and their edges are listed below.
+The pin groups and their edges, as planned on the first outline, are
+listed below. The release LEF has 617 south, 665 north and 36 west pins
+(views check of the release run), and the integration notes
+give the final groups, extents and pitches in section 6.2.
 
 ============================  ========================================  =====
 Edge                          Group                                     Pins
@@ -791,7 +796,8 @@ All figures are in ps. From the 470 ps of a NoC output are taken the port
 register's clock-to-output into the 10 fF load, its distance from the mean
 clock arrival (at most the 80 ps skew) and the wire to the pin. NoC port
 registers therefore sit within a few microns of their pins and drive the port
-through a buffer sized for the load. A macro read (218 ps, 240 ps derated) goes
+through a buffer sized for the load. A macro read (218 ps in the macros' typical Liberty view, 240 ps with
+their 10% derate) goes
 straight into a register. Hold uncertainty is 8 ps in every mode.
 
 16.3 Hold
@@ -880,7 +886,9 @@ pipeline.m   Five requests and one refresh a run, two writes, one bank. FILL,
 18.3 Results
 ------------
 
-The runs are listed below. The variants are the listed models with one
+The runs are listed below. The two committed models' times are those of
+``make model`` in the release run, and the variants' are from their own runs
+of the same model files. The variants are the listed models with one
 constant changed. ``RECORD_GEN`` is true in the committed model, which is the
 design as built, and the run without it is kept as the record of M1. The
 LINK_BYPASS run is an earlier run of the same pipeline.m.
@@ -888,8 +896,8 @@ LINK_BYPASS run is an earlier run of the same pipeline.m.
 ====================================  ==========  ===========================================
 Run                                   States      Result
 ====================================  ==========  ===========================================
-request.m                             24,261,346  no error, 126 s on four threads
-pipeline.m                            5,073,763   no error, 77 s on two threads
+request.m                             24,261,346  no error, 67 s on four threads
+pipeline.m                            5,073,763   no error, 43 s on four threads
 request.m, RECORD_GEN false           560,570     FILL installs old data (M1)
 request.m, EARLY_READY true           165,087     MISS answered with old data (M3)
 pipeline.m, LINK_BYPASS false         871,059     deadlock (M2)

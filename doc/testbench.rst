@@ -76,7 +76,7 @@ last flit at the port, and a response word from the ``ctl_clk`` edge that
 registers its first read beat at the DFI. It asserts the reset at a random
 point of each cycle of the window below, one reset per pass of a WRITE or a
 READ hit. The crossing times were read once from the design's FIFO strobes
-with a probe, at both rates. The request header enters its FIFO at the first
+with a probe, at both rates, on the RTL of b8e16ce. The request header enters its FIFO at the first
 ``noc_clk`` edge after the flit and leaves it at ``ctl_clk`` edge 3 or 4
 (``noc_clk`` edge 5 to 8). The response header enters at ``ctl_clk`` edge 7
 and leaves at ``ctl_clk`` edge 9 to 11 (``noc_clk`` edge 11 to 15).
@@ -90,7 +90,7 @@ Response        0 to 17             0 to 13
 
 From a random start state both legs of the clock mux can be enabled until the
 first ``ctl_rst_n`` has cleared them, so ``ctl_clk`` then carries phases as
-short as 100 ps. The PHY model judges DFI launches only from the first release
+short as 100 ps (100 to 321 ps in the regression of b8e16ce). The PHY model judges DFI launches only from the first release
 of ``ctl_rst_n`` on. The RTL assertions wait for the first reset in the same
 way.
 

@@ -11,8 +11,8 @@ hbm_dcc runs
 
 Every run that decided something is listed below, failed ones too. Timing is
 at the slow corner (SS) in func_6400 with ideal clocks unless noted, from the
-placement stage's report. Cells count every standard cell of the netlist,
-registers included. Run 3's overflow is the placement estimate of routing
+placement stage's report. Cells count every instance of the synthesized
+netlist, registers and the 19 macros included. Run 3's overflow is the placement estimate of routing
 demand. Run 4 gives the extracted figures after fill, with the platform's
 extraction rules, not the sign-off's.
 
@@ -551,9 +551,9 @@ The worst slew at SS moved from the select to rebuffer6111/Y (0.2513 ns of
 0.32). The electrical check's only failures on run 17 were the three pending rows,
 under which nothing failed any more, so they were removed and the pending
 list is empty. The figures were recorded in runs/signoff.csv (1f1ce52). The
-scan_clk skew rose by 2 to 6 ps on the new routing, whose cause was not
-traced, and is 3.3 ps under its 80 ps limit at FF, the least margin of any
-clock figure.
+scan_clk skew rose by 2 to 6 ps on the new tree, and is 3.3 ps under its
+80 ps limit at FF, the least margin of any clock figure. Its cause is traced
+in section 2.15.
 The clock check used the command's SPEF of this run, and the scan shift
 check passed all 16 chains.
 
@@ -566,7 +566,9 @@ on 24 December 2026, from 18:34 to 20:43 UTC: 7,706 s (128 minutes), exit 0.
 The command synthesized, laid out and merged the GDS in about 15 minutes,
 wrote the views, and ran the sign-off command with ``--release`` on CPUs 0-7
 (5,392 s, most of it the exception audit and the clocks check) while the
-project's checks ran on CPUs 8-14. The final DEF and netlist are
+project's checks ran on CPUs 8-14. The clock check and the two timed
+rate-switch checks read the command's parasitics, so they ran on CPUs 0-7
+after it ended. The final DEF and netlist are
 byte-identical to those of run 17 (sha256 b6250634... and b926f847...), so
 the release layout is run 17's, and the row R1 above repeats its figures. The
 sign-off command's verdict lines are below.
@@ -614,8 +616,9 @@ The project's checks all passed (``26 passed, 0 failed``): scan shift
 with SDF delays at SS and FF, leg enables, SLVT share, four-state reset,
 floorplan, views, port comparison, the Murphi models, the assertion cases,
 the regression's bad case, the unit picture, the clock check, and every
-bad case of them. The figures against run 16, the last layout with a
-sign-off run, are listed below.
+bad case of them. The figures against run 16 (section 2.11), whose
+ir, drc and clock figures were the last read before the release, are
+listed below. Run 17's partial run is in section 2.12.
 
 =====================================  ===========  ===========
 Figure                                 Run 16       Release
@@ -661,6 +664,7 @@ Verilator, 10 runs, seeds 1 to 50           9f6689a  500    2       random 44 an
 make regress                                b8e16ce  1,902  42      random start: 11, 29, 32, 37
                                                                     (four-state), 15, 22, 46 (Verilator)
 make regress                                fea5fa3  1,902  0       none
+make regress                                7429c65  1,902  0       none
 ==========================================  =======  =====  ======  ===============================
 
 Random seeds 44 and 50 (ECC errors injected) failed on a fault of the bench.
@@ -703,4 +707,60 @@ part of CI. Random starts were run for the reset and cross runs only, and
 Verilator's random reset also fills the bench's own variables. The crossing
 windows of the cross runs and the link cycles of case 3.2 were read by probes
 at a few seeds, and case 3.2 runs at 4.8 Gb/s only. Netlists were not
-simulated by the regression.
+simulated by the regression. On 7429c65, whose RTL, bench and models
+are those of fea5fa3 and of the release, the whole regression passed again
+in 41 minutes on CPUs 0-3.
+
+2.15 Checks of the release layout after the release
+---------------------------------------------------
+
+These checks read the layout of run 17, which is byte-identical to the
+release layout, and changed no file that the layout is built from.
+
+The floorplan check stopped on a routed DEF, because this OpenROAD returns
+a net's wire box as a type that Tcl cannot read. From de27faf it walks the
+paths and shapes of each wire, for the notch and for the top signal layer,
+and ``make signoff`` runs it on the final DEF as well as on the placed one.
+On the final DEF all ten items pass.
+
+.. code-block:: text
+
+   pass  notch                  0 shapes inside
+   pass  utilization            63.6% of 36795.5 um2 (start 53%, at most 70%)
+   pass  routing_layers         signals up to M7, pins on M4 M5, 0 shapes above M7
+   pass  scan_chains            16 chains, 23954 of 23954 scan flops stitched
+   pass  bumps                  30 feed points, 0 off their rail's M9 straps
+   floorplan check: 0 failed
+
+The utilization counts every cell but the fillers against the check's core
+area (die less the margin), so it reads higher than the flow's 58%, which
+is taken over the rows with the macros. The new bad case
+(tests/cases/bad_routed_wire.tcl) adds an M8 segment inside the notch to one
+signal net and fails exactly the notch and routing-layer items.
+
+The scan_clk skew over both trees rose from 74.5 ps (run 16) to 76.7 ps at
+FF. The clock check's table of run 16 was made again from run 16's
+sign-off netlist and SPEF (scan_shift, FF) and compared sink by sink with the
+release table. The earliest sinks, on the noc_clk tree, moved by under 1 ps
+(225.9 to 226.8 ps). The latest moved from 289.4 ps
+(``u_req_decode.cur[40]``) to 300.6 ps (``u_req_decode.cur[43]``), and the
+clock paths of that register show where.
+
+=================================  ===============  ===============
+Stage to u_req_decode.cur[43]      Run 16           Release
+=================================  ===============  ===============
+Test mux output                    105.9 ps         106.1 ps
+Branch buffer, level 5             14 loads, 70 fF  18 loads, 94 fF
+Its output slew and stage delay    29.5, 21.6 ps    52.4, 42.3 ps
+Leaf stage, 14 registers           59.0 ps          62.2 ps
+Register clock pin                 288.5 ps         300.6 ps
+=================================  ===============  ===============
+
+The tree builder clustered four more leaf buffers on one level-5 buffer of
+the ctl_clk tree (clkbuf_5_7__f__025572_, BUFx12f) in the release layout, and
+its long, loaded net costs about 12 ps more to that branch's leaves. The
+mean arrival of all sinks moved by under 1 ps. The cause is therefore one
+branch of the new tree, not the test mux or its new select buffers. A next
+layout could split the branch with a fanout or capacitance limit on the
+tree's branch buffers. That change is not made or run, since the release
+layout meets the 80 ps limit.
