@@ -764,3 +764,45 @@ branch of the new tree, not the test mux or its new select buffers. A next
 layout could split the branch with a fanout or capacitance limit on the
 tree's branch buffers. That change is not made or run, since the release
 layout meets the 80 ps limit.
+
+2.16 Mutant survivors
+---------------------
+
+The release run's mutant check caught 28 of 30 mutants of the draw over all
+modules and 19 of 20 of the control draw. The three survivors are listed
+below with the reason that no test can catch them.
+
+========  =======  ==================================================  =============================
+Survivor  Draw     Mutation                                            Reason
+========  =======  ==================================================  =============================
+19        all      ``vram_addr[5]`` stuck at 1 at ``g_vram[0]``        slots s and s+32 never hold
+                                                                       two victims at once
+22        all      constant bit inverted in ``if (reserve)``, logic    the column is rewritten
+                   of ``u_scheduler.wb_col``                           before the entry can send
+104       control  ``hq_count != HQ_N`` stuck at 1, logic of           the header queue is never
+                   ``u_merge_path.hq_room``                            full with a header waiting
+========  =======  ==================================================  =============================
+
+Survivors 19 and 22 were argued in 5f95828. Survivor 104 lets the merge
+path write its 16-place header queue while full. Headers in the queue, in
+the 16-deep response FIFO and still to come are at most 32 in normal
+traffic: a burst is admitted only while its reserved places, the queued
+headers and the FIFO's used entries leave 27 or fewer
+(merge_path.sv, ``needed`` and ``places``), it adds at most 4, and one more
+can be written in the cycle its group completes. A full queue with one more
+header waiting needs 16 + 16 + 1 = 33. A victim resend after a NoC reset
+starts only with nothing reserved and admits no burst while it runs, and the
+victims retained for it are at most 32 (29 in the staging, queue and FIFO by
+the same admission check, two in the egress places and one in its port
+register). A full queue with one more waiting then needs 2 + 16 + 16 + 1 =
+35, a margin of three headers. The bound on victims lost between the egress
+returns and a FIFO clear rests on the equal depths of the two synchronizers
+that carry them, not on a proof.
+
+A probe on b570995 (RTL and bench of the release) counted the largest
+queue occupancy in a scratch copy of the bench. The stall run reached 13
+headers with 31 victims retained, reset_noc and cross_noc 1, and a scratch
+stress case that retains 64 dirty units, resets the NoC and holds
+``noc_rsp_ready`` low for 4,000 cycles of the resend reached 13 with 32
+retained, and passed with the mutant too. The probe and the stress case are
+not kept, since the state that would kill the mutant is not reachable.
