@@ -765,6 +765,25 @@ layout could split the branch with a fanout or capacitance limit on the
 tree's branch buffers. That change is not made or run, since the release
 layout meets the 80 ps limit.
 
+The release run's drop maps were drawn by ``runs/ir_map.py`` from the
+voltage files of its ir check (release_ir_VDD.png and release_ir_VSS.png,
+generated files). Bump feed points are black and macros white. The worst
+drop per region, in mV, is listed below.
+
+.. image:: release_ir_VSS.png
+
+=====================  ======  ======  ======  ======  ======  ======  ======
+VSS, um from column    0-5     5-10    10-15   15-20   20-25   25-30   >30
+=====================  ======  ======  ======  ======  ======  ======  ======
+south, y < 50          2.6     2.8     3.1     3.1     3.5     3.7     4.3
+middle, 50 to 100      6.0     5.0     5.0     7.3     5.3     5.4     5.4
+north, y >= 100        11.7    13.3    13.7    14.6    16.5    16.0    14.7
+=====================  ======  ======  ======  ======  ======  ======  ======
+
+The worst points are 13.5 mV on VDD (1.93%) and 16.5 mV on VSS (2.36%),
+both about 15 um from the west edge in the north band under the macros,
+which draw most of the load. Run 11 had 26 mV on VSS in the same band.
+
 2.16 Mutant survivors
 ---------------------
 
