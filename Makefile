@@ -241,7 +241,7 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt
 	  || { tail -20 $(RESULT_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Views and checks of the placed design
+# Pictures and checks of the placed and routed design
 # ----------------------------------------------------------------------------
 .PHONY: picture equivalence early floorplan-check floorplan-check-fails floorplan-check-routed \
         floorplan-check-routed-fails check
