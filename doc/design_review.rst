@@ -30,7 +30,9 @@ model runs are those of ``make model`` (Specification, section 18.3).
 The release run of commit 2b06866 (runs/README.rst, section 2.13) passed the
 whole sign-off with its release bars and the 26 project checks of
 ``make signoff``, so every row covered by one of those checks was covered
-again on the released layout. The seed regression is not part of that run.
+again on the released layout. The run of ``make signoff`` on 275b985
+(runs/README.rst, section 2.17) rebuilt the same layout and passed again.
+The seed regression is not part of either run.
 Rows R2 and R7 stay open, because the check passes at a conservative load
 and the kit gives no current limits, and neither is a failing item.
 

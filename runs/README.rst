@@ -825,3 +825,30 @@ stress case that retains 64 dirty units, resets the NoC and holds
 ``noc_rsp_ready`` low for 4,000 cycles of the resend reached 13 with 32
 retained, and passed with the mutant too. The probe and the stress case are
 not kept, since the state that would kill the mutant is not reachable.
+
+2.17 make signoff after the release
+-----------------------------------
+
+The checks and documents changed after the release, and ``make signoff``
+gained the routed floorplan check and its bad case, so the whole command was
+run again. A clean clone of commit 275b985, with build/ a link to an empty
+folder and an empty HOME, ran ``make signoff THREADS=8 SIGNOFF_RELEASE=1`` as
+one command on 24 December 2026 from 22:38 UTC: 7,627 s (127 minutes),
+exit 0. The final DEF and netlist are byte-identical to the release
+(sha256 b6250634... and b926f847...). The verdicts are those below.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1068 s
+   PASS  ir           2 of 2 items passed, 1813 s
+   PASS  mutants      2 of 2 items passed, 2681 s
+   PASS  clocks       21 of 21 items passed, 5289 s
+   PASS  sdc          32 of 32 items passed, 5292 s
+   SIGNOFF PASS hbm_dcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   28 passed, 0 failed
+
+Every other check of the command passed as in section 2.13. Of the 120
+figures in its report, only the RTL simulation time differs from the
+release run's, and the clock check's verdict lines are identical. The
+project's 28 checks are the 26 of the release and the routed floorplan
+check with its bad case.
