@@ -267,7 +267,8 @@ export MAX_UTILIZATION SCAN_CHAINS MAX_CHAIN_SPREAD
 # The check reads the placed DEF in CI, and the final DEF in make signoff.
 FLOORPLAN_CHECK_DEF ?= $(RESULT_DIR)/placed.def
 
-run_check = env CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CASE=$(1) \
+# run_check CASE[, DEF]
+run_check = env CHECK_DEF=$(or $(2),$(FLOORPLAN_CHECK_DEF)) CHECK_CASE=$(1) \
   openroad -no_init -no_splash -exit checks/floorplan_check.tcl
 
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
@@ -287,8 +288,7 @@ floorplan-check-routed:
 # The kept routed bad case adds a signal wire on M8 inside the notch, and
 # must fail the check on both the notch and the routing layers.
 floorplan-check-routed-fails: $(RESULT_DIR)/final.def
-	! $(PIN) env CHECK_DEF=$< CHECK_CASE=tests/cases/bad_routed_wire.tcl openroad -no_init -no_splash -exit \
-	  checks/floorplan_check.tcl > $(RESULT_DIR)/floorplan_check_routed_bad.log 2>&1
+	! $(PIN) $(call run_check,tests/cases/bad_routed_wire.tcl,$<) > $(RESULT_DIR)/floorplan_check_routed_bad.log 2>&1
 	grep -E '^FAIL +(notch|routing_layers) ' $(RESULT_DIR)/floorplan_check_routed_bad.log
 	@test $$(grep -cE '^FAIL ' $(RESULT_DIR)/floorplan_check_routed_bad.log) -eq 2
 
