@@ -347,6 +347,7 @@ signoff: final views
 include mk/views.mk
 include mk/scan_shift.mk
 include mk/clock_check.mk
+include mk/hold_count.mk
 include mk/rate_switch.mk
 include mk/assertions.mk
 include mk/model.mk

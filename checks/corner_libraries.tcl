@@ -1,5 +1,5 @@
 # ============================================================================
-# corner_libraries.tcl : one corner's cell and macro Liberty in sta
+# corner_libraries.tcl : one corner's libraries and the routed netlist in sta
 # ============================================================================
 
 proc fail {message} {
@@ -25,4 +25,47 @@ proc read_corner_libraries {tag} {
     if {![file exists $library]} { fail "no Liberty for $macro" }
     read_liberty $library
   }
+}
+
+# Netlist and its extracted parasitics. Returns the loaded drivers without
+# parasitics and the count of partly annotated ones.
+proc read_routed_netlist {netlist spef} {
+  if {![file exists $netlist]} { fail "netlist $netlist is missing" }
+  read_verilog $netlist
+  if {[catch {link_design hbm_dcc} message] || ![llength [get_cells -quiet *]]} { fail "hbm_dcc does not link: $message" }
+  if {![file exists $spef]} { fail "parasitics $spef are missing" }
+
+  # A reroute can keep every net name, so parasitics older than the netlist
+  # are taken as those of an earlier layout.
+  if {[file mtime $spef] < [file mtime $netlist]} { fail "parasitics $spef are older than the netlist" }
+  if {[catch {read_spef $spef} message]} { fail "$spef could not be read: $message" }
+
+  # Adders leave their CON and SN outputs open, and a driver without a load
+  # needs no parasitics, so only loaded drivers are counted.
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "report_parasitic_annotation gave no counts"
+  }
+  set unannotated {}
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {[string match Found* $name]} break
+    if {$name eq ""} continue
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
+      set others -1
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+      set others 0
+    } else {
+      fail "unannotated driver $name is not in the netlist"
+    }
+    if {![llength $net]} continue
+    incr others [llength [get_pins -quiet -of_objects $net]]
+    if {$others == 0 && ![llength [get_ports -quiet [get_full_name $net]]]} continue
+    lappend unannotated $name
+  }
+  return [list $unannotated $partial]
 }
