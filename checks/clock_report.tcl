@@ -30,45 +30,8 @@ read_corner_libraries $tag
 # ----------------------------------------------------------------------------
 # Netlist and parasitics
 # ----------------------------------------------------------------------------
-if {![file exists $::env(CLOCK_NETLIST)]} { fail "netlist $::env(CLOCK_NETLIST) is missing" }
-read_verilog $::env(CLOCK_NETLIST)
-if {[catch {link_design hbm_dcc} message] || ![llength [get_cells -quiet *]]} { fail "hbm_dcc does not link: $message" }
-
 set spef $::env(CLOCK_SPEF_DIR)/$tag.spef
-if {![file exists $spef]} { fail "parasitics $spef are missing" }
-
-# A reroute can keep every net name, so parasitics older than the netlist are
-# taken as those of an earlier layout.
-if {[file mtime $spef] < [file mtime $::env(CLOCK_NETLIST)]} { fail "parasitics $spef are older than the netlist" }
-if {[catch {read_spef $spef} message]} { fail "$spef could not be read: $message" }
-
-# Adders leave their CON and SN outputs open, and a driver without a load
-# needs no parasitics, so only loaded drivers are counted.
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  fail "report_parasitic_annotation gave no counts"
-}
-set unannotated {}
-foreach line [lrange [split $text \n] 1 end] {
-  set name [string trim $line]
-  if {[string match Found* $name]} break
-  if {$name eq ""} continue
-  set driver [get_pins -quiet $name]
-  if {[llength $driver]} {
-    set net [get_nets -quiet -of_objects $driver]
-    set others -1
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-    set others 0
-  } else {
-    fail "unannotated driver $name is not in the netlist"
-  }
-  if {![llength $net]} continue
-  incr others [llength [get_pins -quiet -of_objects $net]]
-  if {$others == 0 && ![llength [get_ports -quiet [get_full_name $net]]]} continue
-  lappend unannotated $name
-}
+lassign [read_routed_netlist $::env(CLOCK_NETLIST) $spef] unannotated partial
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode
@@ -135,9 +98,17 @@ if {![dict size $sinks]} { fail "no register or macro clock pin found" }
 # ----------------------------------------------------------------------------
 # Every DFI output comes straight from a register and every DFI input goes
 # straight into one, so a port without a register is a fault of the netlist.
+# Each register is marked with its group: read data, write data or command.
+proc dfi_group {port_name} {
+  if {[string match dfi_rddata* $port_name]} { return read }
+  if {[string match dfi_wrdata* $port_name]} { return write }
+  return command
+}
+
 set dfi {}
 foreach port [get_ports dfi_*] {
   set found 0
+  set group [dfi_group [get_full_name $port]]
   if {[get_property $port direction] eq "output"} {
     set pins [get_fanin -to $port -startpoints_only -flat]
   } else {
@@ -149,7 +120,7 @@ foreach port [get_ports dfi_*] {
   foreach pin $pins {
     set name [get_full_name $pin]
     if {[dict exists $sinks $name]} {
-      dict set dfi $name 1
+      dict set dfi $name $group
       incr found
     }
   }
@@ -204,7 +175,7 @@ dict for {name entry} $sinks {
     puts $table "unclocked\t$name\t$kind"
     continue
   }
-  set at_dfi [dict exists $dfi $name]
+  set at_dfi [expr {[dict exists $dfi $name] ? [dict get $dfi $name] : 0}]
   dict for {clock sides} $found {
     if {![dict exists $sides min] || ![dict exists $sides max]} { fail "$name has no early or late arrival of $clock" }
     puts $table "sink\t$name\t$kind\t$clock\t[ps [dict get $sides min]]\t[ps [dict get $sides max]]\t$at_dfi"

@@ -11,6 +11,7 @@ set modes       [setting CLOCK_MODES]
 set corners     [setting CLOCK_CORNERS]
 set domains     [setting CLOCK_DOMAINS]
 set max_skew    [setting CLOCK_MAX_SKEW]
+set skew_goals  [setting CLOCK_SKEW_GOALS]
 set insertions  [setting CLOCK_INSERTION]
 set max_match   [setting CLOCK_MAX_MATCH]
 set sdc_files   [glob -nocomplain [setting SDC_DIR]/*.sdc]
@@ -150,6 +151,11 @@ foreach {mode clocks} $domains {
       set verdict [judge [expr {$skew <= $max_skew}]]
       puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f %9.1f %7s  %s" skew $mode $corner $clock [llength $late] \
         [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $skew $max_skew $verdict]
+      if {[dict exists $skew_goals $clock]} {
+        set goal [dict get $skew_goals $clock]
+        puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f %7s  %s" "  goal" "" "" "" "" "" "" $skew $goal \
+          [judge [expr {$skew <= $goal}]]]
+      }
       puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f %9.1f" "  range" "" "" "" "" \
         [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
         [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
@@ -219,7 +225,7 @@ foreach corner $corners {
       if {![info exists rows($mode,$corner,ctl_clk)]} { set rows($mode,$corner,ctl_clk) {} }
       foreach row $rows($mode,$corner,ctl_clk) {
         lassign $row pin kind early late dfi
-        if {$dfi} { dict set at_dfi $pin [list $early $late] }
+        if {$dfi ne "0"} { dict set at_dfi $pin [list $early $late] }
       }
       if {![dict size $at_dfi]} {
         problem "match $mode $corner: no DFI port register on ctl_clk"
@@ -263,6 +269,34 @@ foreach corner $corners {
   puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_a $corner hbm_a "" $pin_early_a $pin_late_a]
   puts [format "%-10s %-10s %-6s %-13s %6s %9.1f %9.1f" "" $mode_b $corner hbm_b "" $pin_early_b $pin_late_b]
   puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f" "  means" "" $corner hbm_a/b "" "" "" $means_apart]
+}
+
+# ----------------------------------------------------------------------------
+# DFI port register groups
+# ----------------------------------------------------------------------------
+# The PHY takes one DFI latency for read data, write data and commands, so
+# the three groups' arrivals are shown side by side in each functional mode.
+# The gap of the group means is reported, not judged.
+puts $rule
+foreach name [lsort [array names master *,ctl_clk]] {
+  lassign [split $name ,] mode corner
+  set groups {}
+  foreach row $rows($mode,$corner,ctl_clk) {
+    lassign $row pin kind early late dfi
+    if {$dfi ne "0"} { dict lappend groups $dfi $late }
+  }
+  if {[dict size $groups] != 3} {
+    problem "dfi groups $mode $corner: [lsort [dict keys $groups]] found, not read, write and command"
+    continue
+  }
+  set means {}
+  foreach group {read write command} {
+    set values [dict get $groups $group]
+    lappend means [mean $values]
+    puts [format "%-10s %-10s %-6s %-13s %6d %9.1f %9.1f %9.1f" "dfi group" $mode $corner $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+  }
+  puts [format "%-10s %-10s %-6s %-13s %6s %9s %9s %9.1f %7s  %s" "  means" $mode $corner "apart" "" "" "" [spread $means] "" info]
 }
 
 # ----------------------------------------------------------------------------

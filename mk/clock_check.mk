@@ -14,6 +14,8 @@ CLOCK_BAD_CASE  := tests/cases/clock_slow_buffer.tcl
 CLOCK_CORNERS   := slow fast
 CLOCK_DOMAINS   := func_6400 {ctl_clk noc_clk} func_4800 {ctl_clk noc_clk} scan_shift scan_clk
 CLOCK_MAX_SKEW  := 80
+# Release 1.1's own goal for scan_clk over both trees, judged beside the limit
+CLOCK_SKEW_GOALS := scan_clk 72
 CLOCK_INSERTION := hbm_a:ctl_clk:420 hbm_b:ctl_clk:420 noc_clk:noc_clk:350
 CLOCK_MAX_MATCH := 20
 
@@ -42,7 +44,7 @@ $(eval $(call clock_sessions,$(CLOCK_BAD_DIR),$(CLOCK_BAD_CASE)))
 
 # clock_verdict DIR, MODES, CORNERS
 clock_verdict = env CLOCK_MODES='$(2)' CLOCK_CORNERS='$(3)' CLOCK_DOMAINS='$(CLOCK_DOMAINS)' \
-  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_INSERTION='$(CLOCK_INSERTION)' CLOCK_MAX_MATCH=$(CLOCK_MAX_MATCH) \
+  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_SKEW_GOALS='$(CLOCK_SKEW_GOALS)' CLOCK_INSERTION='$(CLOCK_INSERTION)' CLOCK_MAX_MATCH=$(CLOCK_MAX_MATCH) \
   SDC_DIR=$(SDC_DIR) tclsh checks/clock_verdict.tcl $(1)
 
 # ----------------------------------------------------------------------------
