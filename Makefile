@@ -83,14 +83,23 @@ TEST_SELECT_BUFFER := BUFx4_ASAP7_75t_R
 CTS_CLOCK_GATE   := ICGx2_ASAP7_75t_SL
 SCAN_DELAY_BUFFER  := BUFx2_ASAP7_75t_R
 SCAN_DELAY_BUFFERS := 2
+CTS_BRANCH_FANOUT  := 12
 # Hold is repaired on estimated wires with no margin beyond the SDC's 8 ps,
 # and what the extraction after detailed routing finds short is repaired on
 # the routed database. That repair keeps 5 ps in hand, for the difference
 # between the flow's extraction and the sign-off's (0.4 ps at FF in run 12)
-# and for the block's own clock pins at the top.
+# and for the block's own clock pins at the top. At a margin of 0 the
+# earlier repairs also pad ends that meet hold narrowly, and just under 0
+# they do not. The routed repair then pads the ends under its 5 ps, with
+# fewer cells than padding on global routes took (run 19).
 SETUP_MARGIN     := 0
-HOLD_MARGIN      := 0
+HOLD_MARGIN      := -0.1
 ECO_HOLD_MARGIN  := 5
+# The kit's largest hold buffer gives 34 to 40 ps at FF, three or four
+# ordinary buffers' worth, so one cell serves most short pins. The list of
+# cells that are not used bars it with every other xp cell, and hold repair
+# alone takes it back.
+HOLD_CELLS       := HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing and finishing settings
@@ -108,7 +117,7 @@ export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL
 export PLACE_DENSITY CLOCK_PORTS PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_CORNER_WIDTH CLOCK_CORNER_HEIGHT CLOCK_CORNER_DENSITY WRITER_REGION_WIDTH WRITER_REGION_DENSITY
 export CTS_WIRE_LAYER CTS_TRUNK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
-  CTS_MACRO_BUFFER CTS_LEG_GATE CTS_LEG_OR CTS_TEST_MUX TEST_SELECT_BUFFER CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN SCAN_DELAY_BUFFER SCAN_DELAY_BUFFERS
+  CTS_MACRO_BUFFER CTS_LEG_GATE CTS_LEG_OR CTS_TEST_MUX TEST_SELECT_BUFFER CTS_CLOCK_GATE SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS SCAN_DELAY_BUFFER SCAN_DELAY_BUFFERS CTS_BRANCH_FANOUT
 export ROUTE_ADJUSTMENT ROUTE_SLACK_FLOOR ROUTE_TIME_LIMIT FILL_CELLS
 export SDC_HELPER_DIR := $(SIGNOFF_DIR)
 
@@ -132,14 +141,14 @@ PLACE_SETTINGS   := $(MODES) $(PLACE_DENSITY) $(CLOCK_PORTS) $(PORT_BUFFER) $(CL
                     $(CLOCK_CORNER_HEIGHT) $(CLOCK_CORNER_DENSITY) $(WRITER_REGION_WIDTH) $(WRITER_REGION_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
                     $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 CTS_INPUTS       := $(RESULT_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl
-CTS_SETTINGS     := $(MODES) $(SCAN_DELAY_BUFFER) $(SCAN_DELAY_BUFFERS) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_LEG_OR) $(CTS_TEST_MUX) $(TEST_SELECT_BUFFER) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
-                    $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
+CTS_SETTINGS     := $(MODES) $(SCAN_DELAY_BUFFER) $(SCAN_DELAY_BUFFERS) $(CTS_BRANCH_FANOUT) $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MACRO_BUFFER) $(CTS_LEG_GATE) $(CTS_LEG_OR) $(CTS_TEST_MUX) $(TEST_SELECT_BUFFER) $(CTS_CLOCK_GATE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+                    $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) \
                     $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 ROUTE_INPUTS     := $(RESULT_DIR)/cts.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl flow/reports.tcl
-ROUTE_SETTINGS   := $(MODES) $(CTS_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+ROUTE_SETTINGS   := $(MODES) $(CTS_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) \
                     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS) $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 ECO_INPUTS       := $(RESULT_DIR)/routed.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl flow/reports.tcl
-ECO_SETTINGS     := $(MODES) $(CTS_TRUNK_LAYERS) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+ECO_SETTINGS     := $(MODES) $(CTS_TRUNK_LAYERS) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(ROUTE_TIME_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                     $(THREADS) $(DONT_USE_CELLS) $(CLOCK_ONLY_CELLS) $(LAYOUT_TOOL_VERSION)
 FINAL_INPUTS     := $(RESULT_DIR)/eco.odb $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/final.tcl flow/reports.tcl
 FINAL_SETTINGS   := $(MODES) $(FILL_CELLS) $(THREADS) $(LAYOUT_TOOL_VERSION)

@@ -160,7 +160,11 @@ proc ungated_tree {root_net} {
 # A macro pin gets a buffer of its own beside it, driven from the branch net
 # nearest to it, so that it sits at the level of the register leaves. A leaf
 # net stretched out to a macro pin would clock it far later than the
-# registers next to it.
+# registers next to it. The north macro row lies nearest to few branches: in
+# the release layout one level-5 buffer drove 7 leaf buffers and 11 macro
+# buffers on 94 fF, and its leaves and macro pins were the latest shift sinks
+# by 12 ps. A branch net therefore takes macro buffers only while it drives
+# fewer than CTS_BRANCH_FANOUT cells.
 proc branch_nets {tree} {
   foreach entry $tree {
     lassign $entry net is_leaf
@@ -195,6 +199,8 @@ foreach entry $macro_clocks {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   foreach net $branches_of($root_net) {
+    set loads [llength [lsearch -all -not [lmap other [$net getITerms] { $other isOutputSignal }] 1]]
+    if {$loads >= $::env(CTS_BRANCH_FANOUT)} continue
     foreach other [$net getITerms] {
       if {[string match clkmacro_* [[$other getInst] getName]]} continue
       lassign [[$other getInst] getLocation] x y
@@ -206,7 +212,7 @@ foreach entry $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts.tcl: no ungated branch below [[$root_driver getInst] getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "cts.tcl: no ungated branch with room below [[$root_driver getInst] getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
   # The buffer stands just outside the macro's halo on the pin's side.
@@ -277,7 +283,9 @@ foreach mode $::env(MODES) {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 

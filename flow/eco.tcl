@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental

@@ -51,9 +51,13 @@ repair_design
 # Setup repair is taken back where it costs hold slack (RSZ-9930), and with
 # no hold margin from the tree stage it was in run 13. Hold is repaired
 # first, so that setup repair starts from ends that meet it.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 # Hold buffers are the last cells added, and one of them was left driving the
 # write address of seven response macros at 0.40 ns of slew (run 11), so
