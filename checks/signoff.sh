@@ -63,10 +63,13 @@ step signoff                    judge_signoff
 # ----------------------------------------------------------------------------
 # Checks on the sign-off command's parasitics
 # ----------------------------------------------------------------------------
-# These read the SPEF that the command extracts, so they wait for its end.
+# These read the SPEF and power that the command writes, so they wait for its
+# end.
 export CPUS=$cpus
 step clock_check                make clock-check
 step clock_check_fails          make clock-check-fails
+step hold_count                 make hold-count
+step hold_count_fails           make hold-count-fails
 step rate_switch_timed          make rate-switch-timed
 step rate_switch_timed_fails    make rate-switch-timed-fails
 step rate_switch_enables        make rate-switch-enables

@@ -15,8 +15,9 @@ HOLD_BUFFER_LIMIT := 4000
 # One timing session per mode at FF
 # ----------------------------------------------------------------------------
 # A sign-off run writes its parasitics anew, so a table older than them is
-# made again.
-$(HOLD_DIR)/%.tsv: $(HOLD_NETLIST) $(HOLD_SIGNOFF)/parasitics/FF.spef checks/hold_paths.tcl checks/corner_libraries.tcl $(SDC_FILES)
+# made again. The netlist is no prerequisite, so that these targets never
+# start a layout stage; the session fails on parasitics older than it.
+$(HOLD_DIR)/%.tsv: $(HOLD_SIGNOFF)/parasitics/FF.spef checks/hold_paths.tcl checks/corner_libraries.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	@rm -f $@
 	env HOLD_MODE=$* HOLD_NETLIST=$(HOLD_NETLIST) HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef HOLD_TABLE=$@ \
