@@ -157,3 +157,30 @@ reason = "scan flops and chains are stitched after placement, and scan_en is low
 # signoff/power_sources.tcl from the outline.
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 goals
+# ----------------------------------------------------------------------------
+# The project's own bounds for the hold recovery, at release 1.0's figures
+# (make signoff on f545142): no more cells, area or power than that layout,
+# and setup at SS in func_6400, noc_clk included, at +45 ps or better.
+[[goal]]
+figure = "placed_cells"
+max    = 86000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 15668.3
+
+[[goal]]
+figure = "power_mw"
+max    = 116.04
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 8.35
+
+[[goal]]
+figure = "setup_slack_func_6400_SS_ns"
+min    = 0.045
