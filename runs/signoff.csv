@@ -10,6 +10,7 @@ hbm_dcc,max_delays_ns,4.4167
 hbm_dcc,period_ns,1.25
 hbm_dcc,power_mw,115.992
 hbm_dcc,setup_slack_ns,0.053655
+hbm_dcc,standard_cell_power_mw,8.30007
 hbm_dcc,synth_cells,72397
 hbm_dcc,timed_endpoints,176233
 hbm_dcc,wire_length_um,862255
