@@ -361,6 +361,123 @@ arithmetic on run 11 and 12 outputs. Its findings are listed below.
        run 17
      - fixed in documents
 
+2.2 Review of release 1.1
+-------------------------
+
+Release 1.1 removes hold buffers at their causes on the same outline, RTL and
+testbench. The first version of the plan clocked the DFI and NoC input port
+registers early and let the macro clock pins go early. A reviewer with no
+part in it read the requirements, the plan and the released scripts and
+records, and returned rows 14 to 17, after which the plan was changed. A
+second reviewer with no part in the change read the changed scripts after
+the first two trials (runs 18a and 18b) and before the layout that was
+released, with those runs' logs and DEFs and its own timing queries on the
+release 1.0 files, and returned rows H1 to H5. The rows are covered by the
+release 1.1 run (runs/README.rst, section 2.20): 3,176 hold buffers of which
+954 ahead of input port registers (392 at NoC input registers, bound in
+func_6400, and 562 bound in scan_shift, 557 of them at DFI read registers),
+hold +9.4 ps at FF
+in all three modes, scan_clk skew
+57.6 ps at SS and 62.8 ps at FF, and the DFI groups' means within 2.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - With the NoC and DFI input port registers 34 ps early at FF, each
+       macro input behind ``port_flit`` needs 50 + 8 + 34 = 92 ps against 45
+       to 65 ps of clock-to-output and mux, and some of the 576 beat
+       registers behind ``port_data`` go short by up to 11 ps.
+     - serious
+     - No clock offset on port registers. Each late input gets the kit's
+       HB4xp67 (34 to 40 ps at FF) in place of three or four ordinary
+       buffers.
+     - hold count by class of release 1.0 and of the release 1.1 run, and
+       sign-off hold at FF in all three modes
+     - covered
+   * - 15
+     - ctl_clk sinks arrive from 300.0 to 361.8 ps at SS with the DFI
+       registers near 308 ps, so a 62.5 ps offset gives 116 ps of skew
+       (94 ps at FF), and a 50 ps offset on scan_clk at least 105 ps.
+     - serious
+     - As row 14. Any clock offset is bounded by the clock check over
+       registers and macro pins.
+     - clock check at every mode and corner
+     - covered
+   * - 16
+     - At FF the latest shift sink (303.5 ps) is a ctl_clk macro clock pin,
+       2.9 ps after the latest register of the loaded level-5 branch. A
+       fanout bound on that branch alone left 74.5 to 76.7 ps.
+     - serious
+     - A branch net takes macro buffers only while it drives fewer than 12
+       cells, which spreads the north row's macro buffers and unloads that
+       branch. Judged by the clock check's latest sink at each corner, with
+       a goal of 72 ps.
+     - clock check in scan_shift at SS and FF
+     - covered
+   * - 17
+     - At a 62.5 ps offset the DFI read registers sit three times the 20 ps
+       match tolerance from the write and command registers, while the
+       match compares each register with itself and passes.
+     - medium
+     - The DFI port registers stay together at the mean.
+     - clock check, DFI register groups (read, write, command) per mode and
+       corner
+     - covered
+   * - H1
+     - Run 18b misses two release 1.1 targets: 4,013 hold buffers by the
+       repair logs (4,000) and 86,243 placed cells (86,000).
+     - medium
+     - Hold repair takes HB4xp67 alone of the kit's hold buffers (run 18c),
+       and the third scan delay buffer is dropped (row H3).
+     - hold count and placed cells of the release 1.1 run
+     - covered
+   * - H2
+     - A hold margin just under 0 before routing moves the padding to the
+       routed ECO (737 buffers at locked placement in run 18b, 630 nets
+       rerouted) instead of removing it, and the Makefile's comment leaves
+       the ECO out.
+     - medium
+     - Padding on the last repair on global routes was tried (run 19): it
+       took 873 buffers, and the ECO 53, against 693 in the ECO alone in
+       run 18c. The ECO keeps the padding, and the comment says so.
+     - runs 19 and 20 (runs/README.rst, section 2.19)
+     - covered
+   * - H3
+     - A third scan delay buffer adds 12.55 ps at FF to the late noc_clk
+       capture clock in shift with no pessimism removal, since the port
+       reference register is on the ctl_clk tree. Shift then binds hold at
+       every NoC input register.
+     - medium
+     - The third buffer is dropped. The latest shift sinks are brought in
+       by the branch bound of row 16 instead.
+     - hold count by class (the mode that binds each buffer) and clock
+       check of the release 1.1 run
+     - covered
+   * - H4
+     - The router's setup repair runs a hold pass of its own while the hold
+       buffers are barred (71 BUFx2 and BUFx4 in run 18b's tree stage).
+     - minor
+     - None in the flow. The hold count gives the HB4xp67 cells and the
+       ordinary buffers of each class apart.
+     - hold count of the release 1.1 run
+     - covered
+   * - H5
+     - The specification still described two scan delay buffers as the
+       only balance of scan_clk over both trees.
+     - minor
+     - Specification, section 11, updated with the branch bound and the
+       dropped third buffer.
+     - specification, section 11
+     - fixed in documents
+
 3 Bench cases from the model
 ============================
 

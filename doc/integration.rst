@@ -16,16 +16,18 @@ carries 128 instances. This note lists what the chip must provide and what it
 receives. Ports, packets and registers are defined in the Interface
 specification.
 
-The block is released as version 1.0 from commit 2b06866. Its release run,
-``make signoff`` from a clean checkout of that commit, rebuilt a layout
-byte-identical to run 17 (commit f3824de, ``make final`` on 8 threads) and
-gave SIGNOFF PASS with the sign-off command's release bars (runs/README.rst,
-section 2.13). The layout figures below are those of run 17 and of its
-hand-off views, and so of the release. The clock figures come from
-``make clock-check`` on the parasitics that the sign-off command extracted,
-and the port figures from ``make port-compare`` on the views. The power and
-static IR figures and the rate-switch figures come from the release run. Each
-table names its run and the make target or check that gave it.
+The block is released as version 1.1 from commit 54ad6de, on release 1.0's
+outline, RTL and testbench. Its release run, ``make signoff`` from a clean
+checkout of that commit, rebuilt the layout of run 20 and gave SIGNOFF PASS
+with the sign-off command's release bars (runs/README.rst, section 2.20).
+Release 1.1 carries 3,176 hold buffers in place of 8,053, and its clock tree
+hangs the macro clock pins on more branches, so the timing views and the
+clock figures below differ from release 1.0's; the pins, the outline and the
+power grid do not. The clock figures come from ``make clock-check`` on the
+parasitics that the sign-off command extracted, and the port figures from
+``make port-compare`` on the views. The power and static IR figures and the
+rate-switch figures come from the release run. Each table names its run and
+the make target or check that gave it.
 
 2 Clocks
 ========
@@ -58,20 +60,20 @@ runs on ``scan_clk``.
 The insertion delay runs from the clock pin to the registers and macros of
 its tree, through the mux for ctl_clk. The figures below are the earliest and
 the latest arrival at SS and FF with 5% OCV, from extracted parasitics and one
-corner per timing session (``make clock-check``, run 17, in ps). Skew is the
+corner per timing session (``make clock-check``, run 20, in ps). Skew is the
 larger spread of early or of late arrivals over the sinks of the row.
 
 ==========  =====================  ==============  ==============  =====  =====
 Mode        Clock pin, tree        SS insertion    FF insertion    Skew   Skew
                                    early, late     early, late     SS     FF
 ==========  =====================  ==============  ==============  =====  =====
-func_6400   hbm_a, ctl_clk         247.1, 361.8    164.7, 251.7    61.8   57.8
-func_6400   noc_clk                164.8, 251.3    105.7, 171.5    53.2   45.9
-func_4800   hbm_b, ctl_clk         247.1, 361.3    165.0, 251.7    61.8   57.8
-func_4800   noc_clk                164.8, 251.3    105.7, 171.5    53.2   45.9
-scan_shift  scan_clk, both trees   300.4, 426.9    195.7, 303.5    75.6   76.7
-scan_shift  scan_clk, ctl tree     305.9, 426.9    211.3, 303.5    61.8   57.8
-scan_shift  scan_clk, noc tree     300.4, 404.6    195.7, 272.7    53.2   45.9
+func_6400   hbm_a, ctl_clk         247.3, 344.5    164.7, 237.7    46.4   43.9
+func_6400   noc_clk                164.4, 250.2    104.8, 170.5    52.7   46.0
+func_4800   hbm_b, ctl_clk         247.2, 344.0    165.0, 237.8    46.4   43.9
+func_4800   noc_clk                164.4, 250.2    104.8, 170.5    52.7   46.0
+scan_shift  scan_clk, both trees   300.0, 408.4    194.7, 288.5    57.6   62.8
+scan_shift  scan_clk, ctl tree     304.9, 408.4    210.4, 288.5    46.4   43.9
+scan_shift  scan_clk, noc tree     300.0, 403.4    194.7, 271.6    52.7   46.0
 ==========  =====================  ==============  ==============  =====  =====
 
 The limits are 420 ps from either PHY pin and 350 ps on noc_clk, and 80 ps
@@ -82,10 +84,10 @@ the two trees are given for reference. Two buffers ahead of the noc_clk test
 mux's scan input delay the noc tree in shift only.
 
 The latest arrivals are at macro clock pins. At SS the latest register comes
-1.5 ps earlier on ctl_clk and 33.0 ps earlier on noc_clk. The two legs of the
+0.6 ps earlier on ctl_clk and 32.3 ps earlier on noc_clk. The two legs of the
 mux also clock their own enable and reset synchronizers straight from the
-pins, 261.1 to 294.1 ps after ``hbm_a`` and 279.7 to 315.2 ps after ``hbm_b``
-at SS (``make port-compare``, run 17).
+pins, 261.2 to 294.3 ps after ``hbm_a`` and 279.4 to 315.1 ps after ``hbm_b``
+at SS (``make port-compare``, release 1.1 run).
 
 2.3 Latency match at the DFI registers
 --------------------------------------
@@ -94,18 +96,20 @@ The PHY's DFI timing assumes one clock latency, so the latency from ``hbm_a``
 in func_6400 and from ``hbm_b`` in func_4800 must be matched within 20 ps at
 every DFI port register. Each of the 615 registers is compared with itself,
 early against early and late against late, and the worst is named below
-(``make clock-check``, run 17, in ps).
+(``make clock-check``, run 20, in ps).
 
 ======  ==========================================  ============  ============  =====
 Corner  Worst register                              hbm_a early,  hbm_b early,  Gap
                                                     late          late
 ======  ==========================================  ============  ============  =====
-SS      ``u_merge_path.dfi_wrdata[0]$_DFF_P_``      265.1, 310.1  265.1, 309.6  0.48
-FF      ``u_merge_path.dfi_wrdata[103]$_DFF_P_``    173.3, 200.9  173.6, 200.9  0.32
+SS      ``u_merge_path.dfi_wrdata[105]$_DFF_P_``    260.9, 304.7  260.9, 304.2  0.50
+FF      ``u_merge_path.dfi_wrdata[146]$_DFF_P_``    171.4, 197.9  171.8, 198.0  0.35
 ======  ==========================================  ============  ============  =====
 
 The gap of the means over all 615 registers is 0.5 ps at SS and 0.3 ps at
-FF. Everything after the mux is shared by both rates, so the gap is the
+FF. The read data, write data and command registers arrive together: their
+group means lie within 2.2 ps of each other at SS and 1.2 ps at FF in both
+functional modes. Everything after the mux is shared by both rates, so the gap is the
 difference of the two legs and is nearly the same at every register. The two
 clock pins must still be driven with matched delay from the PHY's clock
 generator, because the block cannot absorb a difference ahead of its pins.
@@ -244,8 +248,9 @@ READ of the line misses again.
 
 The outline is an L, a bounding box with the PHY's clock generator and
 calibration block in its south-east notch. It was frozen at RTL freeze. Its
-figures are listed below, from the LEF of run 17 (``make views``), the
-DIEAREA of its final DEF and the LEF check of ``make views-check``.
+figures are listed below, from the LEF of the release 1.1 run (``make views``,
+byte-identical to release 1.0's), the DIEAREA of its final DEF and the LEF
+check of ``make views-check``.
 
 ===========================  ==================================================
 Item                         Value
@@ -271,7 +276,8 @@ notch on any layer, so the notch is free for the PHY on every layer.
 
 Every signal pin is a 24 x 200 nm rectangle at the outline, on M5 on the
 north and south edges and on M4 on the west edge. The groups and their places
-along each edge are listed below, from the LEF of run 17 (``make views``).
+along each edge are listed below, from the LEF of the release 1.1 run
+(``make views``).
 An extent runs from the lower edge of the first pin to the upper edge of the
 last, and a single pin is given by its lower edge.
 
@@ -300,7 +306,7 @@ to 0.432 um and the west pins at 1.344 to 1.392 um. The pins of the LEF, the
 Liberty models and the netlist are in the RTL's port order, buses from the
 left index of their range, and the supply pins follow the signal pins.
 ``make views-check`` holds all views to that order (1,318 signal pins in each
-of the eight views of run 17), and the LEF to the outline, the notch, the
+of the eight views of the release 1.1 run), and the LEF to the outline, the notch, the
 layers and the edges above.
 
 6.3 Layers, power and bumps
@@ -337,8 +343,8 @@ Instances in a column likewise need at least 200 um for the 150.66 um height.
 Abutted instances would not keep the field.
 
 The power below is that of the sign-off command's power check in the release
-run (on run 17's layout; the same figures as its ``--only`` run), at its typical corner, in func_6400,
-over the testbench's sustained workload of 24.1 us.
+1.1 run, at its typical corner, in func_6400, over the testbench's sustained
+workload of 24.1 us.
 
 ==========================  ============  =================================
 Figure                      Value         Note
@@ -346,7 +352,7 @@ Figure                      Value         Note
 Total power                 116.0 mW
 Clock tree                  4.2 mW
 Sequential cells            3.6 mW
-Combinational cells         0.5 mW
+Combinational cells         0.4 mW        hold buffers 0.03 mW
 Macros                      107.7 mW      estimate, 89.1 mW from Liberty
                                           and 18.6 mW specified
 ==========================  ============  =================================
@@ -395,8 +401,8 @@ NoC outputs     500 ps outside the block
 
 In the block's own constraints the port delays count from the mean clock
 arrival at its port registers. For the DFI that is the one latency which the
-PHY's DFI timing assumes, 263.6 ps early and 308.0 ps late after ``hbm_a`` at
-SS in run 17 (``make clock-check``). The figures of section 7.2 are stated at
+PHY's DFI timing assumes, 263.2 ps early and 307.6 ps late after ``hbm_a`` at
+SS in the release 1.1 run (``make clock-check``). The figures of section 7.2 are stated at
 the pins instead.
 
 7.2 Timing at the pins
@@ -408,44 +414,47 @@ of the clock at its pin (``hbm_a`` in func_6400, ``hbm_b`` in func_4800,
 before that edge until its hold time after it, and a negative setup time lets
 it change after the edge. An output changes no earlier than its early figure
 and settles no later than its late figure after the edge. The worst port of
-each group is given (``make port-compare``, run 17, in ps, the model columns).
+each group is given (``make port-compare``, release 1.1 run, in ps, the model
+columns).
 
 ===========  =========  ==========  ==========  ==========  ==========
 Ports        Figure     func_6400   func_6400   func_4800   func_4800
                         SS          FF          SS          FF
 ===========  =========  ==========  ==========  ==========  ==========
-DFI inputs   setup      4.9         -48.4       4.9         -48.7
-DFI inputs   hold       166.7       133.2       166.2       133.2
-DFI outputs  late       669.5       368.4       669.0       368.4
-DFI outputs  early      369.4       227.0       369.4       227.3
-NoC inputs   setup      160.1       69.8        160.1       69.8
-NoC inputs   hold       105.0       86.5        105.0       86.5
-NoC outputs  late       474.3       257.1       474.3       257.1
-NoC outputs  early      317.2       184.9       317.2       184.9
+DFI inputs   setup      -22.8       -59.5       -22.7       -59.9
+DFI inputs   hold       186.0       138.6       185.5       138.6
+DFI outputs  late       638.2       354.8       637.7       354.8
+DFI outputs  early      369.3       226.7       369.3       227.1
+NoC inputs   setup      162.0       70.8        162.0       70.8
+NoC inputs   hold       122.5       93.6        122.5       93.6
+NoC outputs  late       485.8       262.6       485.8       262.6
+NoC outputs  early      315.4       182.7       315.4       182.7
 ===========  =========  ==========  ==========  ==========  ==========
 
-The DFI read data must therefore be stable at the pins from 4.9 ps before
-until 167 ps after the clock edge at SS, because the DFI registers are
-clocked about 308 ps after the pin and the path from the pin to them is
-shorter. The PHY's launch must allow for this. In scan_shift every port is
+The DFI read data must therefore be stable at the pins from 22.8 ps after
+until 186 ps after the clock edge at SS, because the DFI registers are
+clocked about 307 ps after the pin and the path from the pin to them is
+shorter. Release 1.0 asked for 4.9 ps before until 167 ps after: release
+1.1 builds the input hold delay from fewer, slower cells, and its pin paths
+are shorter. The PHY's launch must allow for this. In scan_shift every port is
 timed against ``scan_clk``, and the model gives the figures below
-(``make port-compare``, run 17, in ps).
+(``make port-compare``, release 1.1 run, in ps).
 
 ============  =========  ==========  ==========
 Ports         Figure     SS          FF
 ============  =========  ==========  ==========
-DFI inputs    setup      -54.0       -95.1
-DFI inputs    hold       231.9       185.1
-DFI outputs   late       734.6       420.2
-DFI outputs   early      428.3       273.7
-NoC inputs    setup      24.6        -20.1
-NoC inputs    hold       258.1       187.7
-NoC outputs   late       627.4       358.3
-NoC outputs   early      452.7       274.6
-Scan inputs   setup      1673.5      732.2
-Scan inputs   hold       242.6       185.7
-Scan outputs  late       746.8       441.8
-Scan outputs  early      485.5       301.8
+DFI inputs    setup      -80.5       -105.3
+DFI inputs    hold       249.9       189.3
+DFI outputs   late       702.1       405.5
+DFI outputs   early      427.1       272.4
+NoC inputs    setup      26.5        -19.0
+NoC inputs    hold       275.5       194.6
+NoC outputs   late       638.8       363.7
+NoC outputs   early      450.9       272.4
+Scan inputs   setup      1638.8      725.0
+Scan inputs   hold       236.9       185.3
+Scan outputs  late       753.9       448.6
+Scan outputs  early      481.9       302.9
 ============  =========  ==========  ==========
 
 The scan inputs include ``scan_en``, whose buffer tree sets their setup time.
@@ -457,9 +466,9 @@ bound of section 3.1.
 
 ``make port-compare`` times every port of the flat block, from the hand-off
 netlist and SPEF with 5% OCV, and the same port on each model as the one cell
-of a top level, with the same drivers, loads and derates. On run 17 the two
-agree within 2.4 ps at every port, mode and corner (the largest is the setup
-time of ``dfi_rddata[136]`` in func_6400 at SS). This holds on one condition:
+of a top level, with the same drivers, loads and derates. On the release 1.1
+run the two agree within 2.1 ps at every port, mode and corner (the largest
+is the hold time of ``dfi_rddata[136]`` in func_6400 at SS). This holds on one condition:
 the models' delay arcs carry no OCV derate, while their setup and hold arcs
 already carry the block's, so the chip must apply its 5% derate to the
 models' delays as to any cell, and no derate to their checks. Without it, the
@@ -468,17 +477,17 @@ derate of the path.
 
 The insertion delay that the models state (``max_clock_tree_path`` and
 ``min_clock_tree_path``) is neither derated nor inclusive of the macros, and
-differs from the block's as listed below (``make port-compare``, run 17, in
-ps, SS).
+differs from the block's as listed below (``make port-compare``, release 1.1
+run, in ps, SS).
 
 ==========  ===========  =============  =============
 Mode        Clock pin    Block          Model
                          early, late    early, late
 ==========  ===========  =============  =============
-func_6400   hbm_a        247.1, 361.8   260.2, 344.9
-func_4800   hbm_b        247.1, 361.3   260.3, 344.5
-both        noc_clk      164.8, 251.3   173.6, 213.7
-scan_shift  scan_clk     300.4, 426.9   316.2, 407.0
+func_6400   hbm_a        247.3, 344.5   260.4, 328.5
+func_4800   hbm_b        247.2, 344.0   260.4, 328.0
+both        noc_clk      164.4, 250.2   173.1, 213.6
+scan_shift  scan_clk     300.0, 408.4   315.7, 389.3
 ==========  ===========  =============  =============
 
 A chip tree balanced against the block's clock pins must use the block
@@ -496,7 +505,7 @@ at 1 shifts the chains, and at 0 the flops capture. In function both
 scan flop has an inverting output only, so some chains deliver their input
 inverted.
 
-The chains of run 17 are listed below. ``make final`` stitches them after
+The chains of the release 1.1 run, the same as release 1.0's, are listed below. ``make final`` stitches them after
 the clock tree and lists them in its clock tree log, and ``make scan-shift``
 traced and shifted every chain of the routed netlist with the same lengths
 and polarities, 16 of 16 passing.

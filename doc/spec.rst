@@ -521,7 +521,18 @@ scan_clk reached the noc_clk flops from 291 ps and the ctl_clk flops from
 319 ps at SS, a spread of 97 ps over both). Two BUFx2 buffers stand ahead of
 the noc_clk test mux's scan input, where no functional clock passes, and take
 that tree later in shift only (34 ps at FF on the clock path of a noc_clk
-flop in the release layout).
+flop in the release 1.0 layout). A third was tried for release 1.1 and
+dropped (run 18b): the NoC input ports in shift are timed from the mean
+arrival of all scan flops, which lie mostly on the ctl_clk tree, so every
+NoC input register then needed about 12 ps more hold delay.
+
+The macro clock pins are taken off the tree builder's macro tree and each
+gets a buffer of its own beside the macro, driven from the nearest branch
+net of the register tree (the level above the leaf buffers). A branch net
+takes macro buffers only while it drives fewer than 12 cells. Without that
+bound one level-5 buffer drove 7 leaf buffers and 11 macro buffers on 94 fF
+in release 1.0, and its leaves and the write-data macros' read clocks were
+the latest sinks of ctl_clk and of scan_clk by about 12 ps.
 
 The 16 scan chains are split between the trees in proportion to their flops
 (14 on ctl_clk, 2 on noc_clk) and stitched once the tree is built: depth first
@@ -811,6 +822,22 @@ cover the difference between the flow's extraction and the sign-off's
 (0.4 ps at FF in run 12) and leave a little for the block's clock pins at
 the top. Run 12 repaired with 15 ps in hand before routing and its chains in
 placement order, and needed 16,850 hold buffers.
+
+The short ends are of three kinds. An input port register whose leaf is
+later than the mean arrival needs its lateness, the 8 ps and the 5% derate
+of its clock path, about 30 to 45 ps at FF. A macro input needs 50 ps of
+hold in the macro's model at every corner, against 45 to 65 ps of
+clock-to-output and mux delay at FF. Paths between leaves inside the logic
+need little (381 of release 1.0's 8,053 hold buffers). One HB4xp67 gives
+34 to 40 ps at FF, three or four BUFx2's worth, so it is the one cell that
+hold repair may add besides the ordinary buffers, and no other step may use
+it. The repairs before the ECO aim just under 0 ps, so that they pad no end
+that meets hold already; padding there took more cells than the ECO's own
+(run 19). The port registers stay at the tree's mean arrival: an early
+branch would move the hold to the macro inputs and beat registers behind
+them, break the 80 ps skew limit beyond about 25 ps and part the DFI read
+registers from the write and command registers (design review, rows 14 to
+17).
 
 17 Port drivers and loads
 =========================
