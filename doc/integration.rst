@@ -60,7 +60,8 @@ runs on ``scan_clk``.
 The insertion delay runs from the clock pin to the registers and macros of
 its tree, through the mux for ctl_clk. The figures below are the earliest and
 the latest arrival at SS and FF with 5% OCV, from extracted parasitics and one
-corner per timing session (``make clock-check``, run 20, in ps). Skew is the
+corner per timing session (``make clock-check``, release 1.1 run, in ps). Skew
+is the
 larger spread of early or of late arrivals over the sinks of the row.
 
 ==========  =====================  ==============  ==============  =====  =====
@@ -96,7 +97,7 @@ The PHY's DFI timing assumes one clock latency, so the latency from ``hbm_a``
 in func_6400 and from ``hbm_b`` in func_4800 must be matched within 20 ps at
 every DFI port register. Each of the 615 registers is compared with itself,
 early against early and late against late, and the worst is named below
-(``make clock-check``, run 20, in ps).
+(``make clock-check``, release 1.1 run, in ps).
 
 ======  ==========================================  ============  ============  =====
 Corner  Worst register                              hbm_a early,  hbm_b early,  Gap
