@@ -16,8 +16,8 @@ mkdir -p "$work"
 # shellcheck source=tools/sim_common.sh
 source tools/sim_common.sh
 
-mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
-period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('$design_json'))['bench']['files']))")
+period_ns=$(python3 -c "import json; print(json.load(open('$design_json'))['clocks'][0]['period_ns'])")
 
 # Edited copy of the RTL
 rtl_sources bench_case "$work" "$case_script" || exit $?

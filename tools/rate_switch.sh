@@ -86,8 +86,8 @@ esac
 # Option file
 # ----------------------------------------------------------------------------
 write_options "$work/files.f" "${options[@]}"
-printf '%s\n' tb/ref_model.sv tb/dram_model.sv tb/phy_model.sv tb/noc_agent.sv \
-  $bench_dir/clock_phase_monitor.sv $bench_dir/hbm_dcc_rate_switch_tb.sv >> "$work/files.f"
+bench_models || { echo "rate switch: $design_json names no bench models"; exit 1; }
+printf '%s\n' "${models[@]}" $bench_dir/clock_phase_monitor.sv $bench_dir/hbm_dcc_rate_switch_tb.sv >> "$work/files.f"
 
 # ----------------------------------------------------------------------------
 # Timing checks of a timed run

@@ -16,23 +16,24 @@ jobs=${REGRESS_JOBS:-4}
 timeout_s=${REGRESS_TIMEOUT:-900}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
+design_json=${DESIGN_JSON:-design.json}
 
 rm -rf "$work"
 mkdir -p "$work/runs"
 
 # The figures name the commit whose RTL and bench were run
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-git diff --quiet HEAD -- rtl tb models design.json 2>/dev/null || commit="$commit with local changes"
+git diff --quiet HEAD -- rtl tb models eco "$design_json" 2>/dev/null || commit="$commit with local changes"
 
 
 # ----------------------------------------------------------------------------
 # Sources, edited when a case is given
 # ----------------------------------------------------------------------------
-mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
-period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('$design_json'))['files']))")
+mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('$design_json'))['bench']['files']))")
+period_ns=$(python3 -c "import json; print(json.load(open('$design_json'))['clocks'][0]['period_ns'])")
 if [ ${#rtl_files[@]} -eq 0 ] || [ ${#bench_files[@]} -eq 0 ] || [ -z "$period_ns" ]; then
-  echo "regress: design.json gives no RTL, bench or clock"
+  echo "regress: $design_json gives no RTL, bench or clock"
   exit 2
 fi
 

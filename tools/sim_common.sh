@@ -5,6 +5,7 @@
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
+design_json=${DESIGN_JSON:-design.json}
 
 # ----------------------------------------------------------------------------
 # rtl_sources LABEL WORK_DIR [SED_CASE]
@@ -17,7 +18,7 @@ rtl_sources() {
   local file copy changed=0
   local -a rtl_files
 
-  mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('$design_json'))['files']))")
   sources=()
   if [ -z "$case_script" ]; then
     sources=("${rtl_files[@]}")
@@ -35,6 +36,21 @@ rtl_sources() {
     echo "$label: $case_script changed no RTL file"
     return 2
   fi
+}
+
+# ----------------------------------------------------------------------------
+# bench_models
+# ----------------------------------------------------------------------------
+# Sets models to the testbench files other than its top module's file, for
+# the benches of the checks that reuse the reference and DRAM models.
+bench_models() {
+  local file top
+  top=$(python3 -c "import json; print(json.load(open('$design_json'))['bench']['top'])")
+  models=()
+  while read -r file; do
+    [ "$(basename "$file" .sv)" = "$top" ] || models+=("$file")
+  done < <(python3 -c "import json; print('\n'.join(json.load(open('$design_json'))['bench']['files']))")
+  [ "${#models[@]}" -gt 0 ]
 }
 
 # ----------------------------------------------------------------------------
