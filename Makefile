@@ -7,7 +7,12 @@ BANK_QUEUE_DEPTH ?= 3
 THREADS          ?= 8
 CPUS             ?= 0-$(shell expr $(THREADS) - 1)
 
-RESULT_DIR   := build/$(DESIGN)
+# A level is the released design or one ECO on its routed database
+# (LEVEL=hbm_dcc_eco1), each with its own build folder and sign-off.
+LEVEL        ?= $(DESIGN)
+ECO          := $(patsubst $(DESIGN)_%,%,$(filter-out $(DESIGN),$(LEVEL)))
+RESULT_DIR   := build/$(LEVEL)
+BASE_DIR     := build/$(DESIGN)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  := /opt/signoff
@@ -16,11 +21,14 @@ SIGNOFF_DIR  := /opt/signoff
 PIN := taskset -c $(CPUS)
 
 include tools/tools.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# An ECO level's design file names the patched copies under its build folder.
+DESIGN_JSON  := $(if $(ECO),eco/$(ECO)/design.json,design.json)
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC_DIR      ?= constraints
 SDC_FILE     := $(SDC_DIR)/func_6400.sdc
 MODES        := func_6400 func_4800 scan_shift
@@ -111,7 +119,7 @@ FILL_CELLS        := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75
                      FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 GDS_ALLOW_EMPTY   := fake.*
 
-export DESIGN RESULT_DIR PLATFORM_DIR THREADS BANK_QUEUE_DEPTH RTL_FILES SDC_FILE SDC_DIR MODES MACROS
+export DESIGN RESULT_DIR DESIGN_JSON PLATFORM_DIR THREADS BANK_QUEUE_DEPTH RTL_FILES SDC_FILE SDC_DIR MODES MACROS
 export SYNTH_VT DONT_USE_CELLS LAYOUT_VT CLOCK_ONLY_CELLS PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH
 export NORTH_BAND SOUTH_BAND NOC_PORT_BAND MACRO_PIN_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
 export PLACE_DENSITY CLOCK_PORTS PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -127,7 +135,7 @@ export SDC_HELPER_DIR := $(SIGNOFF_DIR)
 # A stage runs again when the content of its inputs changes, not their dates:
 # each stage depends on a stamp holding the sha256 of its input files and
 # settings, and the stamp is rewritten only when that sum changes.
-SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
 SYNTH_SETTINGS   := $(BANK_QUEUE_DEPTH) $(SYNTH_VT) $(DONT_USE_CELLS) $(MACROS) $(SYNTH_ALLOW) $(SYNTH_TOOL_VERSION)
 LAYOUT_SCRIPTS   := flow/libraries.tcl tools/layout_stage.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(RESULT_DIR)/synth.v $(SDC_FILES) $(LAYOUT_SCRIPTS) \
@@ -162,12 +170,14 @@ $(RESULT_DIR)/$(1).sha256: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+ifeq ($(LEVEL),$(DESIGN))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(FINAL_SETTINGS)))
+endif
 
 .PHONY: FORCE
 FORCE:
@@ -180,17 +190,20 @@ FORCE:
 .PHONY: synth floorplan place cts route eco final
 
 synth: $(RESULT_DIR)/synth.v
-floorplan: $(RESULT_DIR)/floorplan.odb
 place: $(RESULT_DIR)/placed.odb
-cts: $(RESULT_DIR)/cts.odb
-route: $(RESULT_DIR)/routed.odb
-eco: $(RESULT_DIR)/eco.odb
-final: $(RESULT_DIR)/final.gds
 
 $(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.sha256
 	@rm -f $@
 	$(PIN) $(RUN_SYNTHESIS) > $(RESULT_DIR)/synth.log 2>&1 || { tail -40 $(RESULT_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|cells$$' $(RESULT_DIR)/synth.log | head -3
+
+# An ECO level replaces the layout stages with its own session (mk/ECO.mk).
+ifeq ($(LEVEL),$(DESIGN))
+floorplan: $(RESULT_DIR)/floorplan.odb
+cts: $(RESULT_DIR)/cts.odb
+route: $(RESULT_DIR)/routed.odb
+eco: $(RESULT_DIR)/eco.odb
+final: $(RESULT_DIR)/final.gds
 
 $(RESULT_DIR)/floorplan.odb: $(RESULT_DIR)/floorplan.sha256
 	@rm -f $@
@@ -227,6 +240,7 @@ $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.def $(RESULT_DIR)/final.v &: $(RESUL
 	$(PIN) $(call run_layout,final,$(FINAL_CHECKS)) > $(RESULT_DIR)/final.log 2>&1 \
 	  || { tail -40 $(RESULT_DIR)/final.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area)' $(RESULT_DIR)/final.log
+endif
 
 # The GDS is merged by KLayout from the final DEF and the cells' own GDS, with
 # the layer map of the platform's technology file. The copy of that file names
@@ -265,7 +279,7 @@ equivalence: $(RESULT_DIR)/placed.v $(RESULT_DIR)/synth.v
 	$(PIN) $(RUN_EQUIVALENCE)
 
 early: $(RESULT_DIR)/placed.def
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULT_DIR)/placed.def
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(RESULT_DIR)/placed.def
 
 # Floorplan and scan targets held by the check
 MAX_UTILIZATION  := 70
@@ -337,17 +351,18 @@ check:
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Rebuilds every stage whose inputs changed, to the GDS and the hand-off
-# views, then runs the sign-off command and every check of the project.
+# Rebuilds every level whose inputs changed, release 1.1 and then each ECO
+# on it, to the GDS and the hand-off views, and runs the sign-off command and
+# every check of the project on each level that is signed off (checks/signoff.sh).
 # The project's checks run on the CPUs that the sign-off command leaves.
 # SIGNOFF_RELEASE=1 runs the sign-off command with its release bars. The
 # checks of clocks and rate-switch timing read the command's parasitics.
 CHECK_CPUS         ?= $(shell n=$$(nproc); if [ $$n -gt $(THREADS) ]; then echo $(THREADS)-$$((n - 1)); else echo $(CPUS); fi)
 SIGNOFF_RELEASE    ?= 0
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(LEVEL)/parasitics
 
 .PHONY: signoff
-signoff: final views
+signoff:
 	THREADS=$(THREADS) CPUS=$(CPUS) CHECK_CPUS=$(CHECK_CPUS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash checks/signoff.sh
 
 # ----------------------------------------------------------------------------
@@ -362,3 +377,11 @@ include mk/assertions.mk
 include mk/model.mk
 include mk/regress.mk
 include mk/picture.mk
+include mk/base_digests.mk
+
+# ----------------------------------------------------------------------------
+# ECO levels
+# ----------------------------------------------------------------------------
+ifneq ($(ECO),)
+include mk/$(ECO).mk
+endif

@@ -4,7 +4,7 @@
 
 HOLD_DIR          ?= $(RESULT_DIR)/hold_count
 HOLD_NETLIST      ?= $(RESULT_DIR)/final.v
-HOLD_SIGNOFF      ?= build/signoff/$(DESIGN)
+HOLD_SIGNOFF      ?= build/signoff/$(LEVEL)
 HOLD_RUN          ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 HOLD_BAD_CASE     := tests/cases/hold_report_no_clock_power.sed
 

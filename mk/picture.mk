@@ -14,7 +14,7 @@ UNIT_PICTURE_CASE    := tests/cases/unit_picture_18_macros.def
 
 # The caption names the run, for example UNIT_PICTURE_RUN='run 16 (commit 633942f)'.
 UNIT_PICTURE_RUN     ?=
-UNIT_PICTURE_CAPTION := $(DESIGN) $(UNIT_PICTURE_RUN), $(notdir $(UNIT_PICTURE_DEF)), cells coloured by unit
+UNIT_PICTURE_CAPTION := $(LEVEL) $(UNIT_PICTURE_RUN), $(notdir $(UNIT_PICTURE_DEF)), cells coloured by unit
 
 run_unit_picture = $(PIN) $(UNIT_PICTURE_PYTHON) flow/unit_picture.py $(1) $(2) \
   --lef $(UNIT_PICTURE_LEFS) --macros $(UNIT_PICTURE_MACROS) --caption "$(UNIT_PICTURE_CAPTION)"
