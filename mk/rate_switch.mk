@@ -34,11 +34,13 @@ rate-switch-fails:
 # Routed netlist with cell and wire delays
 # ----------------------------------------------------------------------------
 # One SDF a corner, from the sign-off parasitics. The slow corner runs on
-# its late delays and the fast corner on its early ones.
+# its late delays and the fast corner on its early ones. The netlist is no
+# prerequisite, so that no layout run starts here, and the session fails on
+# parasitics older than it.
 sdf_tag = $(if $(filter slow,$(1)),SS,FF)
 
 define rate_switch_sdf
-$(RATE_SWITCH_SDF_DIR)/$(1).sdf: $(NETLIST) $(RATE_SWITCH_SPEF_DIR)/$(call sdf_tag,$(1)).spef \
+$(RATE_SWITCH_SDF_DIR)/$(1).sdf: $(RATE_SWITCH_SPEF_DIR)/$(call sdf_tag,$(1)).spef \
     checks/rate_switch/write_sdf.tcl checks/rate_switch/libraries.tcl checks/corner_libraries.tcl constraints/ports.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
@@ -51,18 +53,24 @@ $(foreach corner,slow fast,$(eval $(call rate_switch_sdf,$(corner))))
 
 rate-switch-sdf: $(RATE_SWITCH_SDF_DIR)/slow.sdf $(RATE_SWITCH_SDF_DIR)/fast.sdf
 
+# An SDF older than the netlist belongs to an earlier layout.
+sdf_current = test $(1) -nt $(NETLIST) || { echo "rate switch: $(1) is older than $(NETLIST)"; exit 1; }
+
 rate-switch-timed: rate-switch-timed-slow rate-switch-timed-fast
 
 rate-switch-timed-slow: $(RATE_SWITCH_SDF_DIR)/slow.sdf
+	@$(call sdf_current,$<)
 	$(PIN) tools/rate_switch.sh $(RATE_SWITCH_DIR)/timed_slow timed $(NETLIST) $< max
 
 rate-switch-timed-fast: $(RATE_SWITCH_SDF_DIR)/fast.sdf
+	@$(call sdf_current,$<)
 	$(PIN) tools/rate_switch.sh $(RATE_SWITCH_DIR)/timed_fast timed $(NETLIST) $< min
 
 # The kept bad case delays the rising edge of the test mux output by 200 ps
 # at the slow corner. This target passes only if every run fails on a short
 # high phase at the mux output and at the leaf.
 rate-switch-timed-fails: $(RATE_SWITCH_SDF_DIR)/slow.sdf
+	@$(call sdf_current,$<)
 	! $(PIN) tools/rate_switch.sh $(RATE_SWITCH_DIR)/timed_bad timed $(NETLIST) $< max $(RATE_SWITCH_DELAY_CASE)
 	grep -m1 'u_scan_mux/Y .* high phase of .* shorter than 500' $(RATE_SWITCH_DIR)/timed_bad/run_1.log
 	grep -m1 '/CLK .* high phase of .* shorter than 500' $(RATE_SWITCH_DIR)/timed_bad/run_1.log
