@@ -14,9 +14,19 @@ include mk/spare_check.mk
 # time a form at placement.
 ECO_FORM    ?= b
 ECO_STOP    ?=
-SPARE_CELLS ?= 1
 
-# Spare cell settings that the session reads
+# ----------------------------------------------------------------------------
+# Spare cell settings
+# ----------------------------------------------------------------------------
+# Each group holds one cell of every role and its own tie cell. SPARE_SPREAD
+# (um) is kept out of the reach (SPARE_DISTANCE, mk/spare_check.mk) for the
+# group's own width.
+SPARE_CELLS    ?= 1
+SPARE_SPREAD   ?= 3
+SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_R
+SPARE_MIX      ?= flop:DFFHQNx1_ASAP7_75t_R select:AO22x1_ASAP7_75t_R inv:INVx1_ASAP7_75t_R \
+                  nand:NAND2x1_ASAP7_75t_R nor:NOR2x1_ASAP7_75t_R buf:BUFx2_ASAP7_75t_R
+
 SPARE_NAMES    := SPARE_CELLS SPARE_DISTANCE SPARE_SPREAD SPARE_TIE_CELL SPARE_MIX
 SPARE_SETTINGS := $(foreach name,$(SPARE_NAMES),$(name)=$($(name)))
 
