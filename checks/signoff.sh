@@ -8,72 +8,112 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 cpus=${CPUS:-0-$((threads - 1))}
 check_cpus=${CHECK_CPUS:-$cpus}
-out=build/signoff/hbm_dcc
 release=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
+base=hbm_dcc
+ecos=(hbm_dcc_eco1)
 
 source checks/steps.sh
+mkdir -p build/signoff
 
 # ----------------------------------------------------------------------------
-# Sign-off command
+# One level: sign-off command and own checks
 # ----------------------------------------------------------------------------
 # The sign-off command runs on its own CPUs while the project's checks run
 # on the others. SIGNOFF OPEN exits 0 while items stand in signoff/pending,
-# so only the verdict line decides this step.
-mkdir -p build/signoff
-taskset -c "$cpus" signoff run signoff/hbm_dcc.toml -j "$threads" "${release[@]}" --out "$out" \
-  > build/signoff/hbm_dcc.log 2>&1 &
-signoff_pid=$!
-export CPUS=$check_cpus
+# so only the verdict line decides this step. Every check reads the level's
+# own build folder and sign-off folder, and starts no layout run.
+sign_off_level() {
+  local level=$1
+  local log=build/signoff/$level.log
+  export LEVEL=$level
+  export THREADS=${2:-$threads}
+  step_level=$level
+  echo "==== level $level"
+
+  export CPUS=$cpus
+  taskset -c "$cpus" signoff run "signoff/$level.toml" -j "$THREADS" "${release[@]}" --out "build/signoff/$level" \
+    > "$log" 2>&1 &
+  signoff_pid=$!
+  export CPUS=$check_cpus
+
+  step scan_shift                 make scan-shift
+  step scan_shift_fails           make scan-shift-fails
+  step rate_switch                make rate-switch
+  step rate_switch_netlist        make rate-switch-netlist
+  step rate_switch_fails          make rate-switch-fails
+  step slvt_check                 make slvt-check
+  step slvt_check_fails           make slvt-check-fails
+  step fourstate                  make fourstate
+  step fourstate_fails            make fourstate-fails
+  step floorplan_check            make floorplan-check
+  step floorplan_check_fails      make floorplan-check-fails
+  step floorplan_routed           make floorplan-check-routed
+  step floorplan_routed_fails     make floorplan-check-routed-fails
+  step views_check                make views-check
+  step views_check_fails          make views-check-fails
+  step port_compare               make port-compare
+  step model                      make model
+  step assertions_fail            make assertions-fail
+  step regress_fails              make regress-fails
+  step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
+  step unit_picture_fails         make unit-picture-fails
+  if [ "$level" != "$base" ]; then
+    step spare_check              make spare-check
+    step spare_check_fails        make spare-check-fails
+  fi
+  step signoff                    judge_signoff "$log"
+
+  # These read the SPEF and power that the command writes, so they wait for
+  # its end.
+  export CPUS=$cpus
+  step clock_check                make clock-check
+  step clock_check_fails          make clock-check-fails
+  step hold_count                 make hold-count
+  step hold_count_fails           make hold-count-fails
+  step rate_switch_timed          make rate-switch-timed
+  step rate_switch_timed_fails    make rate-switch-timed-fails
+  step rate_switch_enables        make rate-switch-enables
+  step rate_switch_enables_fails  make rate-switch-enables-fails
+  step_level=
+}
 
 judge_signoff() {
+  local log=$1 status
   wait "$signoff_pid"
-  local status=$?
-  grep -E '^(FAIL|OPEN|PASS) ' build/signoff/hbm_dcc.log | grep -v '^PASS' | head -60
-  tail -1 build/signoff/hbm_dcc.log
-  [ $status -eq 0 ] && tail -1 build/signoff/hbm_dcc.log | grep -q '^SIGNOFF PASS'
+  status=$?
+  grep -E '^(FAIL|OPEN|PASS) ' "$log" | grep -v '^PASS' | head -60
+  tail -1 "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
 # ----------------------------------------------------------------------------
-# Own checks of the routed design
+# Release 1.1
 # ----------------------------------------------------------------------------
-step scan_shift                 make scan-shift
-step scan_shift_fails           make scan-shift-fails
-step rate_switch                make rate-switch
-step rate_switch_netlist        make rate-switch-netlist
-step rate_switch_fails          make rate-switch-fails
-step slvt_check                 make slvt-check
-step slvt_check_fails           make slvt-check-fails
-step fourstate                  make fourstate
-step fourstate_fails            make fourstate-fails
-step floorplan_check            make floorplan-check
-step floorplan_check_fails      make floorplan-check-fails
-step floorplan_routed           make floorplan-check-routed
-step floorplan_routed_fails     make floorplan-check-routed-fails
-step views_check                make views-check
-step views_check_fails          make views-check-fails
-step port_compare               make port-compare
-step model                      make model
-step assertions_fail            make assertions-fail
-step regress_fails              make regress-fails
-step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
-step unit_picture_fails         make unit-picture-fails
-step signoff                    judge_signoff
+# Release 1.1 is rebuilt, and checked, with its own thread count, which its
+# stamps hold. Its sign-off is run again only if its final DEF or netlist
+# differs from the released one.
+export CPUS=$cpus
+base_threads=$(make -s --no-print-directory base-threads)
+step "$base/layout" make final LEVEL=$base THREADS="$base_threads"
+if make --no-print-directory base-digests LEVEL=$base; then
+  echo "$base: final DEF and netlist equal release 1.1's, so its sign-off stands and is not run again"
+elif [ -s "build/$base/final.def" ]; then
+  echo "$base: the rebuilt layout differs from release 1.1's and is signed off again"
+  step "$base/views" make views LEVEL=$base THREADS="$base_threads"
+  sign_off_level $base "$base_threads"
+fi
 
 # ----------------------------------------------------------------------------
-# Checks on the sign-off command's parasitics
+# ECOs on release 1.1
 # ----------------------------------------------------------------------------
-# These read the SPEF and power that the command writes, so they wait for its
-# end.
-export CPUS=$cpus
-step clock_check                make clock-check
-step clock_check_fails          make clock-check-fails
-step hold_count                 make hold-count
-step hold_count_fails           make hold-count-fails
-step rate_switch_timed          make rate-switch-timed
-step rate_switch_timed_fails    make rate-switch-timed-fails
-step rate_switch_enables        make rate-switch-enables
-step rate_switch_enables_fails  make rate-switch-enables-fails
+for level in "${ecos[@]}"; do
+  export CPUS=$cpus
+  if step "$level/layout" make final LEVEL="$level" THREADS="$threads" &&
+     step "$level/views" make views LEVEL="$level" THREADS="$threads"; then
+    sign_off_level "$level"
+  fi
+done
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]

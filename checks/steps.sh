@@ -5,8 +5,9 @@
 passed=0
 failed=0
 missed=()
+step_level=
 step() {
-  local name=$1
+  local name=${step_level:+$step_level/}$1
   shift
   echo "==== $name"
   if "$@"; then
