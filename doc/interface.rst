@@ -279,6 +279,11 @@ The PHY must return the two beats of a burst in consecutive cycles with
 RD commands. Beat 0 is ``{cw1, cw0}`` and beat 1 ``{cw3, cw2}``, with cw0 and cw2
 on bits [143:0].
 
+The WR of a read-modify-write carries its unit in the same beat order. A unit
+that the request leaves unchanged is written as the Specification, section
+4.1 gives (ECO 1 of release 1.2). Its bits can therefore differ from those
+read, because a correctable unit is written corrected and re-encoded.
+
 5.2 Command rules
 -----------------
 
@@ -352,6 +357,9 @@ FILL X in flight across 256 further notices    may install if its record is live
                                                prevent this (Integration notes, section 5).
 FILL X over dirty W                            X installed clean, VICTIM of W.
 FILL X with X present                          dropped, unit unchanged.
+FILL X to an uncorrectable unit                ERROR. X installed clean if the record is live,
+                                               holds X and has the FILL's generation, else
+                                               dropped with the unit unchanged.
 any request to an uncorrectable unit           as the Specification, section 4. ERROR keeps
                                                its place in the unit's order.
 =============================================  ===============================================
@@ -400,8 +408,8 @@ ctl_rst_n during a two-flit request            the rest of the packet is accepte
 requests accepted before ctl_rst_n             no response
 noc_rst_n during any packet                    partial packets are dropped at both ends
 requests not issued to DRAM at noc_rst_n       dropped, no response
-read-modify-write issued at noc_rst_n          unit written back as read, the request has no
-                                               effect
+read-modify-write issued at noc_rst_n          unit written back unchanged (Specification,
+                                               section 4.1), the request has no effect
 FILL queued or issued at noc_rst_n             dropped, its record unchanged
 victims not reported sent at noc_rst_n         sent again in original order, and taken by the
                                                NoC before noc_req_ready rises. Repeats are

@@ -145,19 +145,81 @@ WRITE full     bytes merged,       install dirty,        install dirty   install
                dirty               VICTIM                                ERROR
 WRITE partial  bytes merged,       WMISS, unit           WMISS, unit     ERROR, unit
                dirty               unchanged             unchanged       unchanged
-FILL           unit unchanged      install clean,        install clean   install clean,
-                                   VICTIM                                ERROR
+FILL           unit unchanged      install clean,        install clean   ERROR, install
+                                   VICTIM                                clean or unit
+                                                                         unchanged
 =============  ==================  ====================  ==============  =================
 
 A WRITE is full when all 64 byte enables are set. A FILL always carries a full
-line, and it installs only under the conditions of section 6. WRITE and FILL
-are fused read-modify-writes. Every one of them writes the unit back in the same
-open row, and "unit unchanged" means the 576 bits exactly as read, so an
-uncorrectable unit stays uncorrectable until a full-line install.
+line, and it installs only under the conditions of section 6. A FILL to an
+uncorrectable unit answers ERROR in either case. It installs clean when its
+fill record matches, and otherwise it is dropped and the unit is left
+unchanged. WRITE and FILL are fused read-modify-writes. Every one of them
+writes the unit back in the same open row, also where the unit is left
+unchanged, and section 4.1 gives the bits written in that case. An install or
+a merge writes the new contents with zero pads and fresh check bits. A READ
+writes nothing back, so an error that it corrects stays in DRAM until the unit
+is next written.
 
 A VICTIM carries the old line and its address ``{old tag, unit}``. WRITE and
 FILL send no response on success. ERROR carries the request's id and address.
 CONFIG packets are described in section 7.
+
+4.1 Write-back of an unchanged unit
+-----------------------------------
+
+A read-modify-write leaves the unit's contents unchanged in the cases listed
+below. The unit is still written back, so these cases issue the same DRAM
+commands, in the same order and at the same rate, as any other
+read-modify-write.
+
+==========================================  ====================================
+Case                                        Response
+==========================================  ====================================
+partial WRITE that misses                   WMISS
+partial WRITE to an uncorrectable unit      ERROR
+FILL that hits                              none
+FILL dropped by its record (section 6)      none, or ERROR if the unit is
+                                            uncorrectable
+read-modify-write flushed by noc_rst_n      none
+==========================================  ====================================
+
+Since ECO 1 of release 1.2 the unit is written back in these cases as follows.
+
+* A correctable unit, in which no codeword is uncorrectable, is written
+  corrected and re-encoded. Each payload is the one the decoder gave, both
+  pads are 0 and every check bit is computed afresh (section 2.2).
+* An uncorrectable unit keeps the check bits of all four codewords and both
+  pads as read, and its payload is the one the decoder gave. The decoder
+  changes no bit of an uncorrectable codeword (section 2.3), so each
+  uncorrectable codeword is written exactly as read and the unit stays
+  uncorrectable until a full-line install.
+
+No codeword is therefore written with more bit errors than it was read with.
+A mixed unit, with one codeword uncorrectable and another correctable, follows
+the second rule. Its uncorrectable codeword is written exactly as read. A
+payload error in the correctable codeword is removed under the check bits as
+read, which makes that codeword clean, while an error in its check bits,
+overall parity bit or pad is written as read. The bits written for each
+codeword, by the error that it was read with, are listed below.
+
+=======================================  ==================  =========================
+Codeword as read                         Correctable unit    Uncorrectable unit
+=======================================  ==================  =========================
+no error                                 as read             as read
+data or metadata bit flipped             corrected, clean    corrected under the check
+                                                             bits as read, clean
+ecc[j] flipped, j = 0 to 7               corrected, clean    as read, one error
+ecc[8] (overall parity) flipped          corrected, clean    as read, one error
+pad flipped (payload[134] of cw2, cw3)   corrected, clean    as read, one error
+uncorrectable                            cannot occur        as read
+=======================================  ==================  =========================
+
+The responses, their order and latency, the DRAM traffic and the throughput
+are those of release 1.1. Release 1.1 wrote the unit back exactly as read, all
+576 bits, in every case of the first table. A single-bit error that the read
+had corrected then went back into DRAM, where a second error in the same
+codeword made the unit uncorrectable.
 
 5 Ordering
 ==========
@@ -201,14 +263,14 @@ generation. The rules are listed below.
   ``noc_req_id[7:4]``.
 * A FILL installs (line absent) only if record r is live, holds the FILL's
   line address and has generation g. Otherwise it is dropped like a FILL to a
-  present line, and the unit is written back unchanged.
+  present line, and the unit is written back unchanged (section 4.1).
 * A FILL that matches record r (live, same line, same generation) clears its
   live bit, whether it installs or finds the line present. A FILL that does
   not match leaves the record as it was, so a stale FILL cannot cost the
   record's own FILL its install.
 * A FILL dropped by ``noc_rst_n`` has not used its record, and the record
   stays as it was. This holds both for a FILL still queued and for one whose
-  read had issued and whose unit is written back as read.
+  read had issued and whose unit is written back unchanged.
 * A WRITE that changes line X (a merge on a hit or a full-line install) clears
   the live bit of every record that holds X.
 * Records are read and changed at the merge stage in burst order, so they
@@ -407,11 +469,12 @@ ctl_rst_n alone   The noc side reaches a packet boundary. It finishes a
 noc_rst_n alone   The noc ports drop partial packets, and the router port
                   must be reset with them. Queued requests not yet issued to
                   DRAM are dropped. A read-modify-write whose read has issued
-                  writes the unit back exactly as read, with no merge, no
-                  victim and no read of the write-data buffer. Victims not yet
-                  reported sent are sent again in their original order, and
-                  their last flits have been taken by the NoC before
-                  noc_req_ready rises. Dirty data in DRAM is kept.
+                  writes the unit back unchanged (section 4.1), with no
+                  merge, no victim and no read of the write-data buffer.
+                  Victims not yet reported sent are sent again in their
+                  original order, and their last flits have been taken by
+                  the NoC before noc_req_ready rises. Dirty data in DRAM is
+                  kept.
 Both together     Both of the above. The DRAM contents are lost.
 ================  ===========================================================
 
