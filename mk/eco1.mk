@@ -50,8 +50,7 @@ $(SOURCE_COPIES) &: $(RESULT_DIR)/sources.sha256
 	@rm -rf $(SOURCE_DIR)
 	@mkdir -p $(SOURCE_DIR)
 	cp -r rtl tb $(SOURCE_DIR)/
-	$(call apply_patch,$(ECO_SOURCE_DIR)/rtl.patch) || { rm -rf $(SOURCE_DIR); exit 1; }
-	$(call apply_patch,$(ECO_SOURCE_DIR)/tb.patch) || { rm -rf $(SOURCE_DIR); exit 1; }
+	$(foreach patch,$(SOURCE_PATCHES),$(call apply_patch,$(patch)) || { rm -rf $(SOURCE_DIR); exit 1; };)
 
 .PHONY: sources
 sources: $(SOURCE_COPIES)
