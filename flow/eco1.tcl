@@ -116,8 +116,10 @@ set cells_routed [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Only ends under the routed repair's margin get hold cells. Release 1.1's
+# ends that meet it narrowly are not padded again.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental

@@ -65,6 +65,8 @@ proc add_cell {master_name name x y} {
   return $inst
 }
 
+# A net never takes a cell's name, since both share the netlist's one name
+# space.
 proc add_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
@@ -147,7 +149,7 @@ set uncorrectable [find_inverse $correctable 0]
 if {$uncorrectable eq ""} {
   lassign [centre_of [loads_of $correctable]] x y
   set inverter [add_cell INVx1_ASAP7_75t_R eco1_unit_unc $x $y]
-  set uncorrectable [add_net eco1_unit_unc]
+  set uncorrectable [add_net eco1_unit_unc_y]
   connect $inverter A $correctable
   connect $inverter Y $uncorrectable
 }
@@ -217,7 +219,7 @@ foreach raw $pads {
   lassign [centre_of $loads] x y
   set name eco1_pad_[llength $added]
   set gate [add_cell OR2x2_ASAP7_75t_R $name $x $y]
-  set leg [add_net $name]
+  set leg [add_net ${name}_y]
   connect $gate A $read_net
   connect $gate B $correctable
   connect $gate Y $leg
@@ -247,7 +249,7 @@ foreach {raw corrected} $payload {
     lassign [centre_of $loads] x y
     set name eco1_leg_[llength $added]
     set gate [add_cell AO22x1_ASAP7_75t_R $name $x $y]
-    set leg [add_net $name]
+    set leg [add_net ${name}_y]
     connect $gate A1 $uncorrectable
     connect $gate A2 $read_net
     connect $gate B1 $correctable

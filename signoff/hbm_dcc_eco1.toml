@@ -22,7 +22,7 @@ gds   = "build/hbm_dcc_eco1/final.gds"
 [frozen]
 start  = "build/hbm_dcc/final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_read_path.raw0_q*", "u_read_path.raw1_q*", "spare_*"]
+except = ["u_read_path.raw0_q*", "u_read_path.raw1_q*", "load_slew10669", "spare_*"]
 reason = "the raw payload registers lose their last load in the patched RTL and are removed, with the buffers that fed only them; the spare cell groups add flops that are tied off and clock no logic"
 
 # ----------------------------------------------------------------------------
