@@ -119,3 +119,13 @@ final: base
 # ----------------------------------------------------------------------------
 # The scan chains are stitched again in the session, which logs them.
 SCAN_STITCH_LOG := $(RESULT_DIR)/eco1.log
+
+# ----------------------------------------------------------------------------
+# Frozen's exceptions
+# ----------------------------------------------------------------------------
+# The cells that the session removes are listed by name for the sign-off's
+# comparison with release 1.1. The list is committed, and written again from
+# the session's log after a change of the gate change.
+.PHONY: frozen-except
+frozen-except: $(RESULT_DIR)/eco1.log
+	python3 signoff/frozen_except.py $< > signoff/$(LEVEL).frozen.toml

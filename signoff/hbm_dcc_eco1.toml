@@ -4,7 +4,7 @@
 
 # The design file names the patched RTL and testbench, and the synthesis of
 # the patched RTL is the reference for equivalence.
-include  = ["signoff/hbm_dcc_eco1.limits.toml", "signoff/hbm_dcc.power.toml"]
+include  = ["signoff/hbm_dcc_eco1.limits.toml", "signoff/hbm_dcc.power.toml", "signoff/hbm_dcc_eco1.frozen.toml"]
 design   = "eco/eco1/design.json"
 patience = 3
 
@@ -22,8 +22,7 @@ gds   = "build/hbm_dcc_eco1/final.gds"
 [frozen]
 start  = "build/hbm_dcc/final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_read_path.raw0_q*", "u_read_path.raw1_q*", "load_slew10669", "spare_*"]
-reason = "the raw payload registers lose their last load in the patched RTL and are removed, with the buffers that fed only them; the spare cell groups add flops that are tied off and clock no logic"
+reason = "the 538 raw payload registers lose their last load in the patched RTL and are removed, with the scan buffer that fed only the first of them in its chain (signoff/hbm_dcc_eco1.frozen.toml, written by signoff/frozen_except.py from the session log); the spare cell groups add flops that are tied off and clock no logic"
 
 # ----------------------------------------------------------------------------
 # Modes
