@@ -66,7 +66,7 @@
          end else
            init_writes++;
        end
-@@ -1632,6 +1635,213 @@
+@@ -1632,6 +1635,235 @@
      end
    endtask
  
@@ -92,6 +92,21 @@
 +                                "parity-bit error", "pad-bit error"};
 +  int    ecc_cases     = 0;
 +  int    write_back_gap = -1;
++
++  typedef struct {
++    int outcome;
++    int kind;
++    bit double_error;
++  } ecc_plan_t;
++  ecc_plan_t ecc_plan [$];
++
++  function automatic void plan_case(int outcome, int kind, bit double_error);
++    ecc_plan_t entry;
++    entry.outcome      = outcome;
++    entry.kind         = kind;
++    entry.double_error = double_error;
++    ecc_plan.push_back(entry);
++  endfunction
 +
 +  // Unit bit of a single error: a data bit, tag[3] or tag[21], one of ecc[7:1],
 +  // ecc[8], or the pad bit of codeword 2 or 3
@@ -145,6 +160,7 @@
 +    if (double_error)
 +      name = {name, ", double error"};
 +    ecc_cases++;
++    step(name);
 +
 +    // Resident line, and the records that the FILLs name
 +    if (outcome == OUTCOME_HIT) begin
@@ -245,42 +261,48 @@
 +    u_ref.check_unit(unit, u_phy.u_dram.peek(unit), u_phy.u_dram.present(unit), 1);
 +  endtask
 +
++  // The cases are listed first and run from one loop, because the simulator
++  // expands every call of a task in the test's own code.
 +  task automatic test_ecc_write_back();
 +    bring_up(0, 1, 2);
 +
-+    step("Single errors before each outcome that leaves the unit unchanged");
++    // Single errors before each outcome that leaves the unit unchanged
 +    for (int kind = ERROR_NONE; kind <= ERROR_PARITY; kind++) begin
-+      ecc_case(OUTCOME_WMISS, kind, 0);
-+      ecc_case(OUTCOME_HIT, kind, 0);
-+      ecc_case(OUTCOME_STALE, kind, 0);
-+      ecc_case(OUTCOME_FLUSH, kind, 0);
++      plan_case(OUTCOME_WMISS, kind, 0);
++      plan_case(OUTCOME_HIT, kind, 0);
++      plan_case(OUTCOME_STALE, kind, 0);
++      plan_case(OUTCOME_FLUSH, kind, 0);
 +    end
 +
-+    step("Double errors before the partial WRITE, the stale FILL and the flush");
-+    ecc_case(OUTCOME_WERR, ERROR_NONE, 1);
-+    ecc_case(OUTCOME_STALE, ERROR_NONE, 1);
-+    ecc_case(OUTCOME_FLUSH, ERROR_NONE, 1);
++    // Double errors before the partial WRITE, the stale FILL and the flush
++    plan_case(OUTCOME_WERR, ERROR_NONE, 1);
++    plan_case(OUTCOME_STALE, ERROR_NONE, 1);
++    plan_case(OUTCOME_FLUSH, ERROR_NONE, 1);
 +
 +    // The pad bit is not held corrected, so it is re-encoded as zero in a
 +    // correctable unit and kept as read in an uncorrectable one
-+    step("Pad-bit error in codeword 2 or 3");
-+    ecc_case(OUTCOME_WMISS, ERROR_PAD, 0);
-+    ecc_case(OUTCOME_FLUSH, ERROR_PAD, 0);
++    plan_case(OUTCOME_WMISS, ERROR_PAD, 0);
++    plan_case(OUTCOME_FLUSH, ERROR_PAD, 0);
 +
-+    step("Mixed units: one codeword uncorrectable, another with a single error");
++    // Mixed units: one codeword uncorrectable, another with a single error
 +    for (int kind = ERROR_PAYLOAD; kind <= ERROR_PAD; kind++)
-+      ecc_case(OUTCOME_WERR, kind, 1);
-+    ecc_case(OUTCOME_STALE, ERROR_PAYLOAD, 1);
-+    ecc_case(OUTCOME_FLUSH, ERROR_CHECK, 1);
++      plan_case(OUTCOME_WERR, kind, 1);
++    // A unit after noc_rst_n is matched on its raw bits, so the mixed unit
++    // that is flushed has its single error in a check bit, which stays as read
++    plan_case(OUTCOME_STALE, ERROR_PAYLOAD, 1);
++    plan_case(OUTCOME_FLUSH, ERROR_CHECK, 1);
 +
-+    step("Live FILL over an uncorrectable unit");
++    for (int n = 0; n < ecc_plan.size(); n++)
++      ecc_case(ecc_plan[n].outcome, ecc_plan[n].kind, ecc_plan[n].double_error);
++
++    step("live FILL over an uncorrectable unit");
 +    ecc_live_fill();
 +  endtask
 +
    initial begin
      #2;
      case (test_name)
-@@ -1649,6 +1859,7 @@
+@@ -1649,6 +1881,7 @@
        "cross_both":  test_cross(1, 1);
        "config":      test_config();
        "scan":        test_scan();
@@ -290,7 +312,18 @@
          $display("BENCH FAIL");
 --- a/tb/ref_model.sv
 +++ b/tb/ref_model.sv
-@@ -77,6 +77,29 @@
+@@ -9,6 +9,10 @@
+   // --------------------------------------------------------------------------
+   // Line format and SEC-DED (144,135)
+   // --------------------------------------------------------------------------
++  // Loop bound held in a variable so that the loops stay loops
++  int word_count;
++  initial word_count = 4;
++
+   function automatic logic [143:0] encode_word(logic [134:0] payload);
+     logic [8:0] ecc = '0;
+     int k = 0;
+@@ -77,6 +81,31 @@
      if (s3 > status) status = s3;
    endfunction
  
@@ -299,39 +332,30 @@
 +  // bits and the pad bits of codewords 2 and 3 as read under the decoded
 +  // payload, so every uncorrectable codeword stays exactly as read.
 +  function automatic logic [UNIT_BITS-1:0] written_back(logic [UNIT_BITS-1:0] raw);
++    logic [UNIT_BITS-1:0] encoded;
 +    logic [UNIT_BITS-1:0] kept = raw;
 +    logic [134:0]         payload;
-+    logic [25:0]          meta;
-+    logic [511:0]         data;
 +    int                   status;
-+    int                   word_status;
-+    decode_unit(raw, meta, data, status);
-+    if (status != 2)
-+      return encode_unit(meta, data);
-+    for (int c = 0; c < 4; c++) begin
-+      payload = decode_word(raw[144*c +: 144], word_status);
-+      kept[144*c +: 134] = payload[133:0];
++    bit                   uncorrectable = 0;
++    for (int c = 0; c < word_count; c++) begin
++      payload = decode_word(raw[144*c +: 144], status);
++      if (status == 2)
++        uncorrectable = 1;
 +      if (c < 2)
-+        kept[144*c + 134] = payload[134];
++        kept[144*c +: 135] = payload;
++      else begin
++        kept[144*c +: 134] = payload[133:0];
++        payload[134] = 1'b0;
++      end
++      encoded[144*c +: 144] = encode_word(payload);
 +    end
-+    return kept;
++    return uncorrectable ? kept : encoded;
 +  endfunction
 +
    // --------------------------------------------------------------------------
    // Unit state
    // --------------------------------------------------------------------------
-@@ -95,8 +118,9 @@
-   endfunction
- 
-   function automatic bit same_unit(unit_t a, unit_t b);
-+    // An uncorrectable unit may have been written back since its error was seen
-     if (a.bad || b.bad)
--      return a.bad == b.bad && a.raw == b.raw;
-+      return a.bad == b.bad && written_back(a.raw) == written_back(b.raw);
-     if (!a.valid && !b.valid)
-       return a.dirty == b.dirty && a.tag == b.tag && a.data == b.data;
-     return a.valid == b.valid && a.dirty == b.dirty && a.tag == b.tag && a.data == b.data;
-@@ -170,6 +194,7 @@
+@@ -170,6 +199,7 @@
      bit           used_record;
      int           used_before;
      bit           changed_line;
@@ -339,7 +363,7 @@
      bit           change_existed;
      longint       change_before;
      bit           capacity_existed;
-@@ -364,6 +389,7 @@
+@@ -364,6 +394,7 @@
      p.addr        = addr;
      p.used_record = 0;
      p.changed_line = 0;
@@ -347,7 +371,7 @@
      if (p.allocating)
        alloc_sent++;
  
-@@ -390,7 +416,8 @@
+@@ -390,7 +421,8 @@
              state.tag   = tag;
              state.data  = wdata;
              line_changed(p, addr);
@@ -357,7 +381,7 @@
            outcome_count[3]++;
          end else if (hit) begin
            for (int k = 0; k < 64; k++)
-@@ -411,6 +438,7 @@
+@@ -411,6 +443,7 @@
            outcome_count[5]++;
          end else begin
            push_expect(unit, RSP_WMISS, id, addr, '0, 1, capacity_expected_read(addr));
@@ -365,7 +389,7 @@
            outcome_count[6]++;
          end
        end
-@@ -421,9 +449,18 @@
+@@ -421,9 +454,18 @@
            p.used_before = record_used[id[3:0]];
            record_used[id[3:0]] = seq;
          end
@@ -387,28 +411,37 @@
            p.live_fill = 1;
            if (state.valid && state.dirty)
              add_victim(p, unit, state);
-@@ -496,16 +533,19 @@
+@@ -437,6 +479,8 @@
+       default: ;
+     endcase
+ 
++    if (p.unchanged && state.bad)
++      state.raw = written_back(state.raw);
+     current[unit] = state;
+     p.post = state;
+     pending.push_back(p);
+@@ -496,11 +540,19 @@
        end
    endfunction
  
 -  function automatic void rmw_written(int unit, logic [UNIT_BITS-1:0] raw);
 +  function automatic void rmw_written(int unit, logic [UNIT_BITS-1:0] raw,
 +                                      logic [UNIT_BITS-1:0] read);
++    bit unchanged = 0;
      if (unit == trace_unit)
        $display("REF %0t: write-back of unit %h", $realtime, unit);
      foreach (pending[i])
        if (pending[i].unit == unit && pending[i].rmw) begin
-+        check_write_back(unit, raw, read, pending[i].unchanged && !pending[i].undecided);
++        unchanged = pending[i].unchanged && !pending[i].undecided;
++        break;
++      end
++    check_write_back(unit, raw, read, unchanged);
++    foreach (pending[i])
++      if (pending[i].unit == unit && pending[i].rmw) begin
          // A write-back after noc_rst_n may hold the unit unchanged, so it decides nothing
          if (!pending[i].undecided)
            complete(i);
-         return;
-       end
-+    check_write_back(unit, raw, read, 0);
-     // A flushed write-back that lands after the reset was decided must leave the unit as decided
-     if (!current.exists(unit)) begin
-       fail($sformatf("write-back of unit %h with no read-modify-write outstanding and no model state",
-@@ -518,6 +558,34 @@
+@@ -518,6 +570,34 @@
      end
    endfunction
  
@@ -423,7 +456,7 @@
 +    int                   read_status;
 +    if (raw == wanted)
 +      return;
-+    for (int c = 0; c < 4; c++) begin
++    for (int c = 0; c < word_count; c++) begin
 +      payload = decode_word(raw[144*c +: 144], status);
 +      payload = decode_word(read[144*c +: 144], read_status);
 +      if ((unchanged || status != 0) && raw[144*c +: 144] != wanted[144*c +: 144])
