@@ -75,6 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=directed",
       "+test=stall",
       "+test=rate_switch",
@@ -83,8 +84,7 @@
       "+test=reset_both",
       "+test=cross_both +seed=1",
       "+test=config",
-      "+test=scan",
-      "+test=ecc_writeback"
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,7 +66,7 @@
          end else
            init_writes++;
        end
-@@ -1632,6 +1635,235 @@
+@@ -1632,6 +1635,269 @@
      end
    endtask
  
@@ -90,23 +90,39 @@
 +                                "FILL hit", "stale FILL", "flush by noc_rst_n"};
 +  string error_names   [6] = '{"no single error", "payload error", "tag error", "check-bit error",
 +                                "parity-bit error", "pad-bit error"};
-+  int    ecc_cases     = 0;
++  int    ecc_cases      = 0;
++  int    ecc_row        = 1;
 +  int    write_back_gap = -1;
 +
 +  typedef struct {
 +    int outcome;
 +    int kind;
-+    bit double_error;
++    int word;
++    int double_word;
++    bit double_pad;
 +  } ecc_plan_t;
 +  ecc_plan_t ecc_plan [$];
 +
-+  function automatic void plan_case(int outcome, int kind, bit double_error);
++  function automatic void plan_case(int outcome, int kind, int word, int double_word = -1,
++                                    bit double_pad = 0);
 +    ecc_plan_t entry;
-+    entry.outcome      = outcome;
-+    entry.kind         = kind;
-+    entry.double_error = double_error;
++    entry.outcome     = outcome;
++    entry.kind        = kind;
++    entry.word        = word;
++    entry.double_word = double_word;
++    entry.double_pad  = double_pad;
 +    ecc_plan.push_back(entry);
 +  endfunction
++
++  // Codeword of each single error, per outcome that a single error may meet
++  // (rows) and per kind (payload, tag, check, parity). Every outcome meets
++  // every codeword, and tag bits lie in codewords 0 and 1 only.
++  int single_outcomes [4]    = '{OUTCOME_WMISS, OUTCOME_HIT, OUTCOME_STALE, OUTCOME_FLUSH};
++  int single_words    [4][4] = '{'{3, 0, 2, 1}, '{2, 1, 0, 3}, '{1, 0, 3, 2}, '{0, 1, 2, 3}};
++
++  // Codeword of the double error with data and check bits, per outcome
++  int double_outcomes [3]    = '{OUTCOME_WERR, OUTCOME_STALE, OUTCOME_FLUSH};
++  int double_words    [3]    = '{1, 3, 0};
 +
 +  // Unit bit of a single error: a data bit, tag[3] or tag[21], one of ecc[7:1],
 +  // ecc[8], or the pad bit of codeword 2 or 3
@@ -138,15 +154,12 @@
 +  // Errors go into the resident unit, then one access leaves it unchanged. The
 +  // unit must then hold exactly what the write-back rule gives for the unit as
 +  // read, after one RD and one WR spaced as on a clean unit.
-+  task automatic ecc_case(int outcome, int kind, bit double_error);
-+    int          number      = ecc_cases;
-+    logic [45:0] resident    = line(24'h0e0000 + number, 1, number % 16, number / 16);
-+    logic [45:0] other       = line(24'h0f0000 + number, 1, number % 16, number / 16);
-+    logic [45:0] probe       = line(24'h0d0000 + number, 2, number % 16, number / 16);
-+    int          unit        = int'(resident[21:0]);
-+    int          single_word = kind == ERROR_TAG ? number % 2 :
-+                               kind == ERROR_PAD ? 2 + number % 2 : number % 4;
-+    int          double_word = kind == ERROR_NONE ? number % 4 : (single_word + 2) % 4;
++  task automatic ecc_case(int outcome, int kind, int word, int double_word, bit double_pad);
++    int          number   = ecc_cases;
++    logic [45:0] resident = line(24'h0e0000 + number, ecc_row, number % 16, number / 16);
++    logic [45:0] other    = line(24'h0f0000 + number, ecc_row, number % 16, number / 16);
++    logic [45:0] probe    = line(24'h0d0000 + number, ecc_row + 1, number % 16, number / 16);
++    int          unit     = int'(resident[21:0]);
 +    int          record;
 +    int          first_record;
 +    int          reads;
@@ -157,8 +170,11 @@
 +    logic [UNIT_BITS-1:0] expected;
 +    logic [UNIT_BITS-1:0] written;
 +    string       name = {outcome_names[outcome], ", ", error_names[kind]};
-+    if (double_error)
-+      name = {name, ", double error"};
++    if (kind != ERROR_NONE)
++      name = {name, $sformatf(" in codeword %0d", word)};
++    if (double_word >= 0)
++      name = {name, $sformatf(", double error in codeword %0d%s", double_word,
++                              double_pad ? " at the pad and a check bit" : "")};
 +    ecc_cases++;
 +    step(name);
 +
@@ -182,14 +198,14 @@
 +
 +    // Errors
 +    if (kind != ERROR_NONE)
-+      u_phy.u_dram.flip(unit, error_bit(kind, single_word));
-+    if (double_error) begin
-+      u_phy.u_dram.flip(unit, 144 * double_word + 40);
-+      u_phy.u_dram.flip(unit, 144 * double_word + 140);
++      u_phy.u_dram.flip(unit, error_bit(kind, word));
++    if (double_word >= 0) begin
++      u_phy.u_dram.flip(unit, 144 * double_word + (double_pad ? 134 : 40));
++      u_phy.u_dram.flip(unit, 144 * double_word + (double_pad ? 138 : 140));
 +      u_ref.current[unit].bad = 1;
 +      u_ref.current[unit].raw = u_phy.u_dram.peek(unit);
 +    end
-+    if (kind != ERROR_NONE || double_error)
++    if (kind != ERROR_NONE || double_word >= 0)
 +      flipped[unit] = 1;
 +    as_read = u_phy.u_dram.peek(unit);
 +
@@ -241,8 +257,8 @@
 +  // A live FILL installs over an uncorrectable unit and answers ERROR
 +  task automatic ecc_live_fill();
 +    int          number   = ecc_cases;
-+    logic [45:0] resident = line(24'h0e0000 + number, 1, number % 16, number / 16);
-+    logic [45:0] other    = line(24'h0f0000 + number, 1, number % 16, number / 16);
++    logic [45:0] resident = line(24'h0e0000 + number, ecc_row, number % 16, number / 16);
++    logic [45:0] other    = line(24'h0f0000 + number, ecc_row, number % 16, number / 16);
 +    int          unit     = int'(resident[21:0]);
 +    int          record;
 +    ecc_cases++;
@@ -262,38 +278,56 @@
 +  endtask
 +
 +  // The cases are listed first and run from one loop, because the simulator
-+  // expands every call of a task in the test's own code.
-+  task automatic test_ecc_write_back();
-+    bring_up(0, 1, 2);
++  // expands every call of a task in the test's own code. The directed test
++  // runs them after its own cases, in rows of their own.
++  task automatic test_ecc_write_back(int first_row);
++    if (first_row == 1)
++      bring_up(0, 1, 2);
++    else begin
++      wait_quiet();
++      init_rows(first_row, first_row + 1);
++    end
++    ecc_row = first_row;
 +
 +    // Single errors before each outcome that leaves the unit unchanged
-+    for (int kind = ERROR_NONE; kind <= ERROR_PARITY; kind++) begin
-+      plan_case(OUTCOME_WMISS, kind, 0);
-+      plan_case(OUTCOME_HIT, kind, 0);
-+      plan_case(OUTCOME_STALE, kind, 0);
-+      plan_case(OUTCOME_FLUSH, kind, 0);
++    for (int row = 0; row < bound_4; row++) begin
++      plan_case(single_outcomes[row], ERROR_NONE, 0);
++      for (int kind = ERROR_PAYLOAD; kind <= ERROR_PARITY; kind++)
++        plan_case(single_outcomes[row], kind, single_words[row][kind - 1]);
 +    end
 +
-+    // Double errors before the partial WRITE, the stale FILL and the flush
-+    plan_case(OUTCOME_WERR, ERROR_NONE, 1);
-+    plan_case(OUTCOME_STALE, ERROR_NONE, 1);
-+    plan_case(OUTCOME_FLUSH, ERROR_NONE, 1);
-+
 +    // The pad bit is not held corrected, so it is re-encoded as zero in a
-+    // correctable unit and kept as read in an uncorrectable one
-+    plan_case(OUTCOME_WMISS, ERROR_PAD, 0);
-+    plan_case(OUTCOME_FLUSH, ERROR_PAD, 0);
++    // correctable unit
++    for (int row = 0; row < bound_4; row++)
++      for (int word = 2; word < 4; word++)
++        plan_case(single_outcomes[row], ERROR_PAD, word);
++
++    // Double errors before the partial WRITE, the stale FILL and the flush. In
++    // codewords 2 and 3 the pad is one of the two errors, and it must stay as
++    // read with the check bits.
++    for (int row = 0; row < bound_3; row++) begin
++      plan_case(double_outcomes[row], ERROR_NONE, 0, double_words[row], 0);
++      for (int word = 2; word < 4; word++)
++        plan_case(double_outcomes[row], ERROR_NONE, 0, word, 1);
++    end
 +
 +    // Mixed units: one codeword uncorrectable, another with a single error
-+    for (int kind = ERROR_PAYLOAD; kind <= ERROR_PAD; kind++)
-+      plan_case(OUTCOME_WERR, kind, 1);
-+    // A unit after noc_rst_n is matched on its raw bits, so the mixed unit
-+    // that is flushed has its single error in a check bit, which stays as read
-+    plan_case(OUTCOME_STALE, ERROR_PAYLOAD, 1);
-+    plan_case(OUTCOME_FLUSH, ERROR_CHECK, 1);
++    plan_case(OUTCOME_WERR, ERROR_PAYLOAD, 2, 0, 0);
++    plan_case(OUTCOME_WERR, ERROR_TAG, 1, 3, 1);
++    plan_case(OUTCOME_WERR, ERROR_CHECK, 3, 1, 0);
++    plan_case(OUTCOME_WERR, ERROR_PARITY, 0, 2, 1);
++    plan_case(OUTCOME_WERR, ERROR_PAD, 2, 1, 0);
++    plan_case(OUTCOME_WERR, ERROR_PAD, 3, 0, 0);
++    plan_case(OUTCOME_STALE, ERROR_PAYLOAD, 3, 2, 1);
++    plan_case(OUTCOME_STALE, ERROR_PAD, 2, 3, 1);
++    // A unit after noc_rst_n is matched on its raw bits, so the mixed units
++    // that are flushed have their single error where it stays as read
++    plan_case(OUTCOME_FLUSH, ERROR_CHECK, 2, 3, 0);
++    plan_case(OUTCOME_FLUSH, ERROR_PAD, 3, 1, 0);
 +
 +    for (int n = 0; n < ecc_plan.size(); n++)
-+      ecc_case(ecc_plan[n].outcome, ecc_plan[n].kind, ecc_plan[n].double_error);
++      ecc_case(ecc_plan[n].outcome, ecc_plan[n].kind, ecc_plan[n].word, ecc_plan[n].double_word,
++               ecc_plan[n].double_pad);
 +
 +    step("live FILL over an uncorrectable unit");
 +    ecc_live_fill();
@@ -302,14 +336,22 @@
    initial begin
      #2;
      case (test_name)
-@@ -1649,6 +1881,7 @@
+@@ -1649,12 +1915,15 @@
        "cross_both":  test_cross(1, 1);
        "config":      test_config();
        "scan":        test_scan();
-+      "ecc_writeback": test_ecc_write_back();
++      "ecc_writeback": ;
        default: begin
          fail({"unknown test ", test_name});
          $display("BENCH FAIL");
+         $finish;
+       end
+     endcase
++    if (test_name == "directed" || test_name == "ecc_writeback")
++      test_ecc_write_back(test_name == "directed" ? 3 : 1);
+     finish_run();
+   end
+ 
 --- a/tb/ref_model.sv
 +++ b/tb/ref_model.sv
 @@ -9,6 +9,10 @@
