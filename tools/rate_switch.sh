@@ -12,7 +12,8 @@ cd "$(dirname "$0")/.."
 work=$1
 mode=$2
 argument=${3:-}
-bench_dir=checks/rate_switch
+# A level whose testbench is patched names a patched copy of the bench.
+bench_dir=${RATE_SWITCH_BENCH_DIR:-checks/rate_switch}
 limit=${RATE_SWITCH_LIMIT:-900}
 
 rm -rf "$work"
