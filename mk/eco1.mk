@@ -36,11 +36,15 @@ export BASE_DIR ECO_FORM ECO_STOP $(SPARE_NAMES)
 # Patched sources
 # ----------------------------------------------------------------------------
 # Copies of rtl/ and tb/ with both patches applied exactly (no fuzz), named
-# in the level's own design file.
+# in the level's own design file. The rate-switch bench calls the reference
+# model of the testbench, so a copy of it takes the third patch, and the
+# rate-switch targets of this level run that copy.
 SOURCE_DIR     := $(RESULT_DIR)/src
-SOURCE_FILES   := $(wildcard rtl/* tb/*)
+SOURCE_FILES   := $(wildcard rtl/* tb/* checks/rate_switch/*)
 SOURCE_COPIES  := $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
-SOURCE_PATCHES := $(ECO_SOURCE_DIR)/rtl.patch $(ECO_SOURCE_DIR)/tb.patch
+SOURCE_PATCHES := $(ECO_SOURCE_DIR)/rtl.patch $(ECO_SOURCE_DIR)/tb.patch $(ECO_SOURCE_DIR)/rate_switch.patch
+
+export RATE_SWITCH_BENCH_DIR := $(SOURCE_DIR)/checks/rate_switch
 
 apply_patch = patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(SOURCE_DIR) -i $(CURDIR)/$(1)
 
@@ -50,6 +54,8 @@ $(SOURCE_COPIES) &: $(RESULT_DIR)/sources.sha256
 	@rm -rf $(SOURCE_DIR)
 	@mkdir -p $(SOURCE_DIR)
 	cp -r rtl tb $(SOURCE_DIR)/
+	@mkdir -p $(SOURCE_DIR)/checks
+	cp -r checks/rate_switch $(SOURCE_DIR)/checks/
 	$(foreach patch,$(SOURCE_PATCHES),$(call apply_patch,$(patch)) || { rm -rf $(SOURCE_DIR); exit 1; };)
 
 .PHONY: sources
