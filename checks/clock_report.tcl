@@ -81,8 +81,27 @@ proc active_edges {pin} {
   lsort -unique $edges
 }
 
+# A spare register (named spare_*) whose clock pin is tied to a tie cell is
+# no sink. Any other register with a tied clock stays a sink, and is then
+# reported as reached by no clock.
+proc tied_off {pin} {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} { return 0 }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set sinks {}
+set tied {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied_off $pin]} {
+    lappend tied [get_full_name $pin]
+    continue
+  }
   dict set sinks [get_full_name $pin] [list $pin register]
 }
 foreach cell [get_cells *] {
@@ -163,6 +182,7 @@ puts $table "unannotated\t[llength $unannotated]"
 puts $table "partial\t$partial"
 foreach name [lrange $unannotated 0 9] { puts $table "unannotated_driver\t$name" }
 foreach {generated master} $masters { puts $table "master\t$generated\t$master" }
+foreach name $tied { puts $table "tied\t$name" }
 
 set unclocked 0
 dict for {name entry} $sinks {

@@ -80,6 +80,9 @@ foreach mode $modes {
         unclocked {
           lappend unclocked [lindex $fields 1]
         }
+        tied {
+          incr tied($key)
+        }
         sink {
           lassign [lrange $fields 1 end] pin kind clock early late at_dfi
           lappend rows($key,$clock) [list $pin $kind $early $late $at_dfi]
@@ -91,6 +94,9 @@ foreach mode $modes {
     }
     if {[llength $unclocked]} {
       problem "session $mode $corner: [llength $unclocked] register or macro clock pins reached by no clock, first [lindex $unclocked 0]"
+    }
+    if {[info exists tied($key)]} {
+      puts "session $mode $corner: $tied($key) register clock pins tied off (spare cells), not counted as sinks"
     }
     set read_ok($key) 1
   }

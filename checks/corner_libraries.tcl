@@ -62,7 +62,8 @@ proc read_routed_netlist {netlist spef} {
     } else {
       fail "unannotated driver $name is not in the netlist"
     }
-    if {![llength $net]} continue
+    # An open output, as on a spare cell, gives the NULL net.
+    if {![llength $net] || $net eq "NULL"} continue
     incr others [llength [get_pins -quiet -of_objects $net]]
     if {$others == 0 && ![llength [get_ports -quiet [get_full_name $net]]]} continue
     lappend unannotated $name
