@@ -107,9 +107,13 @@ fi
 # ----------------------------------------------------------------------------
 # ECOs on release 1.1
 # ----------------------------------------------------------------------------
+# The level's sign-off reads the patched sources and their synthesis, its
+# equivalence reference, which the layout does not need: both are built
+# before the command starts, so that no check rebuilds them under it.
 for level in "${ecos[@]}"; do
   export CPUS=$cpus
   if step "$level/layout" make final LEVEL="$level" THREADS="$threads" &&
+     step "$level/synth" make sources synth LEVEL="$level" THREADS="$threads" &&
      step "$level/views" make views LEVEL="$level" THREADS="$threads"; then
     sign_off_level "$level"
   fi
