@@ -119,8 +119,10 @@ The findings, their fixes and their coverage are listed below.
      - noc_rst_n after the read of a dirty-victim install loses Y, and the
        reset free list reuses a write slot still to be read.
      - serious
-     - Issued read-modify-writes write back as read. Victims are freed only
-       when reported sent. The free list is rebuilt after the ctl side is idle.
+     - Issued read-modify-writes write back the unit unchanged, exactly as
+       read up to release 1.1 and corrected from release 1.2 (Specification,
+       section 4.1). Victims are freed only when reported sent. The free list
+       is rebuilt after the ctl side is idle.
      - reset_noc (noc_rst_n in each of 36 ctl cycles from the read, a WRITE in
        the first ready cycle, then reads of X, Y and the new line)
      - covered
@@ -477,6 +479,193 @@ in all three modes, scan_clk skew
        dropped third buffer.
      - specification, section 11
      - fixed in documents
+
+2.3 Review of release 1.2
+-------------------------
+
+Release 1.2 is ECO 1 on release 1.1's routed database. It changes the bits
+written back for a unit that a read-modify-write leaves unchanged, so that a
+correctable unit goes back corrected (Specification, section 4.1), and it
+seeds spare cells for later metal-only changes. The first version of the
+plan for it built the new select from ``raw_mode`` into the byte and
+metadata selects of the merge stage, bounded the function at 300 cells,
+named no sign-off level for the ECO and sent double errors before every
+outcome. A reviewer with no part in it read the requirements, the plan with
+its section on release 1.2, the released merge and read paths, reference
+model, scripts and run records, and a rebuild of release 1.1's layout to the
+clock tree stage. It returned rows 18 to 21, after which the plan was
+changed.
+
+A second reviewer with no part in the change read the RTL and testbench
+patches, the changes to the specification and the interface, the ECO's
+layout scripts, make include, design file, sign-off configuration and spare
+check, and the log and netlist of the trial session (run E1), before the
+layout that was signed off. It ran a test of its own with 84 cases on the
+patched RTL and on the trial netlist, where all passed and 63 fail on
+release 1.1's RTL, the ecc_writeback test on the RTL and the netlist, and
+the scan shift check. It did not run the sign-off command, timing on
+extracted parasitics, the clock check or power. It returned rows H12-1 to
+H12-6.
+
+Where a row names run E4, it is the whole sign-off of the ECO layout
+rebuilt in run E4 (runs/README.rst, section 2.23), SIGNOFF PASS with 29
+checks passed. Its bench ran the testbench patch of 1d23241: release 1.1's
+twelve runs, with the 48 write-back cases inside the directed run (rows
+H12-3 and H12-4). The findings, their fixes and their coverage are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 18
+     - In the unchanged cases ``raw_mode`` waits on ``fill_drop`` and the
+       46-bit compare of the fill records. Gating the 64 byte selects and
+       26 metadata selects of ``s5_unit`` with ``raw_mode`` and the flag
+       adds a gate and a tree of about 90 loads behind that compare, about
+       43 to 52 ps at SS, against +53.7 ps at the layout's worst endpoints
+       (``s5_unit[247]``, ``[293]``, ``[212]``, ``[544]``).
+     - serious
+     - The late selects stay as they are and only the raw leg changes,
+       whose inputs are registers. Of the two forms timed at placement, the
+       raw leg taken from the corrected registers was chosen, with the 538
+       raw payload registers removed and their chains joined.
+       ``s5_raw`` takes ``raw_mode`` and the unit's uncorrectable flag. At
+       most 600 cells are added for the function.
+     - ``s5_unit`` setup at placement estimates (runs Ea and Eb,
+       runs/README.rst, section 2.21), and setup at SS in func_6400 in
+       run E4, goal +45 ps: +53.7 ps, release 1.1's worst end and figure
+     - covered
+   * - 19
+     - A double error in unit V, then a FILL to V with a live record. The
+       FILL installs clean and answers ERROR, so the unit changes. The
+       released reference model stops with "bench sent a FILL to
+       uncorrectable unit" and reports the ERROR as unexpected.
+     - medium
+     - The testbench patch's reference model answers a FILL to an
+       uncorrectable unit with ERROR, installs the line clean when its
+       record is live and keeps the unit when not. Double errors go only
+       before the partial WRITE, the stale FILL and the flush.
+     - ecc_writeback (live FILL over an uncorrectable unit) on the patched
+       RTL and the ECO netlist in run E4
+     - covered
+   * - 20
+     - 85,303 placed cells, 300 for the function and about 427 spare cells
+       make 86,030, over the 86,000 bound before any repair buffer, and
+       about 86,290 with a select per payload bit. Power no higher than
+       release 1.1's (115.99 mW, 8.30 mW) could pass only by chance once
+       cells are added.
+     - medium
+     - Placed cells at most 86,500 with the spares, cell area at most
+       15,668.3 um2, power at most 116.04 mW and the standard cells' share
+       at most 8.35 mW, the bounds configured for release 1.1.
+     - goals of run E4: 85,227 placed cells, 15,121.6 um2, 115.96 mW,
+       8.27 mW
+     - covered
+   * - 21
+     - The lock check wants each configuration to include the locked
+       limits of its own name, so a configuration ``hbm_dcc_eco1`` that
+       includes ``hbm_dcc.limits.toml`` fails it. A second configuration
+       named ``hbm_dcc`` would share the base's sign-off folder and
+       recorded figures.
+     - medium
+     - The locked set holds ``hbm_dcc_eco1.limits.toml`` with the limits
+       of ``hbm_dcc``, and the ECO's level is named ``hbm_dcc_eco1``
+       throughout.
+     - lock check of run E4 (3 of 3 items)
+     - covered
+   * - H12-1
+     - The gate change named each new net after its cell (``eco1_pad_1``,
+       ``eco1_pad_2``, and ``eco1_unit_unc`` and ``eco1_leg_N`` where they
+       are made). A Verilog netlist has one name space for both, so Yosys
+       stops at ``Cannot add cell `\eco1_pad_1' because a signal with the
+       same name was already created``, and Icarus Verilog and Verilator
+       refuse the netlist too. The simulator only warns. The first sign-off
+       run on the ECO layout failed in rtl, structure, crossings, equiv,
+       frozen, power and ir.
+     - serious
+     - Each new net takes its cell's name with ``_y`` (c63ef83).
+     - the netlist reads of run E4 (structure, crossings, equiv, frozen,
+       rtl, netlist simulation, power, ir)
+     - covered
+   * - H12-2
+     - Frozen's exceptions missed ``load_slew10669``, a BUFx4 on the scan
+       path from ``raw1_q[243]`` to ``raw1_q[47]`` that the change removed
+       with the flops, and their patterns ``raw0_q*`` and ``raw1_q*`` also
+       matched the 38 raw registers that stay (check bits and pads).
+     - medium
+     - The 539 removed cells are listed by exact name, written from the
+       session log by signoff/frozen_except.py, and the reason is
+       corrected (6ad2564).
+     - frozen in run E4, which allows 539 changes of placement and 602 of
+       the clock tree (538 flops and 64 spare flops). A moved start cell
+       would test the sign-off command's own check, so no such case is
+       kept.
+     - covered
+   * - H12-3
+     - A mutant that drops the pad of codeword 2 in an uncorrectable unit
+       passes ecc_writeback. The test keeps a pad as read in an
+       uncorrectable unit only in codeword 3, puts every double error at
+       bits 40 and 140, and gives all single errors before one outcome the
+       same codeword, because the codeword follows the case number.
+     - medium
+     - Double errors at the pad and a check bit of codewords 2 and 3
+       before the partial WRITE, the stale FILL and the flush, the
+       mixed-unit pad case in both codewords, and each single error's
+       codeword taken from a table per outcome and kind, 48 cases in all
+       (1d23241). A dropped pad in codeword 2 alone or in codeword 3 alone
+       now fails 7 cases on the patched RTL.
+     - the extended write-back cases on the RTL and the ECO netlist in
+       run E4 (bench 18 of 18, gatesim 24 of 24)
+     - covered
+   * - H12-4
+     - The ECO's design file replaced ``+test=random +seed=2`` by
+       ecc_writeback to stay within 12 bench runs, but seed 2 is the only
+       random run that injects ECC errors.
+     - minor
+     - The write-back cases run inside the directed run, and the design
+       file keeps release 1.1's twelve runs, random at seed 2 included
+       (1d23241).
+     - the ECO's sign-off bench on the RTL and the netlists in run E4,
+       twelve runs with random at seed 2
+     - covered
+   * - H12-5
+     - Form b lengthens the late paths of ``s5_unit`` at placement
+       estimates: ``[117]`` from 37.53 to 36.95 ps (form a 37.50),
+       ``[116]`` from 38.14 to 37.62 ps and ``[107]`` from 41.03 to
+       40.72 ps. The loss is in the OAI21 ``_119091_`` (17.51 to 18.09 ps),
+       whose other input is the raw leg, now from ``data0_q[117]``. The
+       first session's hold repair also put 19 BUFx2 on ``s5_unit`` D pins.
+     - minor
+     - The figures are recorded (runs/README.rst, sections 2.21 to 2.23)
+       and the group is judged at sign-off against +45 ps. The BUFx2 cells
+       went with the fix of row H12-6.
+     - setup at SS in func_6400 in run E4: +53.7 ps at ``dp_burst_ok``,
+       release 1.1's worst end, and no ``s5_unit`` end among the reported
+       paths
+     - covered
+   * - H12-6
+     - The routed repair was not kept to the new nets. It found no hold
+       violation, then padded the ends that met hold narrowly with 65 hold
+       buffers (84 ends in run E1), at ends that the change did not touch,
+       8 of them before DFI read port registers (``port_data[6]``,
+       ``[11]``, ``[17]``, ``[18]``, ``[20]``, ``[49]``, ``[178]`` and
+       ``[182]``).
+     - minor
+     - Hold cells go only to ends under the routed repair's margin
+       (c63ef83). Runs E3 and E4 add no hold cell and 12 slew buffers, all on
+       changed nets (11 ``meta_q`` outputs that took the raw leg's loads,
+       and the unit flag).
+     - the repair counts of the sessions of runs E3 and E4 and frozen's
+       figures in run E4
+       (runs/README.rst, sections 2.22 and 2.23)
+     - covered
 
 3 Bench cases from the model
 ============================

@@ -16,7 +16,18 @@ carries 128 instances. This note lists what the chip must provide and what it
 receives. Ports, packets and registers are defined in the Interface
 specification.
 
-The block is released as version 1.1 from commit 54ad6de, on release 1.0's
+Version 1.2 is ECO 1 on release 1.1's routed database, which corrects the
+write-back of units that an access leaves unchanged and adds spare cells
+(section 11). Its release run had not passed when this was written
+(runs/README.rst, section 2.24), so release 1.1 stands until it does; the
+views and figures of 1.2 below are those of run E4, the whole sign-off of
+the same layout. Its pins,
+outline, power grid and clock pins are release 1.1's. Sections 2 to 9 give
+release 1.1's figures where they name its run, and section 11.4 lists
+release 1.2's against them; scan chains 8, 10 and 11 are shorter in
+release 1.2 (section 11.2).
+
+Release 1.1 was released from commit 54ad6de, on release 1.0's
 outline, RTL and testbench. Its release run, ``make signoff`` from a clean
 checkout of that commit, rebuilt the layout of run 20 and gave SIGNOFF PASS
 with the sign-off command's release bars (runs/README.rst, section 2.20).
@@ -533,8 +544,9 @@ Chain  Input            Output            Tree  Flops  Output
 15     ``scan_in[15]``  ``scan_out[15]``  noc   1,418  direct
 =====  ===============  ================  ====  =====  ========
 
-The 23,954 scanned flops take 1,509 shift cycles to load, 15.09 us at
-100 MHz. Twelve flops of the netlist are not scanned: the four enable
+Release 1.2 shortens chains 8, 10 and 11 and changes the polarity of 10
+and 11 (section 11.2). The 23,954 scanned flops of release 1.1 take 1,509
+shift cycles to load, 15.09 us at 100 MHz, and so do release 1.2's 23,416. Twelve flops of the netlist are not scanned: the four enable
 synchronizer flops of the two mux legs, which run on the PHY pins, and the
 eight flops of the four reset synchronizers.
 
@@ -611,3 +623,126 @@ The chip must provide the items listed below.
   block's M9 straps, no routing over the block on M1 to M8, and the notch kept
   for the PHY.
 * A 5% OCV derate on the delay arcs of the timing models.
+
+11 Release 1.2: ECO 1 and spare cells
+=====================================
+
+11.1 The change
+---------------
+
+Release 1.2 is ECO 1 on release 1.1's routed database. It changes one rule
+of the merge stage: a unit that a read-modify-write leaves unchanged is
+written back corrected and re-encoded when it is correctable, and keeps
+each uncorrectable codeword exactly as read when it is not (Specification,
+section 4.1). Responses, their order and latency, the DRAM traffic and the
+throughput are those of release 1.1, and so are the ports, the pin order,
+the outline, the power grid and the clock pins.
+
+The change is carried as patches: eco/eco1/rtl.patch to rtl/merge_path.sv
+and eco/eco1/tb.patch to the testbench and its reference model. ``make
+sources LEVEL=hbm_dcc_eco1`` applies them to copies under
+build/hbm_dcc_eco1/src/, and ``make final LEVEL=hbm_dcc_eco1`` rebuilds
+release 1.1 from rtl/, checks its final DEF and netlist against release
+1.1's digests (eco/eco1/base.sha256) and runs the ECO session
+(flow/eco1.tcl) on that database. The sign-off level of release 1.2 is
+``hbm_dcc_eco1`` (signoff/hbm_dcc_eco1.toml).
+
+The gate change takes the raw leg of the write-back select from the
+corrected payload registers, since the decoder flips no payload bit of an
+uncorrectable codeword. It adds three cells (the AND of ``raw_mode`` with
+the unit's uncorrectable flag, and an OR on each of the two pad bits),
+removes the 538 raw payload registers that lost their last load and one
+scan buffer that fed only the first of them, and reconnects the scan chains
+around the removed flops. No other cell of release 1.1 moved or changed
+size. The session's timing repair added 12 buffers on the changed
+nets. The late selects of the merge stage, which hold the layout's worst
+setup ends, are unchanged.
+
+11.2 What changes for the chip
+------------------------------
+
+* Scan chains 8, 10 and 11 are shorter, and chains 10 and 11 change their
+  output polarity, since each removed flop took one inversion with it. The
+  other thirteen chains are unchanged, and the longest is still 1,509
+  flops, so a load takes 1,509 shift cycles as before. The test program
+  needs the new lengths and polarities below.
+* The timing views, SPEF, netlist and GDS are release 1.2's. The LEF, the
+  pin order and the constraints are unchanged in content; the port
+  figures move as listed in section 11.4.
+* The power and clock figures are release 1.2's (section 11.4).
+
+=====  =====  ========  =================  ==================
+Chain  Tree   Flops     Output polarity    Release 1.1
+=====  =====  ========  =================  ==================
+8      ctl    1,240     direct             1,508, direct
+10     ctl    1,391     inverted           1,508, direct
+11     ctl    1,356     direct             1,509, inverted
+=====  =====  ========  =================  ==================
+
+The 16 chains hold 23,416 scanned flops in release 1.2, against 23,954 in
+release 1.1. ``make scan-shift LEVEL=hbm_dcc_eco1`` traced and shifted every
+chain of release 1.2's routed netlist with these lengths and polarities
+(runs/README.rst, section 2.23).
+
+11.3 Spare cells
+----------------
+
+The ECO session also seeds spare cells for later metal-only changes. They
+are a layout item apart from the function: 64 groups of seven cells, each
+group one DFFHQNx1 (a plain flop, not a scan flop, so that no chain has to
+be stitched through it), one AO22x1, one INVx1, one NAND2x1, one NOR2x1,
+one BUFx2 and its own TIELOx1. A group can build one registered bit with
+an enable (the AO22 as the hold mux in front of the flop) and a few gates of
+its next-state logic. Every input of a group is tied to its TIELO, every
+output is open, every spare cell is ``dont_touch`` and named ``spare_*``.
+The spare flop's clock pin is tied low too, so it is no clock sink; a change
+that uses it connects the clock from the nearest leaf of the register
+tree.
+
+The groups lie on a grid of about 27 x 25 um over the standard-cell rows,
+with groups added where a macro or the notch leaves a corner uncovered, so
+that every standard-cell site is within 30 um of a whole group (the worst
+29.05 um). The 448 spare cells are 0.53% of the placed standard cells.
+``make spare-check LEVEL=hbm_dcc_eco1`` (checks/spare_check.py) measures
+the distance from the routed DEF and checks the mix, the ties and the open
+outputs; ``make spare-check-fails`` shows that it fails when one group is
+taken out.
+
+A later ECO that uses spares changes metal only if it reconnects the
+spare cells' pins to its new nets and leaves the base layers alone. The
+spares' leakage is counted in the power figures of release 1.2.
+
+11.4 Figures of release 1.2
+---------------------------
+
+The figures of release 1.2 below come from the whole sign-off of run E4
+(runs/README.rst, section 2.23), ``make clock-check`` and ``make
+hold-count`` on its parasitics and power, and ``make port-compare`` on its
+views, all at LEVEL=hbm_dcc_eco1. The first release run rebuilt the same
+layout, with the same final DEF and netlist digests (runs/README.rst,
+section 2.24). Times are in ps at SS
+unless noted.
+
+=========================================  ================  ================
+Figure                                     Release 1.1       Release 1.2
+=========================================  ================  ================
+Setup, func_6400, ctl_clk / noc_clk        +53.7 / +55.5     +53.7 / +55.5
+Setup, func_4800, ctl_clk                  +457.9            +457.9
+Hold at FF, function / scan_shift          +9.4 / +12.7      +9.4 / +12.7
+Insertion hbm_a, early / late              247.3 / 344.5     247.4 / 344.6
+Insertion hbm_b, early / late              247.2 / 344.0     247.4 / 344.1
+Insertion noc_clk, early / late            164.4 / 250.2     164.4 / 250.2
+Skew ctl_clk / noc_clk                     46.4 / 52.7       46.3 / 52.7
+Skew scan_clk, SS / FF                     57.6 / 62.8       57.7 / 62.9
+hbm_a / hbm_b match, SS / FF               0.5 / 0.4         0.5 / 0.4
+Power at the workload, TT                  115.992 mW        115.963 mW
+Standard cells' power, TT                  8.300 mW          8.271 mW
+Static IR drop, worst rail                 2.35%             2.35%
+=========================================  ================  ================
+
+``make port-compare`` on release 1.2's views found block and models in
+agreement within 2.1 ps at every port, mode and corner, the largest again
+the hold time of ``dfi_rddata[136]`` in func_6400 at SS, as in release 1.1
+(section 7.3). The pin order of the netlist, LEF and every Liberty model
+is the RTL's (``make views-check``), and the LEF check passed its 15 items
+with the pins, outline, notch and M9 straps of release 1.1.
