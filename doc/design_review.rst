@@ -511,8 +511,10 @@ Where a row names run E4, it is the whole sign-off of the ECO layout
 rebuilt in run E4 (runs/README.rst, section 2.23), SIGNOFF PASS with 29
 checks passed. Its bench ran the testbench patch of 1d23241: release 1.1's
 twelve runs, with the 48 write-back cases inside the directed run (rows
-H12-3 and H12-4). The findings, their fixes and their coverage are listed
-below.
+H12-3 and H12-4). The release run of 1.2 (commit 49b7199) ran the same
+checks on the same final DEF and netlist and gave SIGNOFF PASS with 30
+checks passed, the lock included (runs/README.rst, section 2.24). The
+findings, their fixes and their coverage are listed below.
 
 .. list-table::
    :header-rows: 1

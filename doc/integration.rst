@@ -18,10 +18,9 @@ specification.
 
 Version 1.2 is ECO 1 on release 1.1's routed database, which corrects the
 write-back of units that an access leaves unchanged and adds spare cells
-(section 11). Its release run had not passed when this was written
-(runs/README.rst, section 2.24), so release 1.1 stands until it does; the
-views and figures of 1.2 below are those of run E4, the whole sign-off of
-the same layout. Its pins,
+(section 11). It was released from commit 49b7199, whose release run gave
+SIGNOFF PASS with every project check passed (runs/README.rst, section
+2.24), and the views and figures of 1.2 below are that run's. Its pins,
 outline, power grid and clock pins are release 1.1's. Sections 2 to 9 give
 release 1.1's figures where they name its run, and section 11.4 lists
 release 1.2's against them; scan chains 8, 10 and 11 are shorter in
@@ -715,13 +714,11 @@ spares' leakage is counted in the power figures of release 1.2.
 11.4 Figures of release 1.2
 ---------------------------
 
-The figures of release 1.2 below come from the whole sign-off of run E4
-(runs/README.rst, section 2.23), ``make clock-check`` and ``make
-hold-count`` on its parasitics and power, and ``make port-compare`` on its
-views, all at LEVEL=hbm_dcc_eco1. The first release run rebuilt the same
-layout, with the same final DEF and netlist digests (runs/README.rst,
-section 2.24). Times are in ps at SS
-unless noted.
+The figures of release 1.2 below come from the sign-off of its release
+run (runs/README.rst, section 2.24), and from ``make clock-check``, ``make
+hold-count`` and ``make port-compare`` in that run, all at
+LEVEL=hbm_dcc_eco1. Run E4 (section 2.23) gave the same figures on the same
+final DEF and netlist. Times are in ps at SS unless noted.
 
 =========================================  ================  ================
 Figure                                     Release 1.1       Release 1.2
