@@ -8,6 +8,39 @@ package mutant8_pkg;
   localparam int SLOT_W           = $clog2(BANK_QUEUE_DEPTH);
 
   typedef struct packed {
+    logic                    scan_en;
+    logic                    hold;
+    logic                    flush;
+    req_hdr_t                hdr;
+    logic                    hdr_empty;
+    logic                    mreq_ready;
+    logic                    mshr_idle;
+    logic [NBANK-1:0]        col_valid;
+    logic [NBANK*SLOT_W-1:0] col_slot;
+    logic [NBANK*MSHR_W-1:0] col_entry;
+    logic [NBANK*COL_W-1:0]  col_col;
+    logic [NBANK-1:0]        col_rmw;
+    logic [NBANK*NBANK-1:0]  col_older;
+    logic [NBANK-1:0]        row_valid;
+    logic [NBANK*ROW_W-1:0]  row_addr;
+    logic [NBANK*NBANK-1:0]  row_older;
+    logic                    q_empty;
+    logic                    read_done_valid;
+    logic                    dp_burst_ok;
+    logic                    wb_ready_valid;
+    wb_ready_t               wb_ready;
+    logic                    rsp_slot_free_valid;
+    logic [RSLOT_W-1:0]      rsp_slot_free;
+    logic                    vcredit_return;
+    logic                    vs_alloc_req;
+    rslot_ret_t              rslot_data;
+    logic                    rslot_empty;
+    logic                    leg_a_on;
+    logic                    leg_b_on;
+    logic                    dfi_init_complete;
+  } pair_in_t;
+
+  typedef struct packed {
     logic                   hdr_pop;
     logic                   mreq_valid;
     mshr_req_t              mreq;
@@ -65,93 +98,47 @@ module mutant8_pair
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    hold,
-  input  logic                    flush,
-  input  req_hdr_t                hdr,
-  input  logic                    hdr_empty,
-  input  logic                    mreq_ready,
-  input  logic                    mshr_idle,
-  input  logic [NBANK-1:0]        col_valid,
-  input  logic [NBANK*SLOT_W-1:0] col_slot,
-  input  logic [NBANK*MSHR_W-1:0] col_entry,
-  input  logic [NBANK*COL_W-1:0]  col_col,
-  input  logic [NBANK-1:0]        col_rmw,
-  input  logic [NBANK*NBANK-1:0]  col_older,
-  input  logic [NBANK-1:0]        row_valid,
-  input  logic [NBANK*ROW_W-1:0]  row_addr,
-  input  logic [NBANK*NBANK-1:0]  row_older,
-  input  logic                    q_empty,
-  input  logic                    read_done_valid,
-  input  logic                    dp_burst_ok,
-  input  logic                    wb_ready_valid,
-  input  wb_ready_t               wb_ready,
-  input  logic                    rsp_slot_free_valid,
-  input  logic [RSLOT_W-1:0]      rsp_slot_free,
-  input  logic                    vcredit_return,
-  input  logic                    vs_alloc_req,
-  input  rslot_ret_t              rslot_data,
-  input  logic                    rslot_empty,
-  input  logic                    leg_a_on,
-  input  logic                    leg_b_on,
-  input  logic                    dfi_init_complete,
+  input  pair_in_t                inputs,
   output pair_out_t               observed
 );
 
   logic control_valid;
+
+  // Both forms of the decoder take the same connections
+  `define DECODE_PORTS \
+    .clk            (clk),                         \
+    .rst            (rst),                         \
+    .hold           (inputs.hold),                 \
+    .flush          (inputs.flush),                \
+    .hdr_pop        (observed.hdr_pop),            \
+    .hdr            (inputs.hdr),                  \
+    .hdr_empty      (inputs.hdr_empty),            \
+    .mreq_valid     (observed.mreq_valid),         \
+    .mreq_ready     (inputs.mreq_ready),           \
+    .mreq           (observed.mreq),               \
+    .mshr_idle      (inputs.mshr_idle),            \
+    .sched_idle     (observed.sched_idle),         \
+    .dfi_ready      (observed.dfi_ready),          \
+    .timing_a       (observed.timing_a),           \
+    .timing_b       (observed.timing_b),           \
+    .control_valid  (control_valid),               \
+    .control_rate   (observed.control_rate),       \
+    .control_enable (observed.control_enable),     \
+    .init_valid     (observed.init_valid),         \
+    .init_first     (observed.init_first),         \
+    .init_last      (observed.init_last),          \
+    .cfg_ack        (observed.cfg_ack)
 
   // --------------------------------------------------------------------------
   // Request decode, original or mutated
   // --------------------------------------------------------------------------
   if (MUTANT) begin : g_decode
     req_decode_m8 u_req_decode (
-      .clk            (clk),
-      .rst            (rst),
-      .hold           (hold),
-      .flush          (flush),
-      .hdr_pop        (observed.hdr_pop),
-      .hdr            (hdr),
-      .hdr_empty      (hdr_empty),
-      .mreq_valid     (observed.mreq_valid),
-      .mreq_ready     (mreq_ready),
-      .mreq           (observed.mreq),
-      .mshr_idle      (mshr_idle),
-      .sched_idle     (observed.sched_idle),
-      .dfi_ready      (observed.dfi_ready),
-      .timing_a       (observed.timing_a),
-      .timing_b       (observed.timing_b),
-      .control_valid  (control_valid),
-      .control_rate   (observed.control_rate),
-      .control_enable (observed.control_enable),
-      .init_valid     (observed.init_valid),
-      .init_first     (observed.init_first),
-      .init_last      (observed.init_last),
-      .cfg_ack        (observed.cfg_ack)
+      `DECODE_PORTS
     );
   end else begin : g_decode
     req_decode u_req_decode (
-      .clk            (clk),
-      .rst            (rst),
-      .hold           (hold),
-      .flush          (flush),
-      .hdr_pop        (observed.hdr_pop),
-      .hdr            (hdr),
-      .hdr_empty      (hdr_empty),
-      .mreq_valid     (observed.mreq_valid),
-      .mreq_ready     (mreq_ready),
-      .mreq           (observed.mreq),
-      .mshr_idle      (mshr_idle),
-      .sched_idle     (observed.sched_idle),
-      .dfi_ready      (observed.dfi_ready),
-      .timing_a       (observed.timing_a),
-      .timing_b       (observed.timing_b),
-      .control_valid  (control_valid),
-      .control_rate   (observed.control_rate),
-      .control_enable (observed.control_enable),
-      .init_valid     (observed.init_valid),
-      .init_first     (observed.init_first),
-      .init_last      (observed.init_last),
-      .cfg_ack        (observed.cfg_ack)
+      `DECODE_PORTS
     );
   end
 
@@ -161,8 +148,8 @@ module mutant8_pair
   scheduler #(.DEPTH(BANK_QUEUE_DEPTH)) u_scheduler (
     .clk                 (clk),
     .rst                 (rst),
-    .scan_en             (scan_en),
-    .flush               (flush),
+    .scan_en             (inputs.scan_en),
+    .flush               (inputs.flush),
     .timing_a            (observed.timing_a),
     .timing_b            (observed.timing_b),
     .control_valid       (control_valid),
@@ -177,16 +164,16 @@ module mutant8_pair
     .inflight_idle       (observed.inflight_idle),
     .bank_open           (observed.bank_open),
     .open_row            (observed.open_row),
-    .col_valid           (col_valid),
-    .col_slot            (col_slot),
-    .col_entry           (col_entry),
-    .col_col             (col_col),
-    .col_rmw             (col_rmw),
-    .col_older           (col_older),
-    .row_valid           (row_valid),
-    .row_addr            (row_addr),
-    .row_older           (row_older),
-    .q_empty             (q_empty),
+    .col_valid           (inputs.col_valid),
+    .col_slot            (inputs.col_slot),
+    .col_entry           (inputs.col_entry),
+    .col_col             (inputs.col_col),
+    .col_rmw             (inputs.col_rmw),
+    .col_older           (inputs.col_older),
+    .row_valid           (inputs.row_valid),
+    .row_addr            (inputs.row_addr),
+    .row_older           (inputs.row_older),
+    .q_empty             (inputs.q_empty),
     .pop_valid           (observed.pop_valid),
     .pop_bank            (observed.pop_bank),
     .pop_slot            (observed.pop_slot),
@@ -194,29 +181,29 @@ module mutant8_pair
     .rd_issued_entry     (observed.rd_issued_entry),
     .wb_issued_valid     (observed.wb_issued_valid),
     .wb_issued_entry     (observed.wb_issued_entry),
-    .read_done_valid     (read_done_valid),
+    .read_done_valid     (inputs.read_done_valid),
     .burst_push          (observed.burst_push),
     .burst               (observed.burst),
-    .dp_burst_ok         (dp_burst_ok),
-    .wb_ready_valid      (wb_ready_valid),
-    .wb_ready            (wb_ready),
+    .dp_burst_ok         (inputs.dp_burst_ok),
+    .wb_ready_valid      (inputs.wb_ready_valid),
+    .wb_ready            (inputs.wb_ready),
     .wb_send_valid       (observed.wb_send_valid),
     .wb_send_idx         (observed.wb_send_idx),
     .wb_send_init        (observed.wb_send_init),
-    .rsp_slot_free_valid (rsp_slot_free_valid),
-    .rsp_slot_free       (rsp_slot_free),
-    .vcredit_return      (vcredit_return),
-    .vs_alloc_req        (vs_alloc_req),
+    .rsp_slot_free_valid (inputs.rsp_slot_free_valid),
+    .rsp_slot_free       (inputs.rsp_slot_free),
+    .vcredit_return      (inputs.vcredit_return),
+    .vs_alloc_req        (inputs.vs_alloc_req),
     .vs_alloc_gnt        (observed.vs_alloc_gnt),
     .vs_alloc_slot       (observed.vs_alloc_slot),
     .rslot_pop           (observed.rslot_pop),
-    .rslot_data          (rslot_data),
-    .rslot_empty         (rslot_empty),
+    .rslot_data          (inputs.rslot_data),
+    .rslot_empty         (inputs.rslot_empty),
     .rslot_ret_valid     (observed.rslot_ret_valid),
     .rslot_ret_data      (observed.rslot_ret_data),
     .clk_sel_b           (observed.clk_sel_b),
-    .leg_a_on            (leg_a_on),
-    .leg_b_on            (leg_b_on),
+    .leg_a_on            (inputs.leg_a_on),
+    .leg_b_on            (inputs.leg_b_on),
     .dfi_row_valid       (observed.dfi_row_valid),
     .dfi_row_cmd         (observed.dfi_row_cmd),
     .dfi_row_bank        (observed.dfi_row_bank),
@@ -228,8 +215,10 @@ module mutant8_pair
     .dfi_rddata_en       (observed.dfi_rddata_en),
     .dfi_init_start      (observed.dfi_init_start),
     .dfi_frequency       (observed.dfi_frequency),
-    .dfi_init_complete   (dfi_init_complete)
+    .dfi_init_complete   (inputs.dfi_init_complete)
   );
+
+  `undef DECODE_PORTS
 
 endmodule
 
@@ -241,36 +230,7 @@ module mutant8_miter
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    hold,
-  input  logic                    flush,
-  input  req_hdr_t                hdr,
-  input  logic                    hdr_empty,
-  input  logic                    mreq_ready,
-  input  logic                    mshr_idle,
-  input  logic [NBANK-1:0]        col_valid,
-  input  logic [NBANK*SLOT_W-1:0] col_slot,
-  input  logic [NBANK*MSHR_W-1:0] col_entry,
-  input  logic [NBANK*COL_W-1:0]  col_col,
-  input  logic [NBANK-1:0]        col_rmw,
-  input  logic [NBANK*NBANK-1:0]  col_older,
-  input  logic [NBANK-1:0]        row_valid,
-  input  logic [NBANK*ROW_W-1:0]  row_addr,
-  input  logic [NBANK*NBANK-1:0]  row_older,
-  input  logic                    q_empty,
-  input  logic                    read_done_valid,
-  input  logic                    dp_burst_ok,
-  input  logic                    wb_ready_valid,
-  input  wb_ready_t               wb_ready,
-  input  logic                    rsp_slot_free_valid,
-  input  logic [RSLOT_W-1:0]      rsp_slot_free,
-  input  logic                    vcredit_return,
-  input  logic                    vs_alloc_req,
-  input  rslot_ret_t              rslot_data,
-  input  logic                    rslot_empty,
-  input  logic                    leg_a_on,
-  input  logic                    leg_b_on,
-  input  logic                    dfi_init_complete
+  input  pair_in_t                inputs
 );
 
   `define SAME(path) (u_original.path == u_mutated.path)
