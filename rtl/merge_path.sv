@@ -405,6 +405,7 @@ module merge_path
   logic [LINE_W-1:0]     new_line;
   logic [META_W-1:0]     new_meta;
   logic [3:0][PL_W-1:0]  new_payload;
+  logic [3:0][PL_W-1:0]  kept_payload;
   logic [UNIT_BITS-1:0]  unit_d;
 
   assign wword = word[use_sel];
@@ -419,9 +420,18 @@ module merge_path
   assign new_payload[2] = {1'b0, new_line[255:122]};
   assign new_payload[3] = {1'b0, new_line[511:378]};
 
-  // In raw mode the payload is the one read and the check bits stay as read.
+  // The raw record holds the payload as the decoder gave it and the check
+  // bits as read. No corrected register keeps the pads, so a pad stays as
+  // read only where the check bits do, in an uncorrectable unit.
+  assign kept_payload[0] = in.raw[0 +: PL_W];
+  assign kept_payload[1] = in.raw[CW_W +: PL_W];
+  assign kept_payload[2] = {in.raw[CW_W*2 + PL_W - 1] & unc, in.raw[CW_W*2 +: PL_W - 1]};
+  assign kept_payload[3] = {in.raw[CW_W*3 + PL_W - 1] & unc, in.raw[CW_W*3 +: PL_W - 1]};
+
+  // The check bits go on as read, and stage 5 re-encodes them unless the
+  // unit is uncorrectable.
   for (genvar c = 0; c < 4; c++) begin : g_unit
-    assign unit_d[CW_W*c +: PL_W]       = raw_mode ? in.raw[CW_W*c +: PL_W] : new_payload[c];
+    assign unit_d[CW_W*c +: PL_W]       = raw_mode ? kept_payload[c] : new_payload[c];
     assign unit_d[CW_W*c + PL_W +: 9]   = in.raw[CW_W*c + PL_W +: 9];
   end
 
@@ -498,7 +508,7 @@ module merge_path
 
   always_ff @(posedge s5_clk) begin
     s5_unit  <= unit_d;
-    s5_raw   <= raw_mode;
+    s5_raw   <= raw_mode & unc;
     s5_wb    <= in.ctx.wb_idx;
     s5_bank  <= info.unit[BANK_W+COL_W-1:COL_W];
     s5_col   <= info.unit[COL_W-1:0];

@@ -22,6 +22,7 @@ module read_path
 );
 
   localparam int CW_W  = 144;
+  localparam int PL_W  = 135;
   localparam int CTX_N = RD_INFLIGHT_MAX;
   localparam int CTX_W = $clog2(CTX_N);
 
@@ -222,15 +223,22 @@ module read_path
   );
 
   always_ff @(posedge half0_clk) begin
-    raw0_q     <= beat0;
-    data0_q[0] <= fix0[0][121:0];
-    data0_q[1] <= fix0[1][121:0];
-    meta_q     <= meta_fixed;
-    hit_q      <= hit_d;
-    cor0_q     <= |cor0;
-    unc0_q     <= |unc0;
-    ctx_q      <= ctx_head;
+    raw0_q[CW_W-1:PL_W]        <= beat0[CW_W-1:PL_W];
+    raw0_q[BEAT_W-1:CW_W+PL_W] <= beat0[BEAT_W-1:CW_W+PL_W];
+    data0_q[0]                 <= fix0[0][121:0];
+    data0_q[1]                 <= fix0[1][121:0];
+    meta_q                     <= meta_fixed;
+    hit_q                      <= hit_d;
+    cor0_q                     <= |cor0;
+    unc0_q                     <= |unc0;
+    ctx_q                      <= ctx_head;
   end
+
+  // Only the check bits are registered as read. The decoder flips no payload
+  // bit of an uncorrectable codeword, so the corrected registers stand in for
+  // the raw payload.
+  assign raw0_q[PL_W-1:0]         = {meta_q[12:0], data0_q[0]};
+  assign raw0_q[CW_W+PL_W-1:CW_W] = {meta_q[25:13], data0_q[1]};
 
   // --------------------------------------------------------------------------
   // Stage 3: beat 1 corrected
@@ -242,7 +250,8 @@ module read_path
   logic              unc1_q;
   logic [1:0]        pad_unused;
 
-  // Bit 134 of codewords 2 and 3 is a constant zero pad.
+  // Bit 134 of codewords 2 and 3 is a constant zero pad. Its raw register
+  // is kept, since no corrected register holds it.
   assign pad_unused = {fix1[1][134], fix1[0][134]};
 
   dcc_clock_gate u_half1_gate (
@@ -253,12 +262,17 @@ module read_path
   );
 
   always_ff @(posedge half1_clk) begin
-    raw1_q     <= beat1;
-    data1_q[0] <= fix1[0][133:0];
-    data1_q[1] <= fix1[1][133:0];
-    cor1_q     <= |cor1;
-    unc1_q     <= |unc1;
+    raw1_q[CW_W-1:PL_W-1]        <= beat1[CW_W-1:PL_W-1];
+    raw1_q[BEAT_W-1:CW_W+PL_W-1] <= beat1[BEAT_W-1:CW_W+PL_W-1];
+    data1_q[0]                   <= fix1[0][133:0];
+    data1_q[1]                   <= fix1[1][133:0];
+    cor1_q                       <= |cor1;
+    unc1_q                       <= |unc1;
   end
+
+  // corrected payload below the pads
+  assign raw1_q[PL_W-2:0]         = data1_q[0];
+  assign raw1_q[CW_W+PL_W-2:CW_W] = data1_q[1];
 
   // --------------------------------------------------------------------------
   // Output record

@@ -49,8 +49,11 @@ module dram_model
   int      count_wr;
   int      count_sre;
 
-  // Observed writes, drained by the testbench: {rmw, unit index}
+  // Observed writes, drained by the testbench: {rmw, unit index}, each with
+  // the unit as last read before it
   logic [22:0] write_events [$];
+  logic [UNIT_BITS-1:0] write_reads [$];
+  logic [UNIT_BITS-1:0] last_read [int];
 
   // Command log for ordering checks: {cycle, kind, bank, row, col}
   typedef struct packed {
@@ -100,6 +103,7 @@ module dram_model
 
   function automatic void power_up(longint cycle, int new_rate);
     units.delete();
+    last_read.delete();
     for (int b = 0; b < NBANK; b++) begin
       open_bank[b] = 0;
       open_row[b]  = 0;
@@ -278,6 +282,7 @@ module dram_model
         value = units[index];
       else
         fail(cycle, $sformatf("RD of unit %h, never written since initialisation", index));
+      last_read[index] = value;
     end else begin
       need(cycle, t_rd_any, t.t_rtw, "tRTW");
       t_wr[b]  = cycle;
@@ -301,6 +306,10 @@ module dram_model
     end
     units[index] = value;
     write_events.push_back({was_read, index[21:0]});
+    if (was_read && last_read.exists(index))
+      write_reads.push_back(last_read[index]);
+    else
+      write_reads.push_back('0);
   endfunction
 
   function automatic bit take_read_mark(int b, int col);

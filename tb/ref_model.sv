@@ -9,6 +9,10 @@ module ref_model
   // --------------------------------------------------------------------------
   // Line format and SEC-DED (144,135)
   // --------------------------------------------------------------------------
+  // Loop bound held in a variable so that the loops stay loops
+  int word_count;
+  initial word_count = 4;
+
   function automatic logic [143:0] encode_word(logic [134:0] payload);
     logic [8:0] ecc = '0;
     int k = 0;
@@ -75,6 +79,31 @@ module ref_model
     if (s1 > status) status = s1;
     if (s2 > status) status = s2;
     if (s3 > status) status = s3;
+  endfunction
+
+  // Write-back of an outcome that leaves the unit unchanged. A correctable
+  // unit is corrected and re-encoded. An uncorrectable one keeps its check
+  // bits and the pad bits of codewords 2 and 3 as read under the decoded
+  // payload, so every uncorrectable codeword stays exactly as read.
+  function automatic logic [UNIT_BITS-1:0] written_back(logic [UNIT_BITS-1:0] raw);
+    logic [UNIT_BITS-1:0] encoded;
+    logic [UNIT_BITS-1:0] kept = raw;
+    logic [134:0]         payload;
+    int                   status;
+    bit                   uncorrectable = 0;
+    for (int c = 0; c < word_count; c++) begin
+      payload = decode_word(raw[144*c +: 144], status);
+      if (status == 2)
+        uncorrectable = 1;
+      if (c < 2)
+        kept[144*c +: 135] = payload;
+      else begin
+        kept[144*c +: 134] = payload[133:0];
+        payload[134] = 1'b0;
+      end
+      encoded[144*c +: 144] = encode_word(payload);
+    end
+    return uncorrectable ? kept : encoded;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -170,6 +199,7 @@ module ref_model
     bit           used_record;
     int           used_before;
     bit           changed_line;
+    bit           unchanged;
     bit           change_existed;
     longint       change_before;
     bit           capacity_existed;
@@ -364,6 +394,7 @@ module ref_model
     p.addr        = addr;
     p.used_record = 0;
     p.changed_line = 0;
+    p.unchanged   = 0;
     if (p.allocating)
       alloc_sent++;
 
@@ -390,7 +421,8 @@ module ref_model
             state.tag   = tag;
             state.data  = wdata;
             line_changed(p, addr);
-          end
+          end else
+            p.unchanged = 1;
           outcome_count[3]++;
         end else if (hit) begin
           for (int k = 0; k < 64; k++)
@@ -411,6 +443,7 @@ module ref_model
           outcome_count[5]++;
         end else begin
           push_expect(unit, RSP_WMISS, id, addr, '0, 1, capacity_expected_read(addr));
+          p.unchanged = 1;
           outcome_count[6]++;
         end
       end
@@ -421,9 +454,18 @@ module ref_model
           p.used_before = record_used[id[3:0]];
           record_used[id[3:0]] = seq;
         end
-        if (state.bad)
-          fail($sformatf("bench sent a FILL to uncorrectable unit %h", unit));
-        if (!hit && live) begin
+        p.unchanged = !(live && (state.bad || !hit));
+        if (state.bad) begin
+          push_expect(unit, RSP_ERROR, id, addr, '0, 0, '0);
+          p.live_fill = live;
+          if (live) begin
+            state = empty_unit();
+            state.valid = 1;
+            state.tag   = tag;
+            state.data  = wdata;
+            outcome_count[7]++;
+          end
+        end else if (!hit && live) begin
           p.live_fill = 1;
           if (state.valid && state.dirty)
             add_victim(p, unit, state);
@@ -437,6 +479,8 @@ module ref_model
       default: ;
     endcase
 
+    if (p.unchanged && state.bad)
+      state.raw = written_back(state.raw);
     current[unit] = state;
     p.post = state;
     pending.push_back(p);
@@ -496,9 +540,17 @@ module ref_model
       end
   endfunction
 
-  function automatic void rmw_written(int unit, logic [UNIT_BITS-1:0] raw);
+  function automatic void rmw_written(int unit, logic [UNIT_BITS-1:0] raw,
+                                      logic [UNIT_BITS-1:0] read);
+    bit unchanged = 0;
     if (unit == trace_unit)
       $display("REF %0t: write-back of unit %h", $realtime, unit);
+    foreach (pending[i])
+      if (pending[i].unit == unit && pending[i].rmw) begin
+        unchanged = pending[i].unchanged && !pending[i].undecided;
+        break;
+      end
+    check_write_back(unit, raw, read, unchanged);
     foreach (pending[i])
       if (pending[i].unit == unit && pending[i].rmw) begin
         // A write-back after noc_rst_n may hold the unit unchanged, so it decides nothing
@@ -516,6 +568,34 @@ module ref_model
                      unit, seen.tag, seen.valid, seen.dirty, current[unit].tag,
                      current[unit].valid, current[unit].dirty));
     end
+  endfunction
+
+  // An unchanged outcome must write back exactly written_back() of the unit
+  // as read. Any other write-back, or one after noc_rst_n, may differ from it
+  // only in clean codewords.
+  function automatic void check_write_back(int unit, logic [UNIT_BITS-1:0] raw,
+                                           logic [UNIT_BITS-1:0] read, bit unchanged);
+    logic [UNIT_BITS-1:0] wanted = written_back(read);
+    logic [134:0]         payload;
+    int                   status;
+    int                   read_status;
+    if (raw == wanted)
+      return;
+    for (int c = 0; c < word_count; c++) begin
+      payload = decode_word(raw[144*c +: 144], status);
+      payload = decode_word(read[144*c +: 144], read_status);
+      if ((unchanged || status != 0) && raw[144*c +: 144] != wanted[144*c +: 144])
+        fail($sformatf("write-back of unit %h: codeword %0d written with status %0d, read with status %0d, differs from the expected write-back in bits%s",
+                       unit, c, status, read_status, bit_list(raw[144*c +: 144] ^ wanted[144*c +: 144])));
+    end
+  endfunction
+
+  function automatic string bit_list(logic [143:0] mask);
+    string text = "";
+    for (int k = 0; k < 144; k++)
+      if (mask[k])
+        text = {text, $sformatf(" %0d", k)};
+    return text == "" ? " none" : text;
   endfunction
 
   // --------------------------------------------------------------------------

@@ -376,6 +376,7 @@ module hbm_dcc_rate_switch_tb;
   logic [2:0]   response_type;
   logic [7:0]   response_id;
   logic [22:0]  write_event;
+  logic [UNIT_BITS-1:0] write_read;
 
   initial begin
     foreach (rsp_count[i])
@@ -431,9 +432,11 @@ module hbm_dcc_rate_switch_tb;
       // DRAM writes: INIT or read-modify-write
       while (u_phy.u_dram.write_events.size() > 0) begin
         write_event = u_phy.u_dram.write_events.pop_front();
+        write_read  = u_phy.u_dram.write_reads.pop_front();
         if (write_event[22]) begin
           rmw_writes++;
-          u_ref.rmw_written(int'(write_event[21:0]), u_phy.u_dram.peek(int'(write_event[21:0])));
+          u_ref.rmw_written(int'(write_event[21:0]), u_phy.u_dram.peek(int'(write_event[21:0])),
+                            write_read);
         end else
           init_writes++;
       end
