@@ -351,9 +351,9 @@ check:
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Rebuilds every level whose inputs changed, release 1.1 and then each ECO
-# on it, to the GDS and the hand-off views, and runs the sign-off command and
-# every check of the project on each level that is signed off (checks/signoff.sh).
+# Rebuilds the design, where its inputs changed, to the GDS and the hand-off
+# views, and runs the sign-off command and every check of the project on it
+# (checks/signoff.sh).
 # The project's checks run on the CPUs that the sign-off command leaves.
 # SIGNOFF_RELEASE=1 runs the sign-off command with its release bars. The
 # checks of clocks and rate-switch timing read the command's parasitics.
@@ -378,7 +378,6 @@ include mk/model.mk
 include mk/mutant_proof.mk
 include mk/regress.mk
 include mk/picture.mk
-include mk/base_digests.mk
 
 # ----------------------------------------------------------------------------
 # ECO levels

@@ -11,7 +11,6 @@ check_cpus=${CHECK_CPUS:-$cpus}
 release=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
 base=hbm_dcc
-ecos=(hbm_dcc_eco1)
 
 source checks/steps.sh
 mkdir -p build/signoff
@@ -59,10 +58,6 @@ sign_off_level() {
   step regress_fails              make regress-fails
   step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
   step unit_picture_fails         make unit-picture-fails
-  if [ "$level" != "$base" ]; then
-    step spare_check              make spare-check
-    step spare_check_fails        make spare-check-fails
-  fi
   step signoff                    judge_signoff "$log"
 
   # These read the SPEF and power that the command writes, so they wait for
@@ -89,36 +84,15 @@ judge_signoff() {
 }
 
 # ----------------------------------------------------------------------------
-# Release 1.1
+# hbm_dcc
 # ----------------------------------------------------------------------------
-# Release 1.1 is rebuilt, and checked, with its own thread count, which its
-# stamps hold. Its sign-off is run again only if its final DEF or netlist
-# differs from the released one.
+# The layout and the hand-off views are built before the command starts, so
+# that no check rebuilds them under it.
 export CPUS=$cpus
-base_threads=$(make -s --no-print-directory base-threads)
-step "$base/layout" make final LEVEL=$base THREADS="$base_threads"
-if make --no-print-directory base-digests LEVEL=$base; then
-  echo "$base: final DEF and netlist equal release 1.1's, so its sign-off stands and is not run again"
-elif [ -s "build/$base/final.def" ]; then
-  echo "$base: the rebuilt layout differs from release 1.1's and is signed off again"
-  step "$base/views" make views LEVEL=$base THREADS="$base_threads"
-  sign_off_level $base "$base_threads"
+if step "$base/layout" make final LEVEL=$base THREADS="$threads" &&
+   step "$base/views" make views LEVEL=$base THREADS="$threads"; then
+  sign_off_level $base
 fi
-
-# ----------------------------------------------------------------------------
-# ECOs on release 1.1
-# ----------------------------------------------------------------------------
-# The level's sign-off reads the patched sources and their synthesis, its
-# equivalence reference, which the layout does not need: both are built
-# before the command starts, so that no check rebuilds them under it.
-for level in "${ecos[@]}"; do
-  export CPUS=$cpus
-  if step "$level/layout" make final LEVEL="$level" THREADS="$threads" &&
-     step "$level/synth" make sources synth LEVEL="$level" THREADS="$threads" &&
-     step "$level/views" make views LEVEL="$level" THREADS="$threads"; then
-    sign_off_level "$level"
-  fi
-done
 
 echo "$passed passed, $failed failed${missed:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]

@@ -5,6 +5,7 @@
 ECO_SOURCE_DIR := eco/eco1
 
 include mk/spare_check.mk
+include mk/base_digests.mk
 
 # ----------------------------------------------------------------------------
 # ECO settings
