@@ -44,6 +44,25 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # on estimated wires. What the extraction finds short is buffered here, and
 # only new and resized cells move.
 set block [ord::get_db_block]
+global_route -start_incremental
+
+# Hold repair on estimated wires can buffer a path that the extraction finds
+# well above the margin, and take setup slack from it. The hold buffers on
+# paths with less setup slack than HOLD_RECOVERY_SLACK are taken out here,
+# and the repair below puts back only what the extraction needs.
+set recovered {}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[get_property $output slack_max] < $::env(HOLD_RECOVERY_SLACK)} {
+    lappend recovered [$inst getName]
+  }
+}
+if {[llength $recovered]} {
+  remove_buffers [get_cells $recovered]
+}
+puts [format "eco: %d hold buffers on setup-critical paths taken out" [llength $recovered]]
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -52,7 +71,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
