@@ -165,7 +165,10 @@ module scheduler
   end
 
   // The clock mux reports its legs already synchronized to ctl_clk.
-  assign leg_on = {leg_b_on, leg_a_on};
+  logic       mux_settled;
+
+  assign leg_on      = {leg_b_on, leg_a_on};
+  assign mux_settled = clk_sel_b ? (leg_on == 2'b10) : (leg_on == 2'b01);
 
   // --------------------------------------------------------------------------
   // Decisions of this cycle
@@ -941,12 +944,18 @@ module scheduler
     end else begin
       cfg_ack <= 1'b0;
       case (state)
+        // An initialization at the rate of hbm_b moves the mux first, so the
+        // PHY sees the whole handshake on the clock of its own rate.
         ST_OFF: begin
           if (cfg_take) begin
             if (control_valid && control_enable) begin
               target_rate <= control_rate;
               switching   <= 1'b0;
-              state       <= ST_START;
+              if (control_rate != clk_sel_b) begin
+                state <= ST_MUX;
+              end else begin
+                state <= ST_START;
+              end
             end else begin
               cfg_ack <= 1'b1;
             end
@@ -998,8 +1007,12 @@ module scheduler
           state     <= ST_MUX_WAIT;
         end
         ST_MUX_WAIT: begin
-          if (clk_sel_b ? (leg_on == 2'b10) : (leg_on == 2'b01)) begin
-            state <= ST_PHY_DONE;
+          if (mux_settled) begin
+            if (switching) begin
+              state <= ST_PHY_DONE;
+            end else begin
+              state <= ST_START;
+            end
           end
         end
         ST_PHY_DONE: begin
