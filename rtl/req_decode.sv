@@ -43,12 +43,19 @@ module req_decode
   logic       launch;
   logic       config_done;
   logic       advance;
+  logic       barrier_clear;
+
+  // Before the DFI has started nothing issues, so the requests ahead of a
+  // CONFIG could never complete. They wait in the miss-status file and the
+  // bank queues, and the CONFIG takes effect at once. dfi_ready also falls
+  // in a rate switch, while the launched CONTROL holds this stage anyway.
+  assign barrier_clear = !dfi_ready || (mshr_idle && sched_idle);
 
   assign is_config   = cur.op == OP_CONFIG;
-  assign apply       = cur_valid && is_config && !launched && !flush && mshr_idle && sched_idle;
+  assign apply       = cur_valid && is_config && !launched && !flush && barrier_clear;
   assign launch      = apply && ((cur.addr[3:0] == CFG_CONTROL) || ((cur.addr[3:0] == CFG_INIT) && cur.cfg[32]));
   assign config_done = (apply && !launch) || (launched && cfg_ack);
-  assign mreq_valid  = cur_valid && !is_config && dfi_ready && !flush;
+  assign mreq_valid  = cur_valid && !is_config && !flush;
   assign advance     = config_done || (mreq_valid && mreq_ready);
   assign hdr_pop     = !hdr_empty && !hold && !flush && (!cur_valid || advance);
 
