@@ -809,9 +809,11 @@ module scheduler
     assign col_grant[b] = col_elig[b] && (&(~col_elig | col_older[b*NBANK +: NBANK]));
   end
 
+  // A ready write-back holds every RD back while tRTW still runs, because
+  // each RD would restart that wait.
   assign col_pick_bank = encode16(col_grant);
   assign rd_allowed    = run && !init_active && !flush && !flush_q && !ref_pending && all_ok
-                      && ccd_ok && rd_ok && !wb_go && slot_avail && !vs_alloc_req
+                      && ccd_ok && rd_ok && !ready_any && slot_avail && !vs_alloc_req
                       && dp_burst_ok && inflight_ok;
   assign rd_go         = rd_allowed && (|col_grant);
 
