@@ -107,6 +107,7 @@ module hbm_dcc
   // --------------------------------------------------------------------------
   logic ctl_rst;
   logic noc_rst;
+  logic noc_rst_seen;
 
   dcc_reset_sync u_ctl_reset_sync (
     .clk       (ctl_clk),
@@ -120,6 +121,15 @@ module hbm_dcc
     .rst_n     (noc_rst_n),
     .scan_mode (scan_mode),
     .rst       (noc_rst)
+  );
+
+  // The fill records tell power-up, with both resets, from a reset of one
+  // domain, so the controller side sees the NoC reset too.
+  dcc_reset_sync u_noc_seen_reset_sync (
+    .clk       (ctl_clk),
+    .rst_n     (noc_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (noc_rst_seen)
   );
 
   // --------------------------------------------------------------------------
@@ -636,6 +646,7 @@ module hbm_dcc
   merge_path u_merge_path (
     .clk                 (ctl_clk),
     .rst                 (ctl_rst),
+    .noc_rst             (noc_rst_seen),
     .scan_en             (scan_en),
     .flush               (flush),
     .in_valid            (rp_valid),

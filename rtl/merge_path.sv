@@ -6,6 +6,7 @@ module merge_path
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 noc_rst,
   input  logic                 scan_en,
   input  logic                 flush,
 
@@ -329,6 +330,13 @@ module merge_path
   // has since been handed to the same line again. Records change at the end
   // of the merge cycle, and the next burst reaches the merge stage two cycles
   // later at the earliest.
+  //
+  // The generations and the record pointer are cleared only with both
+  // resets, at power-up. A reset of one domain keeps them, so the pairs
+  // handed out after it continue the sequence, and a FILL sent before the
+  // reset matches no record handed out after it within the capacity
+  // side's bound of 256 notices.
+  logic                record_rst;
   logic [RECORD_N-1:0] record_live;
   logic [RECORD_N-1:0] record_match;
   logic [RECORD_N-1:0] record_clear;
@@ -343,6 +351,7 @@ module merge_path
   logic                fill_used;
   logic                fill_named;
 
+  assign record_rst  = rst & noc_rst;
   assign line_addr   = {info.tag, info.unit};
   assign fill_record = info.ids[RECORD_W-1:0];
   assign fill_gen    = info.ids[2*RECORD_W-1:RECORD_W];
@@ -370,7 +379,7 @@ module merge_path
     assign record_match[k] = addr_q == line_addr;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (record_rst) begin
         record_gen[k] <= '0;
       end else if (addr_en) begin
         record_gen[k] <= alloc_gen;
@@ -391,10 +400,16 @@ module merge_path
   always_ff @(posedge clk) begin
     if (rst) begin
       record_live <= '0;
-      record_ptr  <= '0;
     end else begin
       record_live <= (record_live & ~record_clear) | ({RECORD_N{record_alloc}} & (RECORD_N'(1) << record_ptr));
-      record_ptr  <= record_ptr + RECORD_W'(record_alloc);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_rst) begin
+      record_ptr <= '0;
+    end else begin
+      record_ptr <= record_ptr + RECORD_W'(record_alloc);
     end
   end
 
