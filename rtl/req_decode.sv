@@ -89,6 +89,13 @@ module req_decode
   // --------------------------------------------------------------------------
   // Timing registers
   // --------------------------------------------------------------------------
+  // tRL and tWL are held at 2 or more. Write beat 0 follows its WR by two
+  // cycles at the earliest, and the write-data word of a fused write reaches
+  // the merge stage in time only for read beats two or more cycles after
+  // the RD.
+  localparam logic [7:0] T_RL_MIN = 8'd2;
+  localparam logic [7:0] T_WL_MIN = 8'd2;
+
   logic       write_a;
   logic       write_b;
   logic [1:0] field_group;
@@ -108,8 +115,8 @@ module req_decode
         result.t_rc  = value[31:24];
         result.t_rrd = value[39:32];
         result.t_faw = value[47:40];
-        result.t_rl  = value[55:48];
-        result.t_wl  = value[63:56];
+        result.t_rl  = (value[55:48] < T_RL_MIN) ? T_RL_MIN : value[55:48];
+        result.t_wl  = (value[63:56] < T_WL_MIN) ? T_WL_MIN : value[63:56];
       end
       2'd1: begin
         result.t_ccd = value[7:0];

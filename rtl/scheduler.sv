@@ -150,9 +150,10 @@ module scheduler
   assign len_rfc    = tim.t_rfc;
   assign len_xs     = tim.t_xs;
 
-  // The send pulse leads write beat 0 by one cycle. A write latency below 2
-  // cannot be met from the decision cycle, so it is treated as 2.
-  assign send_delay = (tim.t_wl > 8'd2) ? tim.t_wl - 8'd2 : 8'd0;
+  // The send pulse leads write beat 0 by one cycle and comes two cycles after
+  // the decision at the earliest. The timing registers never hold a tWL
+  // below 2.
+  assign send_delay = tim.t_wl - 8'd2;
 
   // --------------------------------------------------------------------------
   // Port registers and synchronisers
