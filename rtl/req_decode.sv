@@ -43,12 +43,19 @@ module req_decode
   logic       launch;
   logic       config_done;
   logic       advance;
+  logic       barrier_clear;
+
+  // Before the DFI has started nothing issues, so the requests ahead of a
+  // CONFIG could never complete. They wait in the miss-status file and the
+  // bank queues, and the CONFIG takes effect at once. dfi_ready also falls
+  // in a rate switch, while the launched CONTROL holds this stage anyway.
+  assign barrier_clear = !dfi_ready || (mshr_idle && sched_idle);
 
   assign is_config   = cur.op == OP_CONFIG;
-  assign apply       = cur_valid && is_config && !launched && !flush && mshr_idle && sched_idle;
+  assign apply       = cur_valid && is_config && !launched && !flush && barrier_clear;
   assign launch      = apply && ((cur.addr[3:0] == CFG_CONTROL) || ((cur.addr[3:0] == CFG_INIT) && cur.cfg[32]));
   assign config_done = (apply && !launch) || (launched && cfg_ack);
-  assign mreq_valid  = cur_valid && !is_config && dfi_ready && !flush;
+  assign mreq_valid  = cur_valid && !is_config && !flush;
   assign advance     = config_done || (mreq_valid && mreq_ready);
   assign hdr_pop     = !hdr_empty && !hold && !flush && (!cur_valid || advance);
 
@@ -82,6 +89,18 @@ module req_decode
   // --------------------------------------------------------------------------
   // Timing registers
   // --------------------------------------------------------------------------
+  // tRL and tWL are held at 2 or more. Write beat 0 follows its WR by two
+  // cycles at the earliest, and the write-data word of a fused write reaches
+  // the merge stage in time only for read beats two or more cycles after
+  // the RD.
+  localparam logic [7:0] T_RL_MIN = 8'd2;
+  localparam logic [7:0] T_WL_MIN = 8'd2;
+
+  // tREFI is held at 9 or more. A REF that falls due while INIT has two
+  // banks open waits for their 32 writes, about 71 cycles, and that stays
+  // within the 8 intervals a REF may be postponed only from 9 cycles up.
+  localparam logic [15:0] T_REFI_MIN = 16'd9;
+
   logic       write_a;
   logic       write_b;
   logic [1:0] field_group;
@@ -101,8 +120,8 @@ module req_decode
         result.t_rc  = value[31:24];
         result.t_rrd = value[39:32];
         result.t_faw = value[47:40];
-        result.t_rl  = value[55:48];
-        result.t_wl  = value[63:56];
+        result.t_rl  = (value[55:48] < T_RL_MIN) ? T_RL_MIN : value[55:48];
+        result.t_wl  = (value[63:56] < T_WL_MIN) ? T_WL_MIN : value[63:56];
       end
       2'd1: begin
         result.t_ccd = value[7:0];
@@ -114,7 +133,7 @@ module req_decode
         result.t_xs  = value[63:52];
       end
       default: begin
-        result.t_refi = value[15:0];
+        result.t_refi = (value[15:0] < T_REFI_MIN) ? T_REFI_MIN : value[15:0];
       end
     endcase
     return result;

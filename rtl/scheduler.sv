@@ -150,9 +150,10 @@ module scheduler
   assign len_rfc    = tim.t_rfc;
   assign len_xs     = tim.t_xs;
 
-  // The send pulse leads write beat 0 by one cycle. A write latency below 2
-  // cannot be met from the decision cycle, so it is treated as 2.
-  assign send_delay = (tim.t_wl > 8'd2) ? tim.t_wl - 8'd2 : 8'd0;
+  // The send pulse leads write beat 0 by one cycle and comes two cycles after
+  // the decision at the earliest. The timing registers never hold a tWL
+  // below 2.
+  assign send_delay = tim.t_wl - 8'd2;
 
   // --------------------------------------------------------------------------
   // Port registers and synchronisers
@@ -165,7 +166,10 @@ module scheduler
   end
 
   // The clock mux reports its legs already synchronized to ctl_clk.
-  assign leg_on = {leg_b_on, leg_a_on};
+  logic       mux_settled;
+
+  assign leg_on      = {leg_b_on, leg_a_on};
+  assign mux_settled = clk_sel_b ? (leg_on == 2'b10) : (leg_on == 2'b01);
 
   // --------------------------------------------------------------------------
   // Decisions of this cycle
@@ -806,9 +810,11 @@ module scheduler
     assign col_grant[b] = col_elig[b] && (&(~col_elig | col_older[b*NBANK +: NBANK]));
   end
 
+  // A ready write-back holds every RD back while tRTW still runs, because
+  // each RD would restart that wait.
   assign col_pick_bank = encode16(col_grant);
   assign rd_allowed    = run && !init_active && !flush && !flush_q && !ref_pending && all_ok
-                      && ccd_ok && rd_ok && !wb_go && slot_avail && !vs_alloc_req
+                      && ccd_ok && rd_ok && !ready_any && slot_avail && !vs_alloc_req
                       && dp_burst_ok && inflight_ok;
   assign rd_go         = rd_allowed && (|col_grant);
 
@@ -941,12 +947,18 @@ module scheduler
     end else begin
       cfg_ack <= 1'b0;
       case (state)
+        // An initialization at the rate of hbm_b moves the mux first, so the
+        // PHY sees the whole handshake on the clock of its own rate.
         ST_OFF: begin
           if (cfg_take) begin
             if (control_valid && control_enable) begin
               target_rate <= control_rate;
               switching   <= 1'b0;
-              state       <= ST_START;
+              if (control_rate != clk_sel_b) begin
+                state <= ST_MUX;
+              end else begin
+                state <= ST_START;
+              end
             end else begin
               cfg_ack <= 1'b1;
             end
@@ -998,8 +1010,12 @@ module scheduler
           state     <= ST_MUX_WAIT;
         end
         ST_MUX_WAIT: begin
-          if (clk_sel_b ? (leg_on == 2'b10) : (leg_on == 2'b01)) begin
-            state <= ST_PHY_DONE;
+          if (mux_settled) begin
+            if (switching) begin
+              state <= ST_PHY_DONE;
+            end else begin
+              state <= ST_START;
+            end
           end
         end
         ST_PHY_DONE: begin
