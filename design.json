@@ -84,7 +84,8 @@
       "+test=reset_both",
       "+test=cross_both +seed=1",
       "+test=config",
-      "+test=scan"
+      "+test=scan",
+      "+test=init_4800"
     ]
   },
   "spec": "doc/spec.rst",

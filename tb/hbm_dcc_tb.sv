@@ -210,6 +210,13 @@ module hbm_dcc_tb;
     $error("BENCH %0t: %s", $realtime, text);
   endfunction
 
+  // The run cannot go on once the block has stopped serving
+  task automatic stop_run(string text);
+    fail(text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
   initial begin
     test_name    = "workload";
     seed         = 1;
@@ -425,6 +432,7 @@ module hbm_dcc_tb;
 
   task automatic configure(int new_rate, bit send_timing = 1);
     int inits = u_phy.inits_done;
+    int waited = 0;
     if (send_timing) begin
       for (int w = 0; w < bound_3; w++)
         config_write(4'(w), timing_word(timing_a, w));
@@ -436,11 +444,16 @@ module hbm_dcc_tb;
       u_phy.u_dram.set_default_timing();
     wait_sent();
     on_hbm_a = 0;
-    u_phy.init_allowed = 1;
+    u_phy.expect_init(new_rate);
     config_write(CFG_CONTROL, {62'd0, 1'b1, new_rate[0]});
     wait_sent();
-    while (u_phy.inits_done == inits)
+    while (u_phy.inits_done == inits && waited < 20000) begin
       @(posedge noc_clk);
+      waited++;
+    end
+    if (u_phy.inits_done == inits)
+      stop_run($sformatf("DFI initialization at rate %0d not completed 20000 ns after CONTROL",
+                         new_rate));
     rate = new_rate;
   endtask
 
@@ -1898,6 +1911,73 @@ module hbm_dcc_tb;
     ecc_live_fill();
   endtask
 
+  // ==========================================================================
+  // Initialization at 4.8 Gb/s
+  // ==========================================================================
+  // From the CONTROL on, every step of the handshake must be launched by
+  // hbm_b, so the mux must reach hbm_b before dfi_frequency changes. The
+  // fall of dfi_init_start answers the PHY's dfi_init_complete, so it also
+  // shows the clock that sampled it.
+  bit  init_watch = 0;
+  int  init_start_rises;
+  int  init_start_falls;
+  real init_start_rise_time;
+  real init_start_fall_time;
+
+  always @(dfi_frequency or dfi_init_start)
+    if (init_watch && ctl_rst_n && $realtime != last_rise_b)
+      fail($sformatf("dfi_frequency %0d and dfi_init_start %b changed %0.1f ps after an hbm_a edge and not on an hbm_b edge: a 4.8 Gb/s initialization must launch every step on hbm_b",
+                     dfi_frequency, dfi_init_start, $realtime - last_rise_a));
+
+  always @(posedge dfi_init_start)
+    if (init_watch) begin
+      init_start_rises++;
+      init_start_rise_time = $realtime;
+      if (dfi_frequency !== 2'd1)
+        fail($sformatf("dfi_init_start rose with dfi_frequency %0d, CONTROL selected rate 1",
+                       dfi_frequency));
+    end
+
+  always @(negedge dfi_init_start)
+    if (init_watch) begin
+      init_start_falls++;
+      init_start_fall_time = $realtime;
+    end
+
+  task automatic initialize_4800();
+    init_start_rises = 0;
+    init_start_falls = 0;
+    init_watch       = 1;
+    configure(1, 0);
+    init_watch = 0;
+    $display("init_4800: dfi_init_start rose at %0.1f ns and fell at %0.1f ns, initialization done by %0.1f ns",
+             init_start_rise_time / 1000.0, init_start_fall_time / 1000.0, $realtime / 1000.0);
+    if (init_start_rises != 1 || init_start_falls != 1)
+      fail($sformatf("dfi_init_start rose %0d and fell %0d times in one initialization",
+                     init_start_rises, init_start_falls));
+  endtask
+
+  task automatic test_init_4800();
+    u_phy.supports_a = 0;
+    home_rate = 1;
+    step("CONTROL with rate 1 as the first request after power-up");
+    apply_resets();
+    initialize_4800();
+    init_rows(1, 1);
+    pick_units(8, 1, 1, 16);
+    random_traffic(80, 12, 0);
+    wait_quiet();
+
+    step("CONTROL with rate 1 as the first request after ctl_rst_n");
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+    initialize_4800();
+    init_rows(1, 1);
+    random_traffic(80, 12, 0);
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -1916,6 +1996,7 @@ module hbm_dcc_tb;
       "config":      test_config();
       "scan":        test_scan();
       "ecc_writeback": ;
+      "init_4800":         test_init_4800();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

@@ -38,6 +38,7 @@ module phy_model
   bit      supports_a;
   bit      supports_b;
   bit      init_allowed;
+  int      init_rate;
   bit      scan_hold;
   real     period_a;
   real     period_b;
@@ -98,6 +99,7 @@ module phy_model
     supports_a     = 1;
     supports_b     = 1;
     init_allowed   = 0;
+    init_rate      = -1;
     scan_hold      = 0;
     period_a       = 1250.0;
     period_b       = 1666.7;
@@ -131,6 +133,15 @@ module phy_model
     first_beat = -1;
     last_beat  = -1;
     beats      = 0;
+  endfunction
+
+  // The PHY of the part captures on the clock of the given rate from the
+  // CONTROL on, so every handshake step must be launched by that clock.
+  function automatic void expect_init(int rate);
+    init_allowed = 1;
+    init_rate    = rate;
+    on_b         = rate == 1;
+    any_clock    = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -302,6 +313,9 @@ module phy_model
           any_clock = 0;
           if (!init_allowed)
             fail("dfi_init_start before CONTROL enable was sent");
+          if (init_rate >= 0 && dfi_frequency !== 2'(init_rate))
+            fail($sformatf("initialisation at dfi_frequency %0d, CONTROL selected rate %0d",
+                           dfi_frequency, init_rate));
           target_rate = dfi_frequency;
           if (dfi_frequency > 1 || !rate_supported(dfi_frequency))
             fail($sformatf("PHY refuses initialisation at dfi_frequency %0d", dfi_frequency));
@@ -377,6 +391,7 @@ module phy_model
     any_clock         = 1;
     on_b              = 0;
     init_allowed      = 0;
+    init_rate         = -1;
     dfi_init_complete = 1'b0;
     dfi_rddata_valid  = 1'b0;
     rd_enable_due.delete();
