@@ -85,7 +85,8 @@
       "+test=cross_both +seed=1",
       "+test=config",
       "+test=scan",
-      "+test=init_4800"
+      "+test=init_4800",
+      "+test=early_request"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,6 +16,7 @@ module dram_model
   timing_t timing [2];
   int      rate;
   bit      init_allowed;
+  bit      untrusted_reads;
   bit      log_enable;
   bit      trace;
   int      errors;
@@ -138,6 +139,7 @@ module dram_model
     rate         = 0;
     running      = 0;
     init_allowed = 0;
+    untrusted_reads = 0;
     log_enable   = 0;
     trace        = $test$plusargs("dram_trace");
     count_act = 0; count_pre = 0; count_ref = 0; count_rd = 0; count_wr = 0; count_sre = 0;
@@ -280,7 +282,12 @@ module dram_model
       count_rd++;
       if (units.exists(index))
         value = units[index];
-      else
+      else if (untrusted_reads) begin
+        // Contents not yet covered by INIT read as random bits
+        for (int i = 0; i < UNIT_BITS / 32; i++)
+          value[32*i +: 32] = $urandom();
+        units[index] = value;
+      end else
         fail(cycle, $sformatf("RD of unit %h, never written since initialisation", index));
       last_read[index] = value;
     end else begin

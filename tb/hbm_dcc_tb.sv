@@ -1978,6 +1978,146 @@ module hbm_dcc_tb;
     random_traffic(80, 12, 0);
   endtask
 
+  // ==========================================================================
+  // Requests ahead of CONTROL
+  // ==========================================================================
+  // READs sent before the DFI is started wait in the block, and the CONTROL
+  // behind them must start it. They meet DRAM that INIT has not covered, so
+  // each may get any READ outcome, but exactly one, and only once the DFI
+  // initialization has completed.
+  int start_limit_ns = 4000;
+
+  task automatic withdraw_requests();
+    u_noc.send_queue.delete();
+    if (!u_noc.request_open)
+      u_noc.driving = 0;
+  endtask
+
+  task automatic ctl_pulse();
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // CONTROL at 6.4 Gb/s queued behind the given number of requests
+  task automatic start_behind(string what, int ahead, output bit started);
+    int inits = u_phy.inits_done;
+    int responses;
+    int waited = 0;
+    started = 0;
+    u_phy.u_dram.set_default_timing();
+    on_hbm_a = 0;
+    u_phy.expect_init(0);
+    config_write(CFG_CONTROL, 64'b10);
+    while (!u_noc.idle() && waited < start_limit_ns) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    if (!u_noc.idle()) begin
+      fail($sformatf("%s: CONTROL not taken within %0d ns, %0d requests still waiting for the request port",
+                     what, start_limit_ns, u_noc.send_queue.size() + 1));
+      return;
+    end
+    responses = u_noc.response_flits;
+    waited = 0;
+    while (dfi_init_start !== 1'b1 && waited < start_limit_ns) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    if (dfi_init_start !== 1'b1) begin
+      fail($sformatf("%s: dfi_init_start did not rise within %0d ns of the CONTROL, taken behind %0d requests",
+                     what, start_limit_ns, ahead));
+      return;
+    end
+    while (u_phy.inits_done == inits)
+      @(posedge noc_clk);
+    if (u_noc.response_flits != responses)
+      fail($sformatf("%s: %0d response flits left before the DFI initialization completed", what,
+                     u_noc.response_flits - responses));
+    started = 1;
+  endtask
+
+  // After a start that failed, ctl_rst_n and a plain bring-up
+  task automatic restart();
+    withdraw_requests();
+    ctl_pulse();
+    u_ref.drop_optional();
+    configure(0, 0);
+  endtask
+
+  task automatic test_early_request();
+    bit          started;
+    real         asserted;
+    int          waited;
+    logic [45:0] held = line(24'h0e0e0a, 7, 9, 2);
+    u_phy.u_dram.untrusted_reads = 1;
+    u_ref.untrusted_reads = 1;
+
+    step("one READ ahead of CONTROL after power-up");
+    apply_resets();
+    read(line(24'h0e0e01, 6, 3, 5));
+    wait_sent();
+    start_behind("one READ after power-up", 1, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    step("eight READs ahead of CONTROL after ctl_rst_n");
+    ctl_pulse();
+    for (int k = 0; k < bound_8; k++)
+      read(line(24'h0e0e02 + k, 6 + k % 2, k, 15 - k));
+    start_behind("eight READs after ctl_rst_n", 8, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    // The READ goes on the port only once ready has fallen, so that it
+    // cannot be taken before the reset
+    step("READ held at the port across ctl_rst_n, then CONTROL");
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    asserted  = $realtime;
+    waited    = 0;
+    while (noc_req_ready !== 1'b0 && waited < 100) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    read(held);
+    noc_cycles(3);
+    if (!(noc_req_valid === 1'b1 && noc_req_ready === 1'b0))
+      fail("READ not held at the request port during ctl_rst_n");
+    if ($realtime < asserted + 20000.0)
+      #(asserted + 20000.0 - $realtime);
+    u_noc.first_accept_cycle = -1;
+    u_noc.ready_rise_cycle   = -1;
+    ctl_rst_n = 1'b1;
+    wait_sent();
+    if (u_noc.first_accept_cycle != u_noc.ready_rise_cycle)
+      fail($sformatf("READ held across ctl_rst_n taken in cycle %0d, noc_req_ready rose in cycle %0d",
+                     u_noc.first_accept_cycle, u_noc.ready_rise_cycle));
+    start_behind("READ held across ctl_rst_n", 1, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    // No FILL here, since records handed out for the READs above name
+    // units that INIT has not covered
+    step("INIT and checked requests");
+    init_rows(1, 1);
+    for (int bank = 0; bank < bound_16; bank++) begin
+      logic [45:0] addr = line(24'h0e0e10, 1, bank, bank);
+      read(addr);
+      write_full(addr, random_line());
+      write_partial(addr, random_partial_be(), random_line());
+      read(addr);
+    end
+    wait_quiet();
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -1997,6 +2137,7 @@ module hbm_dcc_tb;
       "scan":        test_scan();
       "ecc_writeback": ;
       "init_4800":         test_init_4800();
+      "early_request":     test_early_request();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

@@ -174,6 +174,7 @@ module ref_model
   int     record_bound [16];
   int     record_alloc [16];
   int     record_generation [16];
+  bit     untrusted_reads;
   int     miss_records [$];
   bit     record_unsure [16];
   int     trace_unit;
@@ -217,6 +218,7 @@ module ref_model
     bit           check_capacity;
     logic [511:0] capacity;
     bit           optional;
+    bit           any_read;
   } expect_t;
   expect_t expected [$];
 
@@ -236,6 +238,7 @@ module ref_model
 
   initial begin
     errors            = 0;
+    untrusted_reads   = 0;
     ready_after_reset = 0;
     seq               = 0;
     alloc_sent        = 0;
@@ -328,6 +331,7 @@ module ref_model
     e.check_capacity = check_capacity;
     e.capacity = capacity_value;
     e.optional = 0;
+    e.any_read = 0;
     expected.push_back(e);
   endfunction
 
@@ -371,6 +375,14 @@ module ref_model
     if (op == OP_CONFIG)
       return;
     seq++;
+
+    // A READ of DRAM that INIT has not covered may meet any contents, so it
+    // gets exactly one response of any READ outcome
+    if (op == OP_READ && untrusted_reads && !row_ready[unit >> 8] && !current.exists(unit)) begin
+      push_expect(unit, RSP_DATA, id, addr, '0, 0, '0);
+      expected[expected.size() - 1].any_read = 1;
+      return;
+    end
     state  = unit_state(unit);
     if (unit == trace_unit)
       $display("REF %0t: seq %0d accept op %0d id %h addr %h full %b, unit valid %b dirty %b bad %b tag %h",
@@ -629,8 +641,10 @@ module ref_model
       while (i < expected.size() && expected[i].unit != unit)
         i++;
       if (i < expected.size())
-        fail($sformatf("response type %0d id %h addr %h, expected type %0d id %h addr %h%s",
-                       rtype, id, addr, expected[i].rtype, expected[i].id, expected[i].addr,
+        fail($sformatf("response type %0d id %h addr %h, expected %s id %h addr %h%s",
+                       rtype, id, addr,
+                       expected[i].any_read ? "any READ outcome" : $sformatf("type %0d", expected[i].rtype),
+                       expected[i].id, expected[i].addr,
                        rtype == expected[i].rtype && addr == expected[i].addr ? " (data differs)" : ""));
       else
         fail($sformatf("unexpected response type %0d id %h addr %h", rtype, id, addr));
@@ -692,6 +706,9 @@ module ref_model
 
   function automatic bit entry_matches(expect_t e, logic [2:0] rtype, logic [7:0] id, longint addr,
                                  logic [511:0] data);
+    if (e.any_read)
+      return (rtype == RSP_DATA || rtype == RSP_MISS || rtype == RSP_ERROR) && e.id == id &&
+             e.addr == addr && (rtype != RSP_ERROR || data == '0);
     if (e.rtype != rtype || e.addr != addr)
       return 0;
     if (rtype != RSP_VICTIM && e.id != id)
