@@ -86,7 +86,8 @@
       "+test=config",
       "+test=scan",
       "+test=init_4800",
-      "+test=early_request"
+      "+test=early_request",
+      "+test=writeback_stream"
     ]
   },
   "spec": "doc/spec.rst",

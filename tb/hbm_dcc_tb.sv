@@ -2118,6 +2118,56 @@ module hbm_dcc_tb;
     wait_quiet();
   endtask
 
+  // ==========================================================================
+  // Write-back inside a row-hit stream
+  // ==========================================================================
+  int stream_reads = 2400;
+
+  task automatic test_writeback_stream();
+    logic [45:0] partial = line(24'h0b5b5b, 0, 15, 9);
+    int          unit    = int'(partial[21:0]);
+    timing_t     t;
+    int          reads;
+    int          writes;
+    int          bound;
+    longint      read_cycle;
+    longint      write_cycle;
+    timing_a.t_refi = 16'hffff;
+    bring_up(0, 0, 0);
+    write_units(0, 0, 24'h0b5b5b);
+
+    // READs of banks 0 to 14 as fast as the port takes them, one partial
+    // WRITE of bank 15 as the 301st request
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    for (int n = 0; n < stream_reads; n++) begin
+      if (n == 300)
+        write_partial(partial, 64'hff, random_line());
+      read(line(24'h0b5b5b, 0, n % 15, (n / 15) % 16));
+    end
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+
+    // From its RD at T the unit's beat 0 is on the pins at T + tRL + the PHY's
+    // read delay and in the port register one cycle later. It is ready for its
+    // WR 6 cycles after that (Specification, section 12.2), by when RDs must
+    // stop. One more RD already picked may issue, the WR waits tRTW (at least
+    // tCCD) after it and takes one cycle of its own pick.
+    t     = u_phy.u_dram.current();
+    bound = int'(t.t_rl) + u_phy.read_delay + 1 + 6 + 1 +
+            (t.t_rtw > t.t_ccd ? int'(t.t_rtw) : int'(t.t_ccd)) + 1;
+    read_cycle  = logged_cycle(unit, 4'd8, reads);
+    write_cycle = logged_cycle(unit, 4'd9, writes);
+    $display("writeback_stream: partial WRITE read in cycle %0d, written in cycle %0d, %0d cycles apart, bound %0d",
+             read_cycle, write_cycle, write_cycle - read_cycle, bound);
+    if (reads != 1 || writes != 1)
+      fail($sformatf("unit %h of the partial WRITE read %0d and written %0d times", unit, reads,
+                     writes));
+    else if (write_cycle - read_cycle > bound)
+      fail($sformatf("write-back WR of the partial WRITE issued %0d cycles after its RD while row hits streamed, bound %0d (tRL %0d, read delay %0d, 6 to ready, tRTW %0d)",
+                     write_cycle - read_cycle, bound, t.t_rl, u_phy.read_delay, t.t_rtw));
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -2138,6 +2188,7 @@ module hbm_dcc_tb;
       "ecc_writeback": ;
       "init_4800":         test_init_4800();
       "early_request":     test_early_request();
+      "writeback_stream":  test_writeback_stream();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

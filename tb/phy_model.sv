@@ -31,7 +31,6 @@ module phy_model
   // --------------------------------------------------------------------------
   // Settings from the testbench
   // --------------------------------------------------------------------------
-  localparam int READ_DELAY = 2;
   localparam int INIT_DELAY = 24;
   localparam int ACK_DELAY  = 3;
 
@@ -39,6 +38,7 @@ module phy_model
   bit      supports_b;
   bit      init_allowed;
   int      init_rate;
+  int      read_delay;
   bit      scan_hold;
   real     period_a;
   real     period_b;
@@ -100,6 +100,7 @@ module phy_model
     supports_b     = 1;
     init_allowed   = 0;
     init_rate      = -1;
+    read_delay     = 2;
     scan_hold      = 0;
     period_a       = 1250.0;
     period_b       = 1666.7;
@@ -259,7 +260,7 @@ module phy_model
     if (dfi_rddata_en !== expect_rd)
       fail($sformatf("dfi_rddata_en %b, expected %b", dfi_rddata_en, expect_rd));
     if (dfi_rddata_en === 1'b1 && rd_beats_due.size() > 0)
-      rd_return.push_back('{cycle: cycle + READ_DELAY, beat: rd_beats_due.pop_front()});
+      rd_return.push_back('{cycle: cycle + read_delay, beat: rd_beats_due.pop_front()});
 
     // Write data window
     expect_wr = wr_due.size() > 0 && (wr_due[0].cycle == cycle || wr_due[0].cycle + 1 == cycle);
