@@ -87,7 +87,8 @@
       "+test=scan",
       "+test=init_4800",
       "+test=early_request",
-      "+test=writeback_stream"
+      "+test=writeback_stream",
+      "+test=fill_across_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -266,6 +266,7 @@ module hbm_dcc_tb;
   logic [45:0]  request_addr;
   logic [63:0]  request_be;
   logic [511:0] request_data;
+  int           request_epoch;
   logic [2:0]   response_type;
   logic [7:0]   response_id;
   logic [45:0]  response_addr;
@@ -283,12 +284,13 @@ module hbm_dcc_tb;
         request_addr = u_noc.accepted[0].addr;
         request_be   = u_noc.accepted[0].be;
         request_data = u_noc.accepted[0].data;
+        request_epoch = u_noc.accepted[0].epoch;
         void'(u_noc.accepted.pop_front());
         if (request_op == OP_CONFIG) begin
           if (request_addr[3:0] == CFG_INIT && request_data[32])
             u_ref.accept_init(int'(request_data[13:0]), int'(request_data[29:16]));
         end else
-          u_ref.accept(request_op, request_id, request_addr, request_be, request_data);
+          u_ref.accept(request_op, request_id, request_addr, request_be, request_data, request_epoch);
       end
       while (u_noc.received.size() > 0) begin
         response_type = u_noc.received[0].rtype;
@@ -347,7 +349,8 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic void fill_generation(logic [45:0] addr, int record, int generation);
-    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, addr, '1, u_ref.capacity_read(addr));
+    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, addr, '1, u_ref.capacity_read(addr),
+               u_ref.record_epoch[record]);
   endfunction
 
   function automatic void config_write(logic [3:0] index, logic [63:0] value);
@@ -2168,6 +2171,72 @@ module hbm_dcc_tb;
                      write_cycle - read_cycle, bound, t.t_rl, u_phy.read_delay, t.t_rtw));
   endtask
 
+  // ==========================================================================
+  // FILL held across ctl_rst_n
+  // ==========================================================================
+  // The capacity side has sent the FILL of a notice from before ctl_rst_n,
+  // and the NoC delivers it one notice after the reset. It answers a record
+  // handed out before a write of its line, so it must be dropped.
+  task automatic test_fill_across_reset();
+    logic [45:0]  x        = line(24'h0f1f1f, 1, 6, 6);
+    logic [45:0]  w        = line(24'h0f2f2f, 1, 6, 6);
+    int           unit     = int'(x[21:0]);
+    logic [511:0] new_data = random_line();
+    logic [511:0] old_data;
+    int           record;
+    int           generation;
+    int           epoch;
+    logic [25:0]  meta;
+    logic [511:0] data;
+    int           status;
+    bring_up(0, 1, 1);
+
+    step("1: READ X misses");
+    read(x);
+    wait_quiet();
+    record     = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    generation = u_ref.record_generation[record];
+    epoch      = u_ref.record_epoch[record];
+
+    step("2: the capacity side reads X and sends its FILL, which the NoC holds");
+    old_data = u_ref.capacity_read(x);
+
+    step("3: ctl_rst_n, then CONTROL and INIT");
+    ctl_pulse();
+    configure(0);
+    init_rows(1, 1);
+
+    step("4 and 5: full WRITE X, then full WRITE W evicts X to capacity memory");
+    write_full(x, new_data);
+    write_full(w, random_line());
+    wait_quiet();
+    if (!u_ref.capacity_holds(x, new_data))
+      fail("the VICTIM of X did not carry the line written after ctl_rst_n");
+
+    step("6: READ X misses again");
+    read(x);
+    wait_quiet();
+    if (u_ref.miss_records[u_ref.miss_records.size() - 1] == record &&
+        u_ref.record_generation[record] == generation)
+      fail($sformatf("the MISS after ctl_rst_n names record %0d generation %0d, as the MISS whose FILL is held",
+                     record, generation));
+
+    step("7: the held FILL reaches the request port");
+    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, x, '1, old_data, epoch);
+    wait_quiet();
+    u_ref.decode_unit(u_phy.u_dram.peek(unit), meta, data, status);
+    if (status != 2 && meta[24] && meta[23:0] == x[45:22] && data == old_data)
+      stop_run($sformatf("the FILL of record %0d generation %0d, sent before ctl_rst_n, installed X with the data of capacity memory from before the reset",
+                     record, generation));
+
+    step("8: READ X, then a FILL of its notice and READ X");
+    read(x);
+    wait_quiet();
+    fill(x, u_ref.miss_records[u_ref.miss_records.size() - 1]);
+    read(x);
+    wait_quiet();
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -2189,6 +2258,7 @@ module hbm_dcc_tb;
       "init_4800":         test_init_4800();
       "early_request":     test_early_request();
       "writeback_stream":  test_writeback_stream();
+      "fill_across_reset": test_fill_across_reset();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

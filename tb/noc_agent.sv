@@ -36,6 +36,7 @@ module noc_agent
     logic [45:0]  addr;
     logic [63:0]  be;
     logic [511:0] data;
+    int           epoch;
   } request_t;
 
   typedef struct packed {
@@ -74,9 +75,11 @@ module noc_agent
     $error("NOC cycle %0d: %s", cycle, text);
   endfunction
 
+  // A FILL carries the ctl_rst_n epoch of the notice that it answers, -1 for
+  // the current one
   function automatic void send(logic [1:0] op, logic [7:0] id, logic [45:0] addr,
-                               logic [63:0] be, logic [511:0] data);
-    send_queue.push_back('{op: op, id: id, addr: addr, be: be, data: data});
+                               logic [63:0] be, logic [511:0] data, int epoch = -1);
+    send_queue.push_back('{op: op, id: id, addr: addr, be: be, data: data, epoch: epoch});
   endfunction
 
   function automatic bit idle();

@@ -174,6 +174,8 @@ module ref_model
   int     record_bound [16];
   int     record_alloc [16];
   int     record_generation [16];
+  int     record_epoch [16];
+  int     reset_epoch;
   bit     untrusted_reads;
   int     miss_records [$];
   bit     record_unsure [16];
@@ -238,6 +240,7 @@ module ref_model
 
   initial begin
     errors            = 0;
+    reset_epoch       = 0;
     untrusted_reads   = 0;
     ready_after_reset = 0;
     seq               = 0;
@@ -252,6 +255,7 @@ module ref_model
       record_bound[r] = 0;
       record_alloc[r] = 0;
       record_generation[r] = 0;
+      record_epoch[r] = 0;
       record_unsure[r] = 0;
     end
   end
@@ -363,8 +367,12 @@ module ref_model
   // --------------------------------------------------------------------------
   // A request takes effect, in arrival order
   // --------------------------------------------------------------------------
+  // A FILL matches its record only if it answers the notice of the same
+  // ctl_rst_n epoch. The block keeps the pairs (record, generation) running
+  // across ctl_rst_n alone, so an older FILL never meets its pair again
+  // within the capacity side's bound of 256 notices.
   function automatic void accept(logic [1:0] op, logic [7:0] id, longint addr, logic [63:0] be,
-                                 logic [511:0] wdata);
+                                 logic [511:0] wdata, int epoch = -1);
     int       unit = int'(addr[21:0]);
     logic [23:0] tag = addr[45:22];
     unit_t    state;
@@ -375,6 +383,8 @@ module ref_model
     if (op == OP_CONFIG)
       return;
     seq++;
+    if (epoch < 0)
+      epoch = reset_epoch;
 
     // A READ of DRAM that INIT has not covered may meet any contents, so it
     // gets exactly one response of any READ outcome
@@ -460,7 +470,8 @@ module ref_model
         end
       end
       OP_FILL: begin
-        bit live = record_live(id[3:0], addr) && record_generation[id[3:0]] == int'(id[7:4]);
+        bit live = record_live(id[3:0], addr) && record_generation[id[3:0]] == int'(id[7:4]) &&
+                   record_epoch[id[3:0]] == epoch;
         if (live) begin
           p.used_record = 1;
           p.used_before = record_used[id[3:0]];
@@ -670,6 +681,7 @@ module ref_model
           if (data[4] !== 1'b1 || data[511:9] !== '0)
             fail($sformatf("MISS addr %h carries no fill record (data %h)", addr, data[31:0]));
           record_generation[r] = data[8:5];
+          record_epoch[r] = reset_epoch;
           if (e.check_capacity && capacity_read(addr) != e.capacity)
             fail($sformatf("MISS of %h before its VICTIM reached capacity memory", addr));
           record_seen[r] = 1;
@@ -746,6 +758,7 @@ module ref_model
   function automatic void ctl_reset();
     foreach (expected[i])
       expected[i].optional = 1;
+    reset_epoch++;
     pending.delete();
     current.delete();
     base.delete();
