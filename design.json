@@ -88,7 +88,8 @@
       "+test=init_4800",
       "+test=early_request",
       "+test=writeback_stream",
-      "+test=fill_across_reset"
+      "+test=fill_across_reset",
+      "+test=short_latency +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

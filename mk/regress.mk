@@ -7,7 +7,7 @@ REGRESS_SEEDS      ?= 50
 REGRESS_JOBS       ?= 4
 REGRESS_TESTS      := workload random directed stall rate_switch reset_ctl reset_noc reset_both \
                       config scan cross_ctl cross_noc cross_both init_4800 early_request \
-                      writeback_stream fill_across_reset
+                      writeback_stream fill_across_reset short_latency
 REGRESS_RANDOM     := reset_ctl reset_noc reset_both cross_ctl cross_noc cross_both
 REGRESS_KEPT       := tests/cases/regress_kept.txt
 

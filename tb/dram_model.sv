@@ -11,6 +11,11 @@ module dram_model
   // --------------------------------------------------------------------------
   localparam longint NEVER = -1000000;
 
+  // Smallest tRL and tWL that the timing registers hold. A smaller written
+  // value acts as the minimum, in the PHY and in every check here.
+  localparam int MIN_T_RL = 2;
+  localparam int MIN_T_WL = 2;
+
   logic [UNIT_BITS-1:0] units [int];
 
   timing_t timing [2];
@@ -73,7 +78,12 @@ module dram_model
   // Checks
   // --------------------------------------------------------------------------
   function automatic timing_t current();
-    return timing[rate];
+    timing_t t = timing[rate];
+    if (t.t_rl < 8'(MIN_T_RL))
+      t.t_rl = 8'(MIN_T_RL);
+    if (t.t_wl < 8'(MIN_T_WL))
+      t.t_wl = 8'(MIN_T_WL);
+    return t;
   endfunction
 
   function automatic void fail(longint cycle, string text);

@@ -2237,6 +2237,77 @@ module hbm_dcc_tb;
     wait_quiet();
   endtask
 
+  // ==========================================================================
+  // Short read and write latencies
+  // ==========================================================================
+  // The PHY returns read beats in the cycles of dfi_rddata_en. A tRL or tWL
+  // below the registers' minimum acts as that minimum.
+  int short_latency_requests = 2000;
+
+  task automatic check_first_write(string what);
+    timing_t t = u_phy.u_dram.current();
+    if (u_phy.first_wr < 0 || u_phy.first_wr_enable < 0)
+      fail($sformatf("%s: no WR and write data seen", what));
+    else if (u_phy.first_wr_enable - u_phy.first_wr != longint'(t.t_wl))
+      fail($sformatf("%s: WR in cycle %0d, dfi_wrdata_en and beat 0 at T + %0d, expected T + %0d (tWL written %0d)",
+                     what, u_phy.first_wr, u_phy.first_wr_enable - u_phy.first_wr, t.t_wl,
+                     u_phy.u_dram.timing[0].t_wl));
+  endtask
+
+  task automatic check_first_read(string what);
+    timing_t t = u_phy.u_dram.current();
+    if (u_phy.first_rd < 0 || u_phy.first_rd_enable < 0)
+      fail($sformatf("%s: no RD and read enable seen", what));
+    else if (u_phy.first_rd_enable - u_phy.first_rd != longint'(t.t_rl))
+      stop_run($sformatf("%s: RD in cycle %0d, dfi_rddata_en at T + %0d, expected T + %0d (tRL written %0d)",
+                         what, u_phy.first_rd, u_phy.first_rd_enable - u_phy.first_rd, t.t_rl,
+                         u_phy.u_dram.timing[0].t_rl));
+  endtask
+
+  task automatic test_short_latency();
+    logic [45:0] probe = line(24'h0c1c1c, 1, 2, 3);
+    u_phy.read_delay = 0;
+
+    step("set A at its defaults with tWL 1, bring-up and INIT");
+    u_phy.u_dram.set_default_timing();
+    timing_a = u_phy.u_dram.timing[0];
+    timing_b = u_phy.u_dram.timing[1];
+    timing_a.t_wl = 1;
+    apply_resets();
+    configure(0);
+    u_phy.watch_first_commands();
+    init_rows(1, 1);
+    check_first_write("first WR of INIT");
+    if (u_phy.first_wr_beat !== '0)
+      fail("beat 0 of the first WR of INIT is not the all-zero unit's");
+    write_full(probe, random_line());
+    read(probe);
+    write_partial(probe, random_partial_be(), random_line());
+    read(probe);
+    wait_quiet();
+
+    step("set A with tRL 1, short tWL and refresh interval, every other field 1");
+    timing_a = '{t_rcd: 1, t_rp: 1, t_ras: 1, t_rc: 1, t_rrd: 1, t_faw: 1, t_rl: 1,
+                 t_wl: 8'(2 + $urandom_range(2)), t_ccd: 2, t_wr: 1, t_rtp: 1, t_wtr: 1, t_rtw: 1,
+                 t_rfc: 1, t_xs: 1, t_refi: 16'(200 + $urandom_range(100))};
+    $display("short_latency: tWL %0d, tREFI %0d", timing_a.t_wl, timing_a.t_refi);
+    ctl_pulse();
+    configure(0);
+    init_rows(3, 4);
+    u_phy.watch_first_commands();
+    write_full(line(24'h0c2c2c, 3, 0, 0), random_line());
+    read(line(24'h0c2c2c, 3, 0, 0));
+    wait_quiet();
+    check_first_read("first RD after the change");
+    check_first_write("first WR after the change");
+
+    step("random READ, WRITE and FILL over 24 units");
+    pick_units(24, 3, 2, 16);
+    u_noc.gap_percent   = 20;
+    u_noc.stall_percent = 25;
+    random_traffic(short_latency_requests, 12, 0);
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -2259,6 +2330,7 @@ module hbm_dcc_tb;
       "early_request":     test_early_request();
       "writeback_stream":  test_writeback_stream();
       "fill_across_reset": test_fill_across_reset();
+      "short_latency":     test_short_latency();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

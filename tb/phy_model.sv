@@ -71,13 +71,19 @@ module phy_model
   longint  last_beat;
   int      beats;
 
+  // First column commands and their data cycles, for the latency checks
+  longint  first_rd;
+  longint  first_rd_enable;
+  longint  first_wr;
+  longint  first_wr_enable;
+  logic [BEAT_W-1:0] first_wr_beat;
+
   typedef struct packed {
     longint              cycle;
     logic [BEAT_W-1:0]   beat;
   } beat_t;
 
   longint  rd_enable_due [$];
-  logic [BEAT_W-1:0] rd_beats_due [$];
   beat_t   rd_return [$];
 
   typedef struct packed {
@@ -124,6 +130,11 @@ module phy_model
     first_beat     = -1;
     last_beat      = -1;
     beats          = 0;
+    first_rd        = -1;
+    first_rd_enable = -1;
+    first_wr        = -1;
+    first_wr_enable = -1;
+    first_wr_beat   = '0;
     dfi_rddata       = '0;
     dfi_rddata_valid = 1'b0;
     dfi_init_complete = 1'b0;
@@ -134,6 +145,13 @@ module phy_model
     first_beat = -1;
     last_beat  = -1;
     beats      = 0;
+  endfunction
+
+  function automatic void watch_first_commands();
+    first_rd        = -1;
+    first_rd_enable = -1;
+    first_wr        = -1;
+    first_wr_enable = -1;
   endfunction
 
   // The PHY of the part captures on the clock of the given rate from the
@@ -259,13 +277,17 @@ module phy_model
       void'(rd_enable_due.pop_front());
     if (dfi_rddata_en !== expect_rd)
       fail($sformatf("dfi_rddata_en %b, expected %b", dfi_rddata_en, expect_rd));
-    if (dfi_rddata_en === 1'b1 && rd_beats_due.size() > 0)
-      rd_return.push_back('{cycle: cycle + read_delay, beat: rd_beats_due.pop_front()});
+    if (dfi_rddata_en === 1'b1 && first_rd >= 0 && first_rd_enable < 0)
+      first_rd_enable = cycle;
 
     // Write data window
     expect_wr = wr_due.size() > 0 && (wr_due[0].cycle == cycle || wr_due[0].cycle + 1 == cycle);
     if (dfi_wrdata_en !== expect_wr)
       fail($sformatf("dfi_wrdata_en %b, expected %b", dfi_wrdata_en, expect_wr));
+    if (dfi_wrdata_en === 1'b1 && first_wr >= 0 && first_wr_enable < 0) begin
+      first_wr_enable = cycle;
+      first_wr_beat   = dfi_wrdata;
+    end
     if (expect_wr && wr_due[0].cycle == cycle)
       wr_beat0 = dfi_wrdata;
     if (expect_wr && wr_due[0].cycle + 1 == cycle) begin
@@ -280,11 +302,16 @@ module phy_model
       int b = dfi_col_bank;
       value = u_dram.column_command(cycle, dfi_col_cmd, b, dfi_col_addr);
       if (dfi_col_cmd == COL_RD) begin
+        if (first_rd < 0)
+          first_rd = cycle;
         rd_enable_due.push_back(cycle + t.t_rl);
         rd_enable_due.push_back(cycle + t.t_rl + 1);
-        rd_beats_due.push_back(value[BEAT_W-1:0]);
-        rd_beats_due.push_back(value[UNIT_BITS-1:BEAT_W]);
+        rd_return.push_back('{cycle: cycle + t.t_rl + read_delay, beat: value[BEAT_W-1:0]});
+        rd_return.push_back('{cycle: cycle + t.t_rl + read_delay + 1,
+                              beat: value[UNIT_BITS-1:BEAT_W]});
       end else begin
+        if (first_wr < 0)
+          first_wr = cycle;
         wr_due.push_back('{cycle: cycle + t.t_wl, bank: b, row: u_dram.open_row[b],
                            col: dfi_col_addr, was_read: u_dram.take_read_mark(b, dfi_col_addr)});
       end
@@ -396,7 +423,6 @@ module phy_model
     dfi_init_complete = 1'b0;
     dfi_rddata_valid  = 1'b0;
     rd_enable_due.delete();
-    rd_beats_due.delete();
     rd_return.delete();
     wr_due.delete();
     u_dram.power_down();
