@@ -1929,8 +1929,9 @@ module hbm_dcc_tb;
 
   always @(dfi_frequency or dfi_init_start)
     if (init_watch && ctl_rst_n && $realtime != last_rise_b)
-      fail($sformatf("dfi_frequency %0d and dfi_init_start %b changed %0.1f ps after an hbm_a edge and not on an hbm_b edge: a 4.8 Gb/s initialization must launch every step on hbm_b",
-                     dfi_frequency, dfi_init_start, $realtime - last_rise_a));
+      fail($sformatf("dfi_frequency %0d and dfi_init_start %b launched %s, %0.1f ps after the last hbm_b edge: a 4.8 Gb/s initialization must launch every step on hbm_b",
+                     dfi_frequency, dfi_init_start, $realtime == last_rise_a ? "by hbm_a" : "on no clock edge",
+                     $realtime - last_rise_b));
 
   always @(posedge dfi_init_start)
     if (init_watch) begin
