@@ -84,7 +84,12 @@
       "+test=reset_both",
       "+test=cross_both +seed=1",
       "+test=config",
-      "+test=scan"
+      "+test=scan",
+      "+test=init_4800",
+      "+test=early_request",
+      "+test=writeback_stream",
+      "+test=fill_across_reset",
+      "+test=short_latency +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,11 +11,17 @@ module dram_model
   // --------------------------------------------------------------------------
   localparam longint NEVER = -1000000;
 
+  // Smallest tRL and tWL that the timing registers hold. A smaller written
+  // value acts as the minimum, in the PHY and in every check here.
+  localparam int MIN_T_RL = 2;
+  localparam int MIN_T_WL = 2;
+
   logic [UNIT_BITS-1:0] units [int];
 
   timing_t timing [2];
   int      rate;
   bit      init_allowed;
+  bit      untrusted_reads;
   bit      log_enable;
   bit      trace;
   int      errors;
@@ -72,7 +78,12 @@ module dram_model
   // Checks
   // --------------------------------------------------------------------------
   function automatic timing_t current();
-    return timing[rate];
+    timing_t t = timing[rate];
+    if (t.t_rl < 8'(MIN_T_RL))
+      t.t_rl = 8'(MIN_T_RL);
+    if (t.t_wl < 8'(MIN_T_WL))
+      t.t_wl = 8'(MIN_T_WL);
+    return t;
   endfunction
 
   function automatic void fail(longint cycle, string text);
@@ -138,6 +149,7 @@ module dram_model
     rate         = 0;
     running      = 0;
     init_allowed = 0;
+    untrusted_reads = 0;
     log_enable   = 0;
     trace        = $test$plusargs("dram_trace");
     count_act = 0; count_pre = 0; count_ref = 0; count_rd = 0; count_wr = 0; count_sre = 0;
@@ -280,7 +292,12 @@ module dram_model
       count_rd++;
       if (units.exists(index))
         value = units[index];
-      else
+      else if (untrusted_reads) begin
+        // Contents not yet covered by INIT read as random bits
+        for (int i = 0; i < UNIT_BITS / 32; i++)
+          value[32*i +: 32] = $urandom();
+        units[index] = value;
+      end else
         fail(cycle, $sformatf("RD of unit %h, never written since initialisation", index));
       last_read[index] = value;
     end else begin

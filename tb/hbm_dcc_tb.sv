@@ -210,6 +210,13 @@ module hbm_dcc_tb;
     $error("BENCH %0t: %s", $realtime, text);
   endfunction
 
+  // The run cannot go on once the block has stopped serving
+  task automatic stop_run(string text);
+    fail(text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
   initial begin
     test_name    = "workload";
     seed         = 1;
@@ -259,6 +266,7 @@ module hbm_dcc_tb;
   logic [45:0]  request_addr;
   logic [63:0]  request_be;
   logic [511:0] request_data;
+  int           request_epoch;
   logic [2:0]   response_type;
   logic [7:0]   response_id;
   logic [45:0]  response_addr;
@@ -276,12 +284,13 @@ module hbm_dcc_tb;
         request_addr = u_noc.accepted[0].addr;
         request_be   = u_noc.accepted[0].be;
         request_data = u_noc.accepted[0].data;
+        request_epoch = u_noc.accepted[0].epoch;
         void'(u_noc.accepted.pop_front());
         if (request_op == OP_CONFIG) begin
           if (request_addr[3:0] == CFG_INIT && request_data[32])
             u_ref.accept_init(int'(request_data[13:0]), int'(request_data[29:16]));
         end else
-          u_ref.accept(request_op, request_id, request_addr, request_be, request_data);
+          u_ref.accept(request_op, request_id, request_addr, request_be, request_data, request_epoch);
       end
       while (u_noc.received.size() > 0) begin
         response_type = u_noc.received[0].rtype;
@@ -340,7 +349,8 @@ module hbm_dcc_tb;
   endfunction
 
   function automatic void fill_generation(logic [45:0] addr, int record, int generation);
-    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, addr, '1, u_ref.capacity_read(addr));
+    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, addr, '1, u_ref.capacity_read(addr),
+               u_ref.record_epoch[record]);
   endfunction
 
   function automatic void config_write(logic [3:0] index, logic [63:0] value);
@@ -425,6 +435,7 @@ module hbm_dcc_tb;
 
   task automatic configure(int new_rate, bit send_timing = 1);
     int inits = u_phy.inits_done;
+    int waited = 0;
     if (send_timing) begin
       for (int w = 0; w < bound_3; w++)
         config_write(4'(w), timing_word(timing_a, w));
@@ -436,11 +447,16 @@ module hbm_dcc_tb;
       u_phy.u_dram.set_default_timing();
     wait_sent();
     on_hbm_a = 0;
-    u_phy.init_allowed = 1;
+    u_phy.expect_init(new_rate);
     config_write(CFG_CONTROL, {62'd0, 1'b1, new_rate[0]});
     wait_sent();
-    while (u_phy.inits_done == inits)
+    while (u_phy.inits_done == inits && waited < 20000) begin
       @(posedge noc_clk);
+      waited++;
+    end
+    if (u_phy.inits_done == inits)
+      stop_run($sformatf("DFI initialization at rate %0d not completed 20000 ns after CONTROL",
+                         new_rate));
     rate = new_rate;
   endtask
 
@@ -1898,6 +1914,401 @@ module hbm_dcc_tb;
     ecc_live_fill();
   endtask
 
+  // ==========================================================================
+  // Initialization at 4.8 Gb/s
+  // ==========================================================================
+  // From the CONTROL on, every step of the handshake must be launched by
+  // hbm_b, so the mux must reach hbm_b before dfi_frequency changes. The
+  // fall of dfi_init_start answers the PHY's dfi_init_complete, so it also
+  // shows the clock that sampled it.
+  bit  init_watch = 0;
+  int  init_start_rises;
+  int  init_start_falls;
+  real init_start_rise_time;
+  real init_start_fall_time;
+
+  always @(dfi_frequency or dfi_init_start)
+    if (init_watch && ctl_rst_n && $realtime != last_rise_b)
+      fail($sformatf("dfi_frequency %0d and dfi_init_start %b launched %s, %0.1f ps after the last hbm_b edge: a 4.8 Gb/s initialization must launch every step on hbm_b",
+                     dfi_frequency, dfi_init_start, $realtime == last_rise_a ? "by hbm_a" : "on no clock edge",
+                     $realtime - last_rise_b));
+
+  always @(posedge dfi_init_start)
+    if (init_watch) begin
+      init_start_rises++;
+      init_start_rise_time = $realtime;
+      if (dfi_frequency !== 2'd1)
+        fail($sformatf("dfi_init_start rose with dfi_frequency %0d, CONTROL selected rate 1",
+                       dfi_frequency));
+    end
+
+  always @(negedge dfi_init_start)
+    if (init_watch) begin
+      init_start_falls++;
+      init_start_fall_time = $realtime;
+    end
+
+  task automatic initialize_4800();
+    init_start_rises = 0;
+    init_start_falls = 0;
+    init_watch       = 1;
+    configure(1, 0);
+    init_watch = 0;
+    $display("init_4800: dfi_init_start rose at %0.1f ns and fell at %0.1f ns, initialization done by %0.1f ns",
+             init_start_rise_time / 1000.0, init_start_fall_time / 1000.0, $realtime / 1000.0);
+    if (init_start_rises != 1 || init_start_falls != 1)
+      fail($sformatf("dfi_init_start rose %0d and fell %0d times in one initialization",
+                     init_start_rises, init_start_falls));
+  endtask
+
+  task automatic test_init_4800();
+    u_phy.supports_a = 0;
+    home_rate = 1;
+    step("CONTROL with rate 1 as the first request after power-up");
+    apply_resets();
+    initialize_4800();
+    init_rows(1, 1);
+    pick_units(8, 1, 1, 16);
+    random_traffic(80, 12, 0);
+    wait_quiet();
+
+    step("CONTROL with rate 1 as the first request after ctl_rst_n");
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+    initialize_4800();
+    init_rows(1, 1);
+    random_traffic(80, 12, 0);
+  endtask
+
+  // ==========================================================================
+  // Requests ahead of CONTROL
+  // ==========================================================================
+  // READs sent before the DFI is started wait in the block, and the CONTROL
+  // behind them must start it. They meet DRAM that INIT has not covered, so
+  // each may get any READ outcome, but exactly one, and only once the DFI
+  // initialization has completed.
+  int start_limit_ns = 4000;
+
+  task automatic withdraw_requests();
+    u_noc.send_queue.delete();
+    if (!u_noc.request_open)
+      u_noc.driving = 0;
+  endtask
+
+  task automatic ctl_pulse();
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    #20000;
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // CONTROL at 6.4 Gb/s queued behind the given number of requests
+  task automatic start_behind(string what, int ahead, output bit started);
+    int inits = u_phy.inits_done;
+    int responses;
+    int waited = 0;
+    started = 0;
+    u_phy.u_dram.set_default_timing();
+    on_hbm_a = 0;
+    u_phy.expect_init(0);
+    config_write(CFG_CONTROL, 64'b10);
+    while (!u_noc.idle() && waited < start_limit_ns) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    if (!u_noc.idle()) begin
+      fail($sformatf("%s: CONTROL not taken within %0d ns, %0d requests still waiting for the request port",
+                     what, start_limit_ns, u_noc.send_queue.size() + 1));
+      return;
+    end
+    responses = u_noc.response_flits;
+    waited = 0;
+    while (dfi_init_start !== 1'b1 && waited < start_limit_ns) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    if (dfi_init_start !== 1'b1) begin
+      fail($sformatf("%s: dfi_init_start did not rise within %0d ns of the CONTROL, taken behind %0d requests",
+                     what, start_limit_ns, ahead));
+      return;
+    end
+    while (u_phy.inits_done == inits)
+      @(posedge noc_clk);
+    if (u_noc.response_flits != responses)
+      fail($sformatf("%s: %0d response flits left before the DFI initialization completed", what,
+                     u_noc.response_flits - responses));
+    started = 1;
+  endtask
+
+  // After a start that failed, ctl_rst_n and a plain bring-up
+  task automatic restart();
+    withdraw_requests();
+    ctl_pulse();
+    u_ref.drop_optional();
+    configure(0, 0);
+  endtask
+
+  task automatic test_early_request();
+    bit          started;
+    real         asserted;
+    int          waited;
+    logic [45:0] held = line(24'h0e0e0a, 7, 9, 2);
+    u_phy.u_dram.untrusted_reads = 1;
+    u_ref.untrusted_reads = 1;
+
+    step("one READ ahead of CONTROL after power-up");
+    apply_resets();
+    read(line(24'h0e0e01, 6, 3, 5));
+    wait_sent();
+    start_behind("one READ after power-up", 1, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    step("eight READs ahead of CONTROL after ctl_rst_n");
+    ctl_pulse();
+    for (int k = 0; k < bound_8; k++)
+      read(line(24'h0e0e02 + k, 6 + k % 2, k, 15 - k));
+    start_behind("eight READs after ctl_rst_n", 8, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    // The READ goes on the port only once ready has fallen, so that it
+    // cannot be taken before the reset
+    step("READ held at the port across ctl_rst_n, then CONTROL");
+    u_ref.ctl_reset();
+    ctl_rst_n = 1'b0;
+    asserted  = $realtime;
+    waited    = 0;
+    while (noc_req_ready !== 1'b0 && waited < 100) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    read(held);
+    noc_cycles(3);
+    if (!(noc_req_valid === 1'b1 && noc_req_ready === 1'b0))
+      fail("READ not held at the request port during ctl_rst_n");
+    if ($realtime < asserted + 20000.0)
+      #(asserted + 20000.0 - $realtime);
+    u_noc.first_accept_cycle = -1;
+    u_noc.ready_rise_cycle   = -1;
+    ctl_rst_n = 1'b1;
+    wait_sent();
+    if (u_noc.first_accept_cycle != u_noc.ready_rise_cycle)
+      fail($sformatf("READ held across ctl_rst_n taken in cycle %0d, noc_req_ready rose in cycle %0d",
+                     u_noc.first_accept_cycle, u_noc.ready_rise_cycle));
+    start_behind("READ held across ctl_rst_n", 1, started);
+    if (started)
+      wait_quiet();
+    else
+      restart();
+
+    // No FILL here, since records handed out for the READs above name
+    // units that INIT has not covered
+    step("INIT and checked requests");
+    init_rows(1, 1);
+    for (int bank = 0; bank < bound_16; bank++) begin
+      logic [45:0] addr = line(24'h0e0e10, 1, bank, bank);
+      read(addr);
+      write_full(addr, random_line());
+      write_partial(addr, random_partial_be(), random_line());
+      read(addr);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Write-back inside a row-hit stream
+  // ==========================================================================
+  int stream_reads = 2400;
+
+  task automatic test_writeback_stream();
+    logic [45:0] partial = line(24'h0b5b5b, 0, 15, 9);
+    int          unit    = int'(partial[21:0]);
+    timing_t     t;
+    int          reads;
+    int          writes;
+    int          bound;
+    longint      read_cycle;
+    longint      write_cycle;
+    timing_a.t_refi = 16'hffff;
+    bring_up(0, 0, 0);
+    write_units(0, 0, 24'h0b5b5b);
+
+    // READs of banks 0 to 14 as fast as the port takes them, one partial
+    // WRITE of bank 15 as the 301st request
+    u_phy.u_dram.command_log.delete();
+    u_phy.u_dram.log_enable = 1;
+    for (int n = 0; n < stream_reads; n++) begin
+      if (n == 300)
+        write_partial(partial, 64'hff, random_line());
+      read(line(24'h0b5b5b, 0, n % 15, (n / 15) % 16));
+    end
+    wait_quiet();
+    u_phy.u_dram.log_enable = 0;
+
+    // From its RD at T the unit's beat 0 is on the pins at T + tRL + the PHY's
+    // read delay and in the port register one cycle later. It is ready for its
+    // WR 6 cycles after that (Specification, section 12.2), by when RDs must
+    // stop. One more RD already picked may issue, the WR waits tRTW (at least
+    // tCCD) after it and takes one cycle of its own pick.
+    t     = u_phy.u_dram.current();
+    bound = int'(t.t_rl) + u_phy.read_delay + 1 + 6 + 1 +
+            (t.t_rtw > t.t_ccd ? int'(t.t_rtw) : int'(t.t_ccd)) + 1;
+    read_cycle  = logged_cycle(unit, 4'd8, reads);
+    write_cycle = logged_cycle(unit, 4'd9, writes);
+    $display("writeback_stream: partial WRITE read in cycle %0d, written in cycle %0d, %0d cycles apart, bound %0d",
+             read_cycle, write_cycle, write_cycle - read_cycle, bound);
+    if (reads != 1 || writes != 1)
+      fail($sformatf("unit %h of the partial WRITE read %0d and written %0d times", unit, reads,
+                     writes));
+    else if (write_cycle - read_cycle > bound)
+      fail($sformatf("write-back WR of the partial WRITE issued %0d cycles after its RD while row hits streamed, bound %0d (tRL %0d, read delay %0d, 6 to ready, tRTW %0d)",
+                     write_cycle - read_cycle, bound, t.t_rl, u_phy.read_delay, t.t_rtw));
+  endtask
+
+  // ==========================================================================
+  // FILL held across ctl_rst_n
+  // ==========================================================================
+  // The capacity side has sent the FILL of a notice from before ctl_rst_n,
+  // and the NoC delivers it one notice after the reset. It answers a record
+  // handed out before a write of its line, so it must be dropped.
+  task automatic test_fill_across_reset();
+    logic [45:0]  x        = line(24'h0f1f1f, 1, 6, 6);
+    logic [45:0]  w        = line(24'h0f2f2f, 1, 6, 6);
+    int           unit     = int'(x[21:0]);
+    logic [511:0] new_data = random_line();
+    logic [511:0] old_data;
+    int           record;
+    int           generation;
+    int           epoch;
+    logic [25:0]  meta;
+    logic [511:0] data;
+    int           status;
+    bring_up(0, 1, 1);
+
+    step("1: READ X misses");
+    read(x);
+    wait_quiet();
+    record     = u_ref.miss_records[u_ref.miss_records.size() - 1];
+    generation = u_ref.record_generation[record];
+    epoch      = u_ref.record_epoch[record];
+
+    step("2: the capacity side reads X and sends its FILL, which the NoC holds");
+    old_data = u_ref.capacity_read(x);
+
+    step("3: ctl_rst_n, then CONTROL and INIT");
+    ctl_pulse();
+    configure(0);
+    init_rows(1, 1);
+
+    step("4 and 5: full WRITE X, then full WRITE W evicts X to capacity memory");
+    write_full(x, new_data);
+    write_full(w, random_line());
+    wait_quiet();
+    if (!u_ref.capacity_holds(x, new_data))
+      fail("the VICTIM of X did not carry the line written after ctl_rst_n");
+
+    step("6: READ X misses again");
+    read(x);
+    wait_quiet();
+    if (u_ref.miss_records[u_ref.miss_records.size() - 1] == record &&
+        u_ref.record_generation[record] == generation)
+      fail($sformatf("the MISS after ctl_rst_n names record %0d generation %0d, as the MISS whose FILL is held",
+                     record, generation));
+
+    step("7: the held FILL reaches the request port");
+    u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, x, '1, old_data, epoch);
+    wait_quiet();
+    u_ref.decode_unit(u_phy.u_dram.peek(unit), meta, data, status);
+    if (status != 2 && meta[24] && meta[23:0] == x[45:22] && data == old_data)
+      stop_run($sformatf("the FILL of record %0d generation %0d, sent before ctl_rst_n, installed X with the data of capacity memory from before the reset",
+                     record, generation));
+
+    step("8: READ X, then a FILL of its notice and READ X");
+    read(x);
+    wait_quiet();
+    fill(x, u_ref.miss_records[u_ref.miss_records.size() - 1]);
+    read(x);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Short read and write latencies
+  // ==========================================================================
+  // The PHY returns read beats in the cycles of dfi_rddata_en. A tRL or tWL
+  // below the registers' minimum acts as that minimum.
+  int short_latency_requests = 2000;
+
+  task automatic check_first_write(string what);
+    timing_t t = u_phy.u_dram.current();
+    if (u_phy.first_wr < 0 || u_phy.first_wr_enable < 0)
+      fail($sformatf("%s: no WR and write data seen", what));
+    else if (u_phy.first_wr_enable - u_phy.first_wr != longint'(t.t_wl))
+      fail($sformatf("%s: WR in cycle %0d, dfi_wrdata_en and beat 0 at T + %0d, expected T + %0d (tWL written %0d)",
+                     what, u_phy.first_wr, u_phy.first_wr_enable - u_phy.first_wr, t.t_wl,
+                     u_phy.u_dram.timing[0].t_wl));
+  endtask
+
+  task automatic check_first_read(string what);
+    timing_t t = u_phy.u_dram.current();
+    if (u_phy.first_rd < 0 || u_phy.first_rd_enable < 0)
+      fail($sformatf("%s: no RD and read enable seen", what));
+    else if (u_phy.first_rd_enable - u_phy.first_rd != longint'(t.t_rl))
+      stop_run($sformatf("%s: RD in cycle %0d, dfi_rddata_en at T + %0d, expected T + %0d (tRL written %0d)",
+                         what, u_phy.first_rd, u_phy.first_rd_enable - u_phy.first_rd, t.t_rl,
+                         u_phy.u_dram.timing[0].t_rl));
+  endtask
+
+  task automatic test_short_latency();
+    logic [45:0] probe = line(24'h0c1c1c, 1, 2, 3);
+    u_phy.read_delay = 0;
+
+    step("set A at its defaults with tWL 1, bring-up and INIT");
+    u_phy.u_dram.set_default_timing();
+    timing_a = u_phy.u_dram.timing[0];
+    timing_b = u_phy.u_dram.timing[1];
+    timing_a.t_wl = 1;
+    apply_resets();
+    configure(0);
+    u_phy.watch_first_commands();
+    init_rows(1, 1);
+    check_first_write("first WR of INIT");
+    if (u_phy.first_wr_beat !== '0)
+      fail("beat 0 of the first WR of INIT is not the all-zero unit's");
+    write_full(probe, random_line());
+    read(probe);
+    write_partial(probe, random_partial_be(), random_line());
+    read(probe);
+    wait_quiet();
+
+    step("set A with tRL 1, short tWL and refresh interval, every other field 1");
+    timing_a = '{t_rcd: 1, t_rp: 1, t_ras: 1, t_rc: 1, t_rrd: 1, t_faw: 1, t_rl: 1,
+                 t_wl: 8'(2 + $urandom_range(2)), t_ccd: 2, t_wr: 1, t_rtp: 1, t_wtr: 1, t_rtw: 1,
+                 t_rfc: 1, t_xs: 1, t_refi: 16'(200 + $urandom_range(100))};
+    $display("short_latency: tWL %0d, tREFI %0d", timing_a.t_wl, timing_a.t_refi);
+    ctl_pulse();
+    configure(0);
+    init_rows(3, 4);
+    u_phy.watch_first_commands();
+    write_full(line(24'h0c2c2c, 3, 0, 0), random_line());
+    read(line(24'h0c2c2c, 3, 0, 0));
+    wait_quiet();
+    check_first_read("first RD after the change");
+    check_first_write("first WR after the change");
+
+    step("random READ, WRITE and FILL over 24 units");
+    pick_units(24, 3, 2, 16);
+    u_noc.gap_percent   = 20;
+    u_noc.stall_percent = 25;
+    random_traffic(short_latency_requests, 12, 0);
+  endtask
+
   initial begin
     #2;
     case (test_name)
@@ -1916,6 +2327,11 @@ module hbm_dcc_tb;
       "config":      test_config();
       "scan":        test_scan();
       "ecc_writeback": ;
+      "init_4800":         test_init_4800();
+      "early_request":     test_early_request();
+      "writeback_stream":  test_writeback_stream();
+      "fill_across_reset": test_fill_across_reset();
+      "short_latency":     test_short_latency();
       default: begin
         fail({"unknown test ", test_name});
         $display("BENCH FAIL");

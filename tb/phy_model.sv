@@ -31,13 +31,14 @@ module phy_model
   // --------------------------------------------------------------------------
   // Settings from the testbench
   // --------------------------------------------------------------------------
-  localparam int READ_DELAY = 2;
   localparam int INIT_DELAY = 24;
   localparam int ACK_DELAY  = 3;
 
   bit      supports_a;
   bit      supports_b;
   bit      init_allowed;
+  int      init_rate;
+  int      read_delay;
   bit      scan_hold;
   real     period_a;
   real     period_b;
@@ -70,13 +71,19 @@ module phy_model
   longint  last_beat;
   int      beats;
 
+  // First column commands and their data cycles, for the latency checks
+  longint  first_rd;
+  longint  first_rd_enable;
+  longint  first_wr;
+  longint  first_wr_enable;
+  logic [BEAT_W-1:0] first_wr_beat;
+
   typedef struct packed {
     longint              cycle;
     logic [BEAT_W-1:0]   beat;
   } beat_t;
 
   longint  rd_enable_due [$];
-  logic [BEAT_W-1:0] rd_beats_due [$];
   beat_t   rd_return [$];
 
   typedef struct packed {
@@ -98,6 +105,8 @@ module phy_model
     supports_a     = 1;
     supports_b     = 1;
     init_allowed   = 0;
+    init_rate      = -1;
+    read_delay     = 2;
     scan_hold      = 0;
     period_a       = 1250.0;
     period_b       = 1666.7;
@@ -121,6 +130,11 @@ module phy_model
     first_beat     = -1;
     last_beat      = -1;
     beats          = 0;
+    first_rd        = -1;
+    first_rd_enable = -1;
+    first_wr        = -1;
+    first_wr_enable = -1;
+    first_wr_beat   = '0;
     dfi_rddata       = '0;
     dfi_rddata_valid = 1'b0;
     dfi_init_complete = 1'b0;
@@ -131,6 +145,22 @@ module phy_model
     first_beat = -1;
     last_beat  = -1;
     beats      = 0;
+  endfunction
+
+  function automatic void watch_first_commands();
+    first_rd        = -1;
+    first_rd_enable = -1;
+    first_wr        = -1;
+    first_wr_enable = -1;
+  endfunction
+
+  // The PHY of the part captures on the clock of the given rate from the
+  // CONTROL on, so every handshake step must be launched by that clock.
+  function automatic void expect_init(int rate);
+    init_allowed = 1;
+    init_rate    = rate;
+    on_b         = rate == 1;
+    any_clock    = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -247,13 +277,17 @@ module phy_model
       void'(rd_enable_due.pop_front());
     if (dfi_rddata_en !== expect_rd)
       fail($sformatf("dfi_rddata_en %b, expected %b", dfi_rddata_en, expect_rd));
-    if (dfi_rddata_en === 1'b1 && rd_beats_due.size() > 0)
-      rd_return.push_back('{cycle: cycle + READ_DELAY, beat: rd_beats_due.pop_front()});
+    if (dfi_rddata_en === 1'b1 && first_rd >= 0 && first_rd_enable < 0)
+      first_rd_enable = cycle;
 
     // Write data window
     expect_wr = wr_due.size() > 0 && (wr_due[0].cycle == cycle || wr_due[0].cycle + 1 == cycle);
     if (dfi_wrdata_en !== expect_wr)
       fail($sformatf("dfi_wrdata_en %b, expected %b", dfi_wrdata_en, expect_wr));
+    if (dfi_wrdata_en === 1'b1 && first_wr >= 0 && first_wr_enable < 0) begin
+      first_wr_enable = cycle;
+      first_wr_beat   = dfi_wrdata;
+    end
     if (expect_wr && wr_due[0].cycle == cycle)
       wr_beat0 = dfi_wrdata;
     if (expect_wr && wr_due[0].cycle + 1 == cycle) begin
@@ -268,11 +302,16 @@ module phy_model
       int b = dfi_col_bank;
       value = u_dram.column_command(cycle, dfi_col_cmd, b, dfi_col_addr);
       if (dfi_col_cmd == COL_RD) begin
+        if (first_rd < 0)
+          first_rd = cycle;
         rd_enable_due.push_back(cycle + t.t_rl);
         rd_enable_due.push_back(cycle + t.t_rl + 1);
-        rd_beats_due.push_back(value[BEAT_W-1:0]);
-        rd_beats_due.push_back(value[UNIT_BITS-1:BEAT_W]);
+        rd_return.push_back('{cycle: cycle + t.t_rl + read_delay, beat: value[BEAT_W-1:0]});
+        rd_return.push_back('{cycle: cycle + t.t_rl + read_delay + 1,
+                              beat: value[UNIT_BITS-1:BEAT_W]});
       end else begin
+        if (first_wr < 0)
+          first_wr = cycle;
         wr_due.push_back('{cycle: cycle + t.t_wl, bank: b, row: u_dram.open_row[b],
                            col: dfi_col_addr, was_read: u_dram.take_read_mark(b, dfi_col_addr)});
       end
@@ -302,6 +341,9 @@ module phy_model
           any_clock = 0;
           if (!init_allowed)
             fail("dfi_init_start before CONTROL enable was sent");
+          if (init_rate >= 0 && dfi_frequency !== 2'(init_rate))
+            fail($sformatf("initialisation at dfi_frequency %0d, CONTROL selected rate %0d",
+                           dfi_frequency, init_rate));
           target_rate = dfi_frequency;
           if (dfi_frequency > 1 || !rate_supported(dfi_frequency))
             fail($sformatf("PHY refuses initialisation at dfi_frequency %0d", dfi_frequency));
@@ -377,10 +419,10 @@ module phy_model
     any_clock         = 1;
     on_b              = 0;
     init_allowed      = 0;
+    init_rate         = -1;
     dfi_init_complete = 1'b0;
     dfi_rddata_valid  = 1'b0;
     rd_enable_due.delete();
-    rd_beats_due.delete();
     rd_return.delete();
     wr_due.delete();
     u_dram.power_down();
