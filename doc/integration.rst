@@ -156,7 +156,7 @@ Reset             Seen at the NoC ports
 ctl_rst_n         Requests accepted earlier get no response and must be timed
                   out or replayed by the requester. The DRAM cache is empty and
                   untrusted until CONTROL and INIT have been written, and its
-                  dirty lines are lost.
+                  dirty lines are lost. A FILL sent before the reset is dropped.
 noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
                   are kept. VICTIM packets not reported sent are sent again in
                   their original order, so a VICTIM may arrive twice. A VICTIM
@@ -167,8 +167,8 @@ noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
 ``noc_req_ready`` stays low until both sides are out of reset and the
 handshake is done. After ``noc_rst_n`` it also waits until the router has
 taken every resent VICTIM, so a response port held not ready delays it.
-After ``ctl_rst_n`` only CONFIG is processed until the DFI initialization has
-completed.
+After ``ctl_rst_n`` no other request is served until the DFI initialization
+has completed, and CONFIG packets take effect ahead of the requests that wait.
 
 4 Bring-up and rate switch
 ==========================
@@ -183,7 +183,10 @@ After ``ctl_rst_n`` the configuration agent sends, on the request port:
    directly at its own rate.
 3. INIT over the rows in use.
 
-Requests sent before step 2 completes wait in the block's buffers. A later
+Requests sent before step 2 completes wait in the block's buffers and are
+served once the DFI initialization has completed, on DRAM contents that INIT
+has not yet covered. The CONTROL of step 2 must follow at most 32 such
+requests, or it may never be taken (Specification, section 7). A later
 CONTROL with a new rate switches the rate under traffic.
 
 4.2 Rate switch at the ports
@@ -240,14 +243,18 @@ because the block's ordering rules rely on it.
   memory. The requester fills the line and repeats the write.
 * It delivers every FILL to the request port before the block has issued 256
   further MISS or WMISS notices after the one that the FILL answers (the
-  notices of one burst count once). A FILL that it has already sent cannot
-  be discarded, so this bound is on the time that a FILL spends between the
+  notices of one burst count once, and so does a notice that a reset drops
+  before it leaves the block). A FILL that it has already sent cannot be
+  discarded, so this bound is on the time that a FILL spends between the
   capacity side and the block.
+* It delivers no FILL after ``ctl_rst_n`` and ``noc_rst_n`` asserted together
+  that it sent before them, since that reset starts the records' generations
+  again. Either reset alone keeps them.
 
-The last rule is needed because a record and its 4-bit generation repeat
-after 256 notices. A FILL older than that can find its record live for its own
-line with its own generation, and install data older than a write made in
-between. The block cannot tell such a FILL from a current one. Within the
+The bound of 256 notices is needed because a record and its 4-bit generation
+repeat after 256 notices. A FILL older than that can find its record live for
+its own line with its own generation, and install data older than a write made
+in between. The block cannot tell such a FILL from a current one. Within the
 bound, a FILL whose record has been handed out again is dropped, and a later
 READ of the line misses again.
 
@@ -545,9 +552,9 @@ Chain  Input            Output            Tree  Flops  Output
 
 Release 1.2 shortens chains 8, 10 and 11 and changes the polarity of 10
 and 11 (section 11.2). The 23,954 scanned flops of release 1.1 take 1,509
-shift cycles to load, 15.09 us at 100 MHz, and so do release 1.2's 23,416. Twelve flops of the netlist are not scanned: the four enable
+shift cycles to load, 15.09 us at 100 MHz, and so do release 1.2's 23,416. Fourteen flops of the netlist are not scanned: the four enable
 synchronizer flops of the two mux legs, which run on the PHY pins, and the
-eight flops of the four reset synchronizers.
+ten flops of the five reset synchronizers.
 
 9 Hand-off views
 ================

@@ -162,8 +162,9 @@ ERROR      1      request id and address               0
 
 Data bits not named in the table are 0. The record and generation in a MISS
 or WMISS are those of the fill record of the Specification, section 6. The
-generation is the record's count of hand-outs since ``ctl_rst_n``, modulo 16,
-so the first notice with a record carries generation 1. All MISS responses
+generation is the record's count of hand-outs, modulo 16, since both resets
+were last asserted together, so the first notice with a record after them
+carries generation 1. Neither reset alone restarts the count. All MISS responses
 from one burst name the same record and generation. The FILL that answers the
 notice copies data[3:0] into id[3:0] and data[8:5] into id[7:4].
 
@@ -194,34 +195,46 @@ Index  Name         Content
 ---------------
 
 Set A applies at 6.4 Gb/s and set B at 4.8 Gb/s, and every field is a count of
-ctl_clk cycles of that rate. The fields of TIMING_x0, TIMING_x1 and TIMING_x2
-and their reset values are listed below. The rule that each field sets is in
-the Specification, section 8.2.
+ctl_clk cycles of that rate. The fields of TIMING_x0, TIMING_x1 and TIMING_x2,
+their reset values and the values that they accept are listed below. A value
+written below a field's smallest accepted value is stored as that value. The
+rule that each field sets is in the Specification, section 8.2.
 
-===========  =======  =====  =======  =======
-Register     Bits     Field  Reset A  Reset B
-===========  =======  =====  =======  =======
-TIMING_x0    [7:0]    tRCD   12       9
-TIMING_x0    [15:8]   tRP    12       9
-TIMING_x0    [23:16]  tRAS   27       20
-TIMING_x0    [31:24]  tRC    39       29
-TIMING_x0    [39:32]  tRRD   4        3
-TIMING_x0    [47:40]  tFAW   16       12
-TIMING_x0    [55:48]  tRL    16       12
-TIMING_x0    [63:56]  tWL    8        6
-TIMING_x1    [7:0]    tCCD   2        2
-TIMING_x1    [15:8]   tWR    13       10
-TIMING_x1    [23:16]  tRTP   6        5
-TIMING_x1    [31:24]  tWTR   8        6
-TIMING_x1    [39:32]  tRTW   10       8
-TIMING_x1    [51:40]  tRFC   280      210
-TIMING_x1    [63:52]  tXS    300      225
-TIMING_x2    [15:0]   tREFI  3120     2340
+===========  =======  =====  =======  =======  =========
+Register     Bits     Field  Reset A  Reset B  Accepted
+===========  =======  =====  =======  =======  =========
+TIMING_x0    [7:0]    tRCD   12       9        0 to 255
+TIMING_x0    [15:8]   tRP    12       9        0 to 255
+TIMING_x0    [23:16]  tRAS   27       20       0 to 255
+TIMING_x0    [31:24]  tRC    39       29       0 to 255
+TIMING_x0    [39:32]  tRRD   4        3        0 to 255
+TIMING_x0    [47:40]  tFAW   16       12       0 to 255
+TIMING_x0    [55:48]  tRL    16       12       2 to 255
+TIMING_x0    [63:56]  tWL    8        6        2 to 255
+TIMING_x1    [7:0]    tCCD   2        2        0 to 255
+TIMING_x1    [15:8]   tWR    13       10       0 to 255
+TIMING_x1    [23:16]  tRTP   6        5        0 to 255
+TIMING_x1    [31:24]  tWTR   8        6        0 to 255
+TIMING_x1    [39:32]  tRTW   10       8        0 to 255
+TIMING_x1    [51:40]  tRFC   280      210      0 to 4095
+TIMING_x1    [63:52]  tXS    300      225      0 to 4095
+TIMING_x2    [15:0]   tREFI  3120     2340     9 to 65535
 TIMING_x2    [63:16]  none   0        0
-===========  =======  =====  =======  =======
+===========  =======  =====  =======  =======  =========
 
 Reset values are restored by ``ctl_rst_n``. A new value applies to every
 command issued after the CONFIG has taken effect.
+
+tRL and tWL start at 2 because the first write beat leaves two cycles after
+its WR at the earliest, and the write-data word of a fused write reaches the
+merge stage in time only for read beats two or more cycles after the RD. A
+tCCD below 2 still spaces column commands 2 cycles apart, the length of a
+burst. tREFI starts at 9 because a REF that falls due while INIT has two
+banks open waits for their 32 writes, about 71 cycles, which is within the 8
+intervals of the Specification, section 8.4, only from 9 cycles up. That
+bound holds with every other field at its smallest. With a longer tRFC the
+interval must also cover tRFC, since a REF blocks the DRAM for tRFC, so the
+part's own tREFI should be used.
 
 4.3 CONTROL and INIT
 --------------------
@@ -383,7 +396,7 @@ response buffer, write-data buffer, victim     a full buffer stalls the request 
 buffer or miss-status file full                (noc_req_ready low), no request is lost
 response port stalled                          responses wait, DRAM reads that need a slot
                                                wait, the request port fills and stalls
-CONFIG among other requests                    earlier requests complete, then the CONFIG
+CONFIG among other requests, DFI started       earlier requests complete, then the CONFIG
                                                takes effect, then later requests start
 INIT among other requests                      as CONFIG, later requests wait for its last
                                                write
@@ -391,7 +404,10 @@ INIT with rows left open by earlier traffic    one PREA closes them before INIT 
                                                Refresh keeps its interval during INIT.
 CONTROL rate switch                            as CONFIG. The request port keeps accepting
                                                into the buffers.
-requests before the DFI initialization         only CONFIG is processed, others wait
+requests before the DFI initialization has     a CONFIG takes effect at once, ahead of them.
+completed                                      They wait in the miss-status file and start
+                                               once it has completed. A CONTROL behind more
+                                               than 32 of them may never be taken.
 =============================================  ===============================================
 
 6.3 Resets
@@ -418,7 +434,10 @@ VICTIM flit waiting at the port at noc_rst_n   not reported sent, so sent again
 noc_rsp_ready low after noc_rst_n              noc_req_ready stays low until the resent
                                                VICTIMs have been taken
 READ of a victim line after noc_rst_n          its MISS follows the repeated VICTIM
-both resets together                           as both, DRAM contents lost
+FILL sent before ctl_rst_n, taken after it     dropped, within the capacity side's bound
+                                               (Specification, section 6)
+both resets together                           as both, DRAM contents lost, fill records
+                                               restart at record 0
 a flit in the first cycle with noc_req_ready   accepted
 shorter than 20 ns                             not supported
 =============================================  ===============================================

@@ -274,8 +274,10 @@ generation. The rules are listed below.
 * A WRITE that changes line X (a merge on a hit or a full-line install) clears
   the live bit of every record that holds X.
 * Records are read and changed at the merge stage in burst order, so they
-  follow the per-unit arrival order. ``ctl_rst_n`` clears every live bit and
-  every generation.
+  follow the per-unit arrival order. ``ctl_rst_n`` clears every live bit.
+  The generations and the round-robin position keep their values through
+  ``ctl_rst_n`` alone and ``noc_rst_n`` alone, and both resets together clear
+  them.
 
 The generation closes the case in which record r is handed out again to the
 same line while an old FILL with r is still in flight (section 18.4, M1). It
@@ -286,21 +288,35 @@ its record live for its own line with its own generation, and install data
 older than a write in between. The capacity side must keep every FILL's flight
 shorter than that (Integration notes, section 5).
 
+Because the sequence runs on through ``ctl_rst_n`` alone, a FILL sent before
+that reset meets its record either not live or handed out again with a newer
+generation, and is dropped, within the same bound. A record handed out for a
+notice that a reset then drops before it leaves the block also counts towards
+the 256. Both resets together start the sequence again at record 0,
+and a FILL sent before them could match a record handed out after them, so
+the capacity side must not deliver after that reset a FILL sent before it
+(Integration notes, section 5).
+
 7 Configuration
 ===============
 
 CONFIG packets write the registers listed in the Interface specification,
 section 4. There are two DRAM timing sets (A for 6.4 Gb/s, B for 4.8 Gb/s), a
 CONTROL register with the rate select and an enable, and an INIT register.
-A CONFIG takes effect after every earlier request has completed, and later
-requests start only after it has taken effect. CONFIG sends no response.
+Once the DFI initialization has completed, a CONFIG takes effect after every
+earlier request has completed, and later requests start only after it has
+taken effect. CONFIG sends no response.
 
 After ``ctl_rst_n`` the timing sets hold their defaults (section 8.2), and the
 controller waits for CONTROL with enable set before it starts the DFI. Until
-the DFI initialization has completed, only CONFIG packets are processed. Other
-requests wait in the buffers, and ``noc_req_ready`` falls when the buffers
-fill. CONTROL is accepted before the DFI initialization, so a 4.8 Gb/s part is
-initialized directly at its own rate.
+the DFI initialization has completed, no DRAM command issues and a CONFIG
+takes effect at once, ahead of earlier requests. Those requests enter the
+miss-status file and the bank queues and wait there, and the scheduler starts
+them once the DFI initialization has completed. The miss-status file takes at
+least 32 of them, so a CONTROL sent behind at most 32 other requests always
+takes effect. Behind more, ``noc_req_ready`` falls when the buffers fill and
+the CONTROL is never taken. CONTROL is accepted before the DFI initialization,
+so a 4.8 Gb/s part is initialized directly at its own rate.
 
 INIT with go set writes the all-zero unit into every unit of rows first to
 last of every bank. Rows left open by earlier traffic are first closed with
@@ -374,8 +390,10 @@ starts. REF needs every bank precharged.
 The open-row policy keeps a row open until a miss needs the bank or a refresh
 needs every bank. Each cycle the column channel takes a write-back waiting in
 the write-back buffer first, and otherwise the oldest row hit among the banks
-whose timers allow it. The row channel issues PRE or ACT for the oldest request
-whose bank has no row hit queued ahead of it.
+whose timers allow it. While a write-back waits there, no RD issues, so the
+WR follows the last RD once tRTW has passed and a row-hit stream cannot hold it
+back. The row channel issues PRE or ACT for the oldest request whose bank has no
+row hit queued ahead of it.
 
 Each bank-queue entry carries an 8-bit arrival stamp, and the oldest-first pick
 compares the stamps of the 16 bank candidates. A request can be passed by at
@@ -475,7 +493,8 @@ noc_rst_n alone   The noc ports drop partial packets, and the router port
                   original order, and their last flits have been taken by
                   the NoC before noc_req_ready rises. Dirty data in DRAM is
                   kept.
-Both together     Both of the above. The DRAM contents are lost.
+Both together     Both of the above. The DRAM contents are lost, and the
+                  fill records start again at record 0 (section 6).
 ================  ===========================================================
 
 The promise that no NoC packet is cut holds for ``ctl_rst_n`` alone.

@@ -23,27 +23,37 @@ assertion failed.
 The runs are listed below. Odd seeds of the cross runs take ``ctl_clk`` from
 ``hbm_b``, the slowest clock, and even seeds from ``hbm_a``.
 
-============  ================================================================
-Run           Content
-============  ================================================================
-workload      Row-hit stream of 256 units (throughput figure), then two row
-              misses to each bank
-random        Random READ, WRITE, partial WRITE and FILL over 8 units, with
-              ECC errors injected on even seeds
-directed      Review findings, model cases 3.1 and 3.2, resets in mid-traffic
-stall         Response port held, response and victim buffers full, merges
-rate_switch   Three rate switches under traffic, ``ctl_rst_n`` in each
-              ``hbm_a`` cycle of a switch
-reset_ctl     ``ctl_rst_n`` at each flit of a two-flit request and response
-reset_noc     ``noc_rst_n`` in each of 36 ctl cycles of a victim install, then
-              at each flit of a two-flit request and response
-reset_both    Both resets together at each flit of a two-flit packet
-cross_ctl     ``ctl_rst_n`` in each cycle of a word crossing between the clocks
-cross_noc     ``noc_rst_n`` in each cycle of a word crossing between the clocks
-cross_both    Both resets together in each cycle of such a crossing
-config        Short refresh interval under traffic, INIT behind requests
-scan          Test mode with requests in flight, outputs on ``scan_clk`` only
-============  ================================================================
+=================  ================================================================
+Run                Content
+=================  ================================================================
+workload           Row-hit stream of 256 units (throughput figure), then two row
+                   misses to each bank
+random             Random READ, WRITE, partial WRITE and FILL over 8 units, with
+                   ECC errors injected on even seeds
+directed           Review findings, model cases 3.1 and 3.2, resets in mid-traffic
+stall              Response port held, response and victim buffers full, merges
+rate_switch        Three rate switches under traffic, ``ctl_rst_n`` in each
+                   ``hbm_a`` cycle of a switch
+reset_ctl          ``ctl_rst_n`` at each flit of a two-flit request and response
+reset_noc          ``noc_rst_n`` in each of 36 ctl cycles of a victim install, then
+                   at each flit of a two-flit request and response
+reset_both         Both resets together at each flit of a two-flit packet
+cross_ctl          ``ctl_rst_n`` in each cycle of a word crossing between the clocks
+cross_noc          ``noc_rst_n`` in each cycle of a word crossing between the clocks
+cross_both         Both resets together in each cycle of such a crossing
+config             Short refresh interval under traffic, INIT behind requests
+scan               Test mode with requests in flight, outputs on ``scan_clk`` only
+init_4800          CONTROL at 4.8 Gb/s first after power-up and after
+                   ``ctl_rst_n``, every handshake step launched on ``hbm_b``
+early_request      One READ, then eight, ahead of CONTROL, and a READ held at the
+                   port across ``ctl_rst_n``, each served after the DFI start
+writeback_stream   A partial WRITE inside a stream of 2,400 row-hit READs, its WR
+                   within 41 cycles of its RD
+fill_across_reset  A FILL held across ``ctl_rst_n`` that answers a notice from
+                   before it, dropped after a write of its line
+short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
+                   smallest under 2,000 random requests, at the minimum latencies
+=================  ================================================================
 
 2 Resets
 ========
@@ -108,5 +118,5 @@ gives the commit, the runs, the seeds and the failing seeds of each run, and
 the target fails if any seed fails. ``make regress-fails`` runs the
 regression on RTL that never merges partial WRITE bytes and passes only if
 seeds fail. The regression runs outside CI. On fea5fa3 all 1,902 runs passed
-(runs/README.rst, section 2.14), and the sign-off bench check passed its 12
-runs with cross_both at seed 1 among them.
+(runs/README.rst, section 2.14). The sign-off bench check runs the 17 bench
+runs of design.json, cross_both and short_latency at seed 1 among them.
