@@ -153,10 +153,14 @@ The effects of each reset at the NoC ports are listed below.
 ================  ==============================================================
 Reset             Seen at the NoC ports
 ================  ==============================================================
-ctl_rst_n         Requests accepted earlier get no response and must be timed
-                  out or replayed by the requester. The DRAM cache is empty and
-                  untrusted until CONTROL and INIT have been written, and its
-                  dirty lines are lost.
+ctl_rst_n         The NoC side learns of the reset through a synchronizer, so
+                  for up to 7 noc_clk cycles after the assertion (ctl_clk on
+                  hbm_b) new request packets may still be taken and response
+                  packets may still start. Those responses are complete and
+                  correct. Requests accepted earlier may get no response and
+                  must be timed out or replayed by the requester. The DRAM
+                  cache is empty and untrusted until CONTROL and INIT have
+                  been written, and its dirty lines are lost.
 noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
                   are kept. VICTIM packets not reported sent are sent again in
                   their original order, so a VICTIM may arrive twice. A VICTIM
@@ -186,6 +190,10 @@ After ``ctl_rst_n`` the configuration agent sends, on the request port:
 Requests sent before step 2 completes wait in the block's buffers. A later
 CONTROL with a new rate switches the rate under traffic.
 
+After ``noc_rst_n`` the configuration agent writes again every CONFIG that may
+not have taken effect, because the reset drops a CONFIG that has not begun
+(Specification, section 10.1).
+
 4.2 Rate switch at the ports
 ----------------------------
 
@@ -211,13 +219,11 @@ Step   Seen at the ports                                           Clock
 
 No DFI output is launched by one clock while the PHY captures it on the other,
 because the PHY is told of the change before the mux moves. The rate-switch
-simulation of the release run ran on the routed netlist, without delays and
+simulation of the release run runs on the routed netlist, without delays and
 with SS and FF delays from the sign-off parasitics, 16 switches under traffic
-in each (Rate-switch record, section 3). The shortest ctl_clk phase was
-603.0 ps against the 500 ps limit. It is a low phase at a leaf in the SS run
-and comes from the tree's rise and fall delays on the 625 ps phases of
-``hbm_a``, not from a switch. In the runs with delays the low phase that
-spans a switch was never shorter than 2220 ps.
+in each. Its shortest ctl_clk phase, against the 500 ps limit, and the
+shortest phase that spans a switch are given in the Rate-switch record,
+section 3.
 
 5 Capacity side
 ===============

@@ -279,6 +279,13 @@ The PHY must return the two beats of a burst in consecutive cycles with
 RD commands. Beat 0 is ``{cw1, cw0}`` and beat 1 ``{cw3, cw2}``, with cw0 and cw2
 on bits [143:0].
 
+Read beats that arrive while ``ctl_rst_n`` is asserted are ignored. The block
+takes every other beat with ``dfi_rddata_valid`` set as part of the next burst,
+whether or not an RD is outstanding, so a PHY that is not reset with the block
+must return the beats of RDs issued before ``ctl_rst_n`` while the reset is
+still asserted. At the reset's 20 ns minimum this holds for a tRL of up to
+20 ns, which covers the reset values of both timing sets.
+
 The WR of a read-modify-write carries its unit in the same beat order. A unit
 that the request leaves unchanged is written as the Specification, section
 4.1 gives (ECO 1 of release 1.2). Its bits can therefore differ from those
@@ -303,8 +310,10 @@ below in order.
 =====  ==========================================================================
 Step   Pins
 =====  ==========================================================================
-1      dfi_frequency takes the rate, then dfi_init_start rises
-2      the PHY drops dfi_init_complete
+1      dfi_frequency takes the rate no later than the cycle in which
+       dfi_init_start rises, and holds while it is high
+2      dfi_init_complete is low, which acknowledges dfi_init_start, also
+       when it has been low since reset
 3      dfi_init_start falls
 4      (rate switch only) the clock mux moves to the new source
 5      the PHY raises dfi_init_complete on the new clock
@@ -328,10 +337,11 @@ listed below. X and W are lines of one unit with different tags.
 =============================================  ===============================================
 Case                                           Outcome
 =============================================  ===============================================
-READ X, then READ X before the first's DRAM    merged if the first is the newest access of the
-read issues                                    unit and holds fewer than 4 requests. Both get
-                                               DATA (or MISS) from one burst, in arrival order.
-READ X, then READ X after the read issues      a second access. It reads the unit again.
+READ X, then READ X taken before the first's   merged or a second access (free). Both get
+RD                                             their responses in arrival order, and merged
+                                               READs that miss share one notice.
+READ X, then READ X taken after the first's    a second access. It reads the unit again.
+RD
 READ X, partial WRITE X, READ X                the second READ waits and sees the write's bytes.
 WRITE X, then READ X                           the READ sees the write (DATA, or MISS if a
                                                partial write missed).
@@ -343,7 +353,10 @@ partial WRITE X missing, then FILL X           FILL installs if its record is li
                                                partial WRITE hits.
 READ X missing, then FILL X                    installs clean if the record is live, holds X
                                                and has the FILL's generation.
-READ X missing, WRITE X, then FILL X           FILL dropped. The write cleared the record.
+READ X missing, a WRITE that changes X (a      FILL dropped. The write cleared the record.
+hit, or a full WRITE), then FILL X
+READ X missing, partial WRITE X missing        installs if the READ's record is live, holds X
+(WMISS), then FILL X                           and has the FILL's generation.
 FILL X, then FILL X with the same record       the first decides and clears it, the second is
                                                dropped.
 FILL X with a record overwritten by 16 newer   dropped.
@@ -405,11 +418,21 @@ Case                                           Outcome
 =============================================  ===============================================
 ctl_rst_n during a two-flit response           the response packet is finished
 ctl_rst_n during a two-flit request            the rest of the packet is accepted and dropped
-requests accepted before ctl_rst_n             no response
+requests accepted before ctl_rst_n             may get no response. Responses that leave
+                                               are complete and correct.
+new packet within 7 noc_clk cycles after       may be taken, and gets no response
+ctl_rst_n (ctl_clk on hbm_b)
 noc_rst_n during any packet                    partial packets are dropped at both ends
 requests not issued to DRAM at noc_rst_n       dropped, no response
-read-modify-write issued at noc_rst_n          unit written back unchanged (Specification,
-                                               section 4.1), the request has no effect
+read-modify-write issued at noc_rst_n          burst at the merge stage after the controller
+                                               sees the reset: unit written back unchanged
+                                               (Specification, section 4.1), the request has
+                                               no effect. Earlier: completed merged, with its
+                                               VICTIM.
+READ issued to DRAM at noc_rst_n               its response or none (free). A lost notice has
+                                               used its fill record.
+CONFIG not begun at noc_rst_n                  dropped. An INIT that is writing and a rate
+                                               switch past its SRE complete.
 FILL queued or issued at noc_rst_n             dropped, its record unchanged
 victims not reported sent at noc_rst_n         sent again in original order, and taken by the
                                                NoC before noc_req_ready rises. Repeats are

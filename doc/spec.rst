@@ -413,10 +413,10 @@ The first CONTROL with enable set starts the DFI at the selected rate. For the
 4.8 Gb/s rate the clock mux is first moved to ``hbm_b`` and the switch is
 confirmed by the mux status, so the initialization runs on the clock of the
 part's own rate. The block then drives ``dfi_frequency`` with the rate and
-asserts ``dfi_init_start``. It waits for ``dfi_init_complete`` to fall as the
+asserts ``dfi_init_start``. It waits for ``dfi_init_complete`` low as the
 acknowledgement, deasserts ``dfi_init_start`` and waits for
-``dfi_init_complete`` to rise. The PHY may hold ``dfi_init_complete`` low from
-reset.
+``dfi_init_complete`` to rise. ``dfi_init_complete`` low acknowledges
+``dfi_init_start``, also when it has been low since reset.
 
 9.2 Rate switch
 ---------------
@@ -439,7 +439,7 @@ no DFI output is launched by one clock while the PHY captures on the other.
 The glitch-free mux stops the clock between the two sources, which keeps every
 ctl_clk high and low phase at least as long as the shorter source phase
 (625 ps). The rate-switch simulation checks this against the 500 ps limit, and
-its figure is not yet measured.
+the Rate-switch record, section 3, gives the measured figure.
 
 10 Resets
 =========
@@ -459,22 +459,36 @@ each reset does is listed below.
 ================  ===========================================================
 Reset             Effect
 ================  ===========================================================
-ctl_rst_n alone   The noc side reaches a packet boundary. It finishes a
-                  response packet in progress, accepts and discards the rest
-                  of a request packet that has started, then holds
-                  noc_req_ready low and rebuilds the write-slot free list.
-                  Requests accepted earlier get no response. The clock mux
-                  returns to hbm_a, the DRAM contents are lost (dirty lines
-                  included), and the controller waits for CONTROL and INIT.
+ctl_rst_n alone   The noc side learns of the reset through a synchronizer,
+                  and for up to 7 noc_clk cycles after the assertion (ctl_clk
+                  on hbm_b, the slower rate) the request port may still take
+                  the first flit of a new packet and the response port may
+                  still start a response packet. The noc side then reaches a
+                  packet boundary. It finishes a response packet in progress,
+                  accepts and discards the rest of a request packet that has
+                  started, then holds noc_req_ready low and rebuilds the
+                  write-slot free list. Requests accepted earlier may get no
+                  response, and the responses sent are complete and correct.
+                  The clock mux returns to hbm_a, the DRAM contents are lost
+                  (dirty lines included), and the controller waits for
+                  CONTROL and INIT.
 noc_rst_n alone   The noc ports drop partial packets, and the router port
-                  must be reset with them. Queued requests not yet issued to
-                  DRAM are dropped. A read-modify-write whose read has issued
-                  writes the unit back unchanged (section 4.1), with no
-                  merge, no victim and no read of the write-data buffer.
-                  Victims not yet reported sent are sent again in their
-                  original order, and their last flits have been taken by
-                  the NoC before noc_req_ready rises. Dirty data in DRAM is
-                  kept.
+                  must be reset with them. The controller learns of the
+                  reset through a synchronizer a few ctl_clk cycles after the
+                  assertion. Queued requests not yet issued to DRAM are
+                  dropped, among them a CONFIG that has not begun, while an
+                  INIT that is writing and a rate switch past its SRE
+                  complete. A read-modify-write whose burst reaches the
+                  merge stage after the controller sees the reset writes the
+                  unit back unchanged (section 4.1), with no merge, no victim
+                  and no read of the write-data buffer. One whose burst
+                  reaches it earlier completes merged, with its VICTIM. A
+                  READ whose DRAM read issued before the reset gets its
+                  response or none (free), and a notice lost this way has
+                  used its fill record. Victims not yet reported sent are
+                  sent again in their original order, and their last flits
+                  have been taken by the NoC before noc_req_ready rises.
+                  Dirty data in DRAM is kept.
 Both together     Both of the above. The DRAM contents are lost.
 ================  ===========================================================
 
