@@ -342,10 +342,14 @@ module ref_model
   // --------------------------------------------------------------------------
   // Fill records
   // --------------------------------------------------------------------------
+  // Use is kept per hand-out and not compared by arrival, because a FILL of
+  // the previous generation for another unit can take effect after the
+  // request that hands the record out again has arrived. record_used is -1
+  // until a FILL uses the current hand-out.
   function automatic bit record_live(int r, longint addr);
     longint changed = last_change.exists(addr) ? last_change[addr] : -1;
     return record_seen[r] && record_line[r] == addr && record_seq[r] > changed &&
-           record_seq[r] > record_used[r];
+           record_used[r] < 0;
   endfunction
 
   // Upper bound of allocations after record r's, if one more allocating request is sent
@@ -678,14 +682,22 @@ module ref_model
       case (rtype)
         RSP_MISS, RSP_WMISS: begin
           int r = data[3:0];
+          bit again;
           if (data[4] !== 1'b1 || data[511:9] !== '0)
             fail($sformatf("MISS addr %h carries no fill record (data %h)", addr, data[31:0]));
+
+          // Later MISS responses of one burst repeat its hand-out
+          again = record_seen[r] && record_line[r] == addr && record_epoch[r] == reset_epoch &&
+                  record_generation[r] == int'(data[8:5]);
+          if (!again) begin
+            record_unsure[r] = 0;
+            record_used[r] = -1;
+          end
           record_generation[r] = data[8:5];
           record_epoch[r] = reset_epoch;
           if (e.check_capacity && capacity_read(addr) != e.capacity)
             fail($sformatf("MISS of %h before its VICTIM reached capacity memory", addr));
           record_seen[r] = 1;
-          record_unsure[r] = 0;
           record_line[r] = addr;
           record_seq[r]  = e.seq;
           foreach (pending[j])
@@ -831,7 +843,8 @@ module ref_model
         if (k == -1 ? base_matches(unit, seen) : same_unit(pending[idx[k]].post, seen))
           earliest = k;
       for (int k = earliest + 1; k <= chosen; k++)
-        if (pending[idx[k]].op == OP_FILL && pending[idx[k]].used_record)
+        if (pending[idx[k]].op == OP_FILL && pending[idx[k]].used_record &&
+            record_used[pending[idx[k]].record] == pending[idx[k]].seq)
           record_unsure[pending[idx[k]].record] = 1;
     end
 
