@@ -600,8 +600,10 @@ module hbm_dcc_tb;
       else if (u_ref.record_seen[r] && !unit_bad(unit) && !u_ref.has_pending(unit) &&
                $urandom_range(3) == 0)
         fill_generation(target, r, u_ref.record_generation[r] + 1 + $urandom_range(14));
-      else
+      else if (u_ref.allocation_allowed())
         read(addr);
+      else
+        write_full(addr, random_line());
     end
     // Sent through the queue at once, so the ref model sees the same order
     wait_queue_below(1);

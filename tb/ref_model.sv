@@ -352,7 +352,11 @@ module ref_model
            record_used[r] < 0;
   endfunction
 
-  // Upper bound of allocations after record r's, if one more allocating request is sent
+  // Upper bound of allocations after record r's, if one more allocating
+  // request is sent. The 16th notice after record r's hands r out again, so a
+  // live FILL must reach the merge stage within 15 notices. The limits of 12
+  // and 13 below leave room for the request still on the port, which the
+  // model sees only once it is accepted.
   function automatic int record_pressure(int r, int extra);
     return record_bound[r] + (alloc_sent + extra - record_alloc[r] - 1);
   endfunction
