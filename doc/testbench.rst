@@ -21,7 +21,8 @@ run passes when its last verdict is ``BENCH PASS`` and no check or RTL
 assertion failed.
 
 The runs are listed below. Odd seeds of the cross runs take ``ctl_clk`` from
-``hbm_b``, the slowest clock, and even seeds from ``hbm_a``.
+``hbm_b``, the slowest clock, and even seeds from ``hbm_a``. The last five
+runs each test one repaired defect.
 
 =================  ================================================================
 Run                Content
@@ -30,7 +31,9 @@ workload           Row-hit stream of 256 units (throughput figure), then two row
                    misses to each bank
 random             Random READ, WRITE, partial WRITE and FILL over 8 units, with
                    ECC errors injected on even seeds
-directed           Review findings, model cases 3.1 and 3.2, resets in mid-traffic
+directed           Review findings, model cases 3.1 and 3.2, resets in mid-traffic,
+                   ECC write-back cases, then the five repair tests below, each
+                   from a clean start
 stall              Response port held, response and victim buffers full, merges
 rate_switch        Three rate switches under traffic, ``ctl_rst_n`` in each
                    ``hbm_a`` cycle of a switch
@@ -45,15 +48,30 @@ config             Short refresh interval under traffic, INIT behind requests
 scan               Test mode with requests in flight, outputs on ``scan_clk`` only
 init_4800          CONTROL at 4.8 Gb/s first after power-up and after
                    ``ctl_rst_n``, every handshake step launched on ``hbm_b``
+                   (alone and within directed)
 early_request      One READ, then eight, ahead of CONTROL, and a READ held at the
                    port across ``ctl_rst_n``, each served after the DFI start
+                   (alone and within directed)
 writeback_stream   A partial WRITE inside a stream of 2,400 row-hit READs, its WR
-                   within 41 cycles of its RD
+                   within 41 cycles of its RD (alone and within directed)
 fill_across_reset  A FILL held across ``ctl_rst_n`` that answers a notice from
-                   before it, dropped after a write of its line
+                   before it, dropped after a write of its line (alone and
+                   within directed)
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
                    smallest under 2,000 random requests, at the minimum latencies
+                   (alone and within directed)
 =================  ================================================================
+
+Within directed, every repair test starts as it does alone. The DRAM
+contents left by the test before are first checked against the reference
+model. The settings of the bench and of the PHY, DRAM and NoC models then
+return to their power-up values, and the reference model drops its units,
+fill records, capacity lines and optional responses. The test's own bring-up
+asserts both resets, which also restarts the block's fill records. The
+random draws and the phases of ``hbm_b`` and ``noc_clk`` at that bring-up
+differ from those of the run alone with the same seed, so a failure inside
+directed is reproduced with directed. The 200 µs watchdog counts from the
+start of each test of a run.
 
 2 Resets
 ========

@@ -249,14 +249,18 @@ module hbm_dcc_tb;
     u_phy.high_a   = period_a / 2.0;
     u_phy.period_b = 2.0 * high_b;
     u_phy.high_b   = high_b;
+    bench_timing();
+  end
 
+  // Timing sets sent at bring-up
+  function automatic void bench_timing();
     timing_a = '{t_rcd: 14, t_rp: 14, t_ras: 30, t_rc: 44, t_rrd: 5, t_faw: 20, t_rl: 18, t_wl: 9,
                  t_ccd: 2, t_wr: 14, t_rtp: 7, t_wtr: 9, t_rtw: 12, t_rfc: 300, t_xs: 320,
                  t_refi: 3120};
     timing_b = '{t_rcd: 10, t_rp: 10, t_ras: 22, t_rc: 32, t_rrd: 4, t_faw: 14, t_rl: 13, t_wl: 7,
                  t_ccd: 2, t_wr: 11, t_rtp: 6, t_wtr: 7, t_rtw: 9, t_rfc: 220, t_xs: 240,
                  t_refi: 2340};
-  end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Transaction plumbing, once per noc_clk cycle after the monitors sample
@@ -480,12 +484,16 @@ module hbm_dcc_tb;
   // --------------------------------------------------------------------------
   // Final checks
   // --------------------------------------------------------------------------
-  task automatic finish_run();
-    int total;
+  task automatic check_contents();
     wait_quiet();
     foreach (u_ref.current[unit])
       u_ref.check_unit(unit, u_phy.u_dram.peek(unit), u_phy.u_dram.present(unit),
                        !flipped.exists(unit));
+  endtask
+
+  task automatic finish_run();
+    int total;
+    check_contents();
     if (u_phy.min_launch_gap < 1000.0)
       fail($sformatf("DFI launches %0.1f ps apart, shorter than two 500 ps phases",
                      u_phy.min_launch_gap));
@@ -507,10 +515,16 @@ module hbm_dcc_tb;
     $finish;
   endtask
 
+  // Every test of a run gets the full limit from its own start. The end is
+  // kept in whole picoseconds, so that the wait never shrinks to zero.
+  longint watchdog_end;
+
   initial begin
     #1;
-    #(real'(watchdog_ns) * 1000.0);
-    fail($sformatf("watchdog after %0d ns", watchdog_ns));
+    watchdog_end = longint'(watchdog_ns) * 1000;
+    while ($time < watchdog_end)
+      #(watchdog_end - $time);
+    fail($sformatf("watchdog: a test still running %0d ns after its start", watchdog_ns));
     $display("BENCH FAIL");
     $finish;
   end
@@ -2309,6 +2323,105 @@ module hbm_dcc_tb;
     random_traffic(short_latency_requests, 12, 0);
   endtask
 
+  // ==========================================================================
+  // Clean start within a run
+  // ==========================================================================
+  // The bench resets reach the block and the PHY but no model, so a test
+  // that follows another in the same run would meet its settings, its units,
+  // records and capacity lines, and its optional responses. The finished
+  // test's DRAM contents are checked first, then everything goes back to its
+  // power-up value. Both resets together restart the block's record
+  // generations and pointer, as the cleared records of the model do.
+  //
+  // Every repair test asserts both resets in its first time step, so the
+  // models never judge the block, as the test before left it, by these
+  // settings.
+  task automatic clean_start(string name);
+    step({"clean start of ", name});
+    check_contents();
+    watchdog_end = $time + longint'(watchdog_ns) * 1000;
+
+    // Bench
+    bench_timing();
+    rate      = 0;
+    home_rate = 0;
+    next_id   = 16;
+    on_hbm_a  = 0;
+    random_units.delete();
+    random_tags.delete();
+    flipped.delete();
+
+    // PHY and DRAM models
+    u_phy.supports_a = 1;
+    u_phy.supports_b = 1;
+    u_phy.read_delay = 2;
+    u_phy.measure_start();
+    u_phy.watch_first_commands();
+    u_phy.u_dram.set_default_timing();
+    u_phy.u_dram.init_allowed    = 0;
+    u_phy.u_dram.untrusted_reads = 0;
+    u_phy.u_dram.log_enable      = 0;
+    u_phy.u_dram.command_log.delete();
+
+    // NoC agent
+    u_noc.gap_percent        = 0;
+    u_noc.stall_percent      = 0;
+    u_noc.hold_ready_low     = 0;
+    u_noc.first_accept_cycle = -1;
+    u_noc.ready_rise_cycle   = -1;
+
+    // Reference model
+    u_ref.ctl_reset();
+    u_ref.drop_optional();
+    u_ref.reset_epoch       = 0;
+    u_ref.seq               = 0;
+    u_ref.alloc_sent        = 0;
+    u_ref.untrusted_reads   = 0;
+    u_ref.resend_allowed    = 0;
+    u_ref.ready_after_reset = 0;
+    u_ref.capacity.delete();
+    u_ref.capacity_cycle.delete();
+    u_ref.last_change.delete();
+    u_ref.miss_records.delete();
+    u_ref.undecided.delete();
+    for (int r = 0; r < bound_16; r++) begin
+      u_ref.record_line[r]       = -1;
+      u_ref.record_seq[r]        = -1;
+      u_ref.record_used[r]       = -1;
+      u_ref.record_bound[r]      = 0;
+      u_ref.record_alloc[r]      = 0;
+      u_ref.record_generation[r] = 0;
+      u_ref.record_epoch[r]      = 0;
+      u_ref.record_unsure[r]     = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Repair tests, alone or at the end of the directed run
+  // ==========================================================================
+  // A queue, so that the loops over it stay loops
+  string repair_tests [$] = '{"init_4800", "early_request", "writeback_stream",
+                              "fill_across_reset", "short_latency"};
+
+  function automatic bit is_repair_test(string name);
+    foreach (repair_tests[k])
+      if (repair_tests[k] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic repair_test(string name);
+    case (name)
+      "init_4800":         test_init_4800();
+      "early_request":     test_early_request();
+      "writeback_stream":  test_writeback_stream();
+      "fill_across_reset": test_fill_across_reset();
+      default:             test_short_latency();
+    endcase
+  endtask
+
+  // Every test task has one call below, because the simulator expands each
+  // call in place.
   initial begin
     #2;
     case (test_name)
@@ -2327,19 +2440,23 @@ module hbm_dcc_tb;
       "config":      test_config();
       "scan":        test_scan();
       "ecc_writeback": ;
-      "init_4800":         test_init_4800();
-      "early_request":     test_early_request();
-      "writeback_stream":  test_writeback_stream();
-      "fill_across_reset": test_fill_across_reset();
-      "short_latency":     test_short_latency();
-      default: begin
-        fail({"unknown test ", test_name});
-        $display("BENCH FAIL");
-        $finish;
-      end
+      default:
+        if (!is_repair_test(test_name)) begin
+          fail({"unknown test ", test_name});
+          $display("BENCH FAIL");
+          $finish;
+        end
     endcase
     if (test_name == "directed" || test_name == "ecc_writeback")
       test_ecc_write_back(test_name == "directed" ? 3 : 1);
+
+    // The directed run ends with the five repair tests, each from a clean start
+    foreach (repair_tests[k])
+      if (test_name == "directed" || test_name == repair_tests[k]) begin
+        if (test_name == "directed")
+          clean_start(repair_tests[k]);
+        repair_test(repair_tests[k]);
+      end
     finish_run();
   end
 
