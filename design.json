@@ -84,12 +84,7 @@
       "+test=reset_both",
       "+test=cross_both +seed=1",
       "+test=config",
-      "+test=scan",
-      "+test=init_4800",
-      "+test=early_request",
-      "+test=writeback_stream",
-      "+test=fill_across_reset",
-      "+test=short_latency +seed=1"
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

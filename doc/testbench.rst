@@ -136,5 +136,6 @@ gives the commit, the runs, the seeds and the failing seeds of each run, and
 the target fails if any seed fails. ``make regress-fails`` runs the
 regression on RTL that never merges partial WRITE bytes and passes only if
 seeds fail. The regression runs outside CI. On fea5fa3 all 1,902 runs passed
-(runs/README.rst, section 2.14). The sign-off bench check runs the 17 bench
-runs of design.json, cross_both and short_latency at seed 1 among them.
+(runs/README.rst, section 2.14). The sign-off bench check runs the 12 bench
+runs of design.json, cross_both at seed 1 among them, with the five repair
+tests inside directed.
