@@ -107,7 +107,7 @@ module hbm_dcc
   // --------------------------------------------------------------------------
   logic ctl_rst;
   logic noc_rst;
-  logic noc_rst_seen;
+  logic both_rst;
 
   dcc_reset_sync u_ctl_reset_sync (
     .clk       (ctl_clk),
@@ -123,13 +123,14 @@ module hbm_dcc
     .rst       (noc_rst)
   );
 
-  // The fill records tell power-up, with both resets, from a reset of one
-  // domain, so the controller side sees the NoC reset too.
-  dcc_reset_sync u_noc_seen_reset_sync (
+  // Both resets together
+  // Its input is low only while both pins are low, so two resets one after
+  // the other never restart the fill records.
+  dcc_reset_sync u_both_reset_sync (
     .clk       (ctl_clk),
-    .rst_n     (noc_rst_n),
+    .rst_n     (ctl_rst_n | noc_rst_n),
     .scan_mode (scan_mode),
-    .rst       (noc_rst_seen)
+    .rst       (both_rst)
   );
 
   // --------------------------------------------------------------------------
@@ -646,7 +647,7 @@ module hbm_dcc
   merge_path u_merge_path (
     .clk                 (ctl_clk),
     .rst                 (ctl_rst),
-    .noc_rst             (noc_rst_seen),
+    .both_rst            (both_rst),
     .scan_en             (scan_en),
     .flush               (flush),
     .in_valid            (rp_valid),

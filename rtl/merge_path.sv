@@ -6,7 +6,7 @@ module merge_path
 (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 noc_rst,
+  input  logic                 both_rst,
   input  logic                 scan_en,
   input  logic                 flush,
 
@@ -331,12 +331,11 @@ module merge_path
   // of the merge cycle, and the next burst reaches the merge stage two cycles
   // later at the earliest.
   //
-  // The generations and the record pointer are cleared only with both
-  // resets, at power-up. A reset of one domain keeps them, so the pairs
-  // handed out after it continue the sequence, and a FILL sent before the
-  // reset matches no record handed out after it within the capacity
+  // The generations and the record pointer are cleared only while both
+  // reset pins are low together. A reset of one domain keeps them, so the
+  // pairs handed out after it continue the sequence, and a FILL sent before
+  // the reset matches no record handed out after it within the capacity
   // side's bound of 256 notices.
-  logic                record_rst;
   logic [RECORD_N-1:0] record_live;
   logic [RECORD_N-1:0] record_match;
   logic [RECORD_N-1:0] record_clear;
@@ -351,7 +350,6 @@ module merge_path
   logic                fill_used;
   logic                fill_named;
 
-  assign record_rst  = rst & noc_rst;
   assign line_addr   = {info.tag, info.unit};
   assign fill_record = info.ids[RECORD_W-1:0];
   assign fill_gen    = info.ids[2*RECORD_W-1:RECORD_W];
@@ -379,7 +377,7 @@ module merge_path
     assign record_match[k] = addr_q == line_addr;
 
     always_ff @(posedge clk) begin
-      if (record_rst) begin
+      if (both_rst) begin
         record_gen[k] <= '0;
       end else if (addr_en) begin
         record_gen[k] <= alloc_gen;
@@ -406,7 +404,7 @@ module merge_path
   end
 
   always_ff @(posedge clk) begin
-    if (record_rst) begin
+    if (both_rst) begin
       record_ptr <= '0;
     end else begin
       record_ptr <= record_ptr + RECORD_W'(record_alloc);
