@@ -96,11 +96,6 @@ module req_decode
   localparam logic [7:0] T_RL_MIN = 8'd2;
   localparam logic [7:0] T_WL_MIN = 8'd2;
 
-  // tREFI is held at 9 or more. A REF that falls due while INIT has two
-  // banks open waits for their 32 writes, about 71 cycles, and that stays
-  // within the 8 intervals a REF may be postponed only from 9 cycles up.
-  localparam logic [15:0] T_REFI_MIN = 16'd9;
-
   logic       write_a;
   logic       write_b;
   logic [1:0] field_group;
@@ -133,7 +128,7 @@ module req_decode
         result.t_xs  = value[63:52];
       end
       default: begin
-        result.t_refi = (value[15:0] < T_REFI_MIN) ? T_REFI_MIN : value[15:0];
+        result.t_refi = value[15:0];
       end
     endcase
     return result;

@@ -693,19 +693,48 @@ module scheduler
   // --------------------------------------------------------------------------
   // Refresh interval
   // --------------------------------------------------------------------------
+  // The interval used is at least tRFC + 2 + W / 8, where W bounds the wait
+  // of a due REF in series: 32 INIT writes at the column spacing, tRCD,
+  // tRAS, tRC, tRP, tRTP, tRL, tRTW, tWL + 2 + tWR and 16 pipeline cycles.
+  // A backlog then drains, and no REF is postponed by 8 intervals. Both
+  // registers follow a CONFIG two cycles late.
+  logic [7:0]  col_spacing;
+  logic [13:0] ref_wait_bound;
+  logic [15:0] refi_floor;
+  logic [15:0] refi_use;
+  logic        refi_due;
+
+  assign col_spacing    = (tim.t_ccd > 8'd2) ? tim.t_ccd : 8'd2;
+  assign ref_wait_bound = {1'b0, col_spacing, 5'd0}
+                        + 14'(tim.t_rcd) + 14'(tim.t_ras) + 14'(tim.t_rc) + 14'(tim.t_rp)
+                        + 14'(tim.t_rtp) + 14'(tim.t_rl) + 14'(tim.t_rtw)
+                        + 14'(tim.t_wl) + 14'(tim.t_wr) + 14'd18;
+
+  always_ff @(posedge clk) begin
+    refi_floor <= 16'(tim.t_rfc) + 16'd2 + 16'(ref_wait_bound[13:3]);
+    refi_use   <= (tim.t_refi > refi_floor) ? tim.t_refi : refi_floor;
+  end
+
+  assign refi_due = refi_wait == 16'd0;
+
   // While a refresh is owed, no ACT or RD is issued, so the write-backs in
   // flight drain and PREA and REF can follow.
   always_ff @(posedge clk) begin
     if (rst || !run) begin
-      refi_wait <= 16'(tim.t_refi);
+      refi_wait <= refi_use;
       ref_owed  <= '0;
     end else begin
-      if (refi_wait == 16'd0) begin
-        refi_wait <= 16'(tim.t_refi) - 16'd1;
+      if (refi_due) begin
+        refi_wait <= refi_use - 16'd1;
       end else begin
         refi_wait <= refi_wait - 16'd1;
       end
-      ref_owed <= ref_owed + 4'(refi_wait == 16'd0) - 4'(ref_go);
+
+      if (refi_due && !ref_go && (ref_owed != 4'hf)) begin
+        ref_owed <= ref_owed + 4'd1;
+      end else if (ref_go && !refi_due) begin
+        ref_owed <= ref_owed - 4'd1;
+      end
     end
   end
 
