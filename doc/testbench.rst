@@ -54,9 +54,10 @@ early_request      One READ, then eight, ahead of CONTROL, and a READ held at th
                    (alone and within directed)
 writeback_stream   A partial WRITE inside a stream of 2,400 row-hit READs, its WR
                    within 41 cycles of its RD (alone and within directed)
-fill_across_reset  A FILL held across ``ctl_rst_n`` that answers a notice from
-                   before it, dropped after a write of its line (alone and
-                   within directed)
+fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
+                   ``ctl_rst_n`` and ``noc_rst_n`` 1 ns apart in either order,
+                   that answers a notice from before them, dropped after a write
+                   of its line (alone and within directed)
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
                    smallest under 2,000 random requests, at the minimum latencies
                    (alone and within directed)

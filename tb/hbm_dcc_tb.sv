@@ -2194,7 +2194,35 @@ module hbm_dcc_tb;
   // The capacity side has sent the FILL of a notice from before ctl_rst_n,
   // and the NoC delivers it one notice after the reset. It answers a record
   // handed out before a write of its line, so it must be dropped.
-  task automatic test_fill_across_reset();
+  //
+  // The case runs three times from a bring-up with both resets together, so
+  // that the held notice is the first of its records: ctl_rst_n alone, then
+  // ctl_rst_n and noc_rst_n one after the other in either order. The second
+  // pulse starts 1 ns after the first ends, so the pins are never low
+  // together and the fill records must keep running.
+  string held_fill_orders [$] = '{"ctl_rst_n alone", "ctl_rst_n, then noc_rst_n",
+                                  "noc_rst_n, then ctl_rst_n"};
+
+  task automatic noc_pulse();
+    u_ref.noc_reset();
+    noc_rst_n = 1'b0;
+    #20000;
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic held_fill_resets(int order);
+    if (order == 2) begin
+      noc_pulse();
+      #1000;
+    end
+    ctl_pulse();
+    if (order == 1) begin
+      #1000;
+      noc_pulse();
+    end
+  endtask
+
+  task automatic held_fill(int order);
     logic [45:0]  x        = line(24'h0f1f1f, 1, 6, 6);
     logic [45:0]  w        = line(24'h0f2f2f, 1, 6, 6);
     int           unit     = int'(x[21:0]);
@@ -2206,6 +2234,9 @@ module hbm_dcc_tb;
     logic [25:0]  meta;
     logic [511:0] data;
     int           status;
+    step({"held FILL across ", held_fill_orders[order]});
+    if (order > 0)
+      u_ref.ctl_reset();
     bring_up(0, 1, 1);
 
     step("1: READ X misses");
@@ -2218,8 +2249,9 @@ module hbm_dcc_tb;
     step("2: the capacity side reads X and sends its FILL, which the NoC holds");
     old_data = u_ref.capacity_read(x);
 
-    step("3: ctl_rst_n, then CONTROL and INIT");
-    ctl_pulse();
+    step({"3: ", held_fill_orders[order], ", then CONTROL and INIT"});
+    held_fill_resets(order);
+    u_ref.drop_optional();
     configure(0);
     init_rows(1, 1);
 
@@ -2228,23 +2260,23 @@ module hbm_dcc_tb;
     write_full(w, random_line());
     wait_quiet();
     if (!u_ref.capacity_holds(x, new_data))
-      fail("the VICTIM of X did not carry the line written after ctl_rst_n");
+      fail("the VICTIM of X did not carry the line written after the resets");
 
     step("6: READ X misses again");
     read(x);
     wait_quiet();
     if (u_ref.miss_records[u_ref.miss_records.size() - 1] == record &&
         u_ref.record_generation[record] == generation)
-      fail($sformatf("the MISS after ctl_rst_n names record %0d generation %0d, as the MISS whose FILL is held",
-                     record, generation));
+      fail($sformatf("the MISS after %s names record %0d generation %0d, as the MISS whose FILL is held",
+                     held_fill_orders[order], record, generation));
 
     step("7: the held FILL reaches the request port");
     u_noc.send(OP_FILL, {generation[3:0], record[3:0]}, x, '1, old_data, epoch);
     wait_quiet();
     u_ref.decode_unit(u_phy.u_dram.peek(unit), meta, data, status);
     if (status != 2 && meta[24] && meta[23:0] == x[45:22] && data == old_data)
-      stop_run($sformatf("the FILL of record %0d generation %0d, sent before ctl_rst_n, installed X with the data of capacity memory from before the reset",
-                     record, generation));
+      stop_run($sformatf("the FILL of record %0d generation %0d, sent before %s, installed X with the data of capacity memory from before the resets",
+                         record, generation, held_fill_orders[order]));
 
     step("8: READ X, then a FILL of its notice and READ X");
     read(x);
@@ -2252,6 +2284,15 @@ module hbm_dcc_tb;
     fill(x, u_ref.miss_records[u_ref.miss_records.size() - 1]);
     read(x);
     wait_quiet();
+    u_ref.decode_unit(u_phy.u_dram.peek(unit), meta, data, status);
+    if (status == 2 || !meta[24] || meta[23:0] != x[45:22] || data != new_data)
+      fail($sformatf("after %s, X is not held with the line written after the resets",
+                     held_fill_orders[order]));
+  endtask
+
+  task automatic test_fill_across_reset();
+    for (int order = 0; order < held_fill_orders.size(); order++)
+      held_fill(order);
   endtask
 
   // ==========================================================================
