@@ -59,8 +59,10 @@ fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
                    that answers a notice from before them, dropped after a write
                    of its line (alone and within directed)
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
-                   smallest under 2,000 random requests, at the minimum latencies
-                   (alone and within directed)
+                   smallest under 2,000 random requests, at the minimum latencies,
+                   then the bench timing set with tREFI written as 9 and as 0
+                   under 300 random requests each, refresh judged at the
+                   interval in force (alone and within directed)
 =================  ================================================================
 
 Within directed, every repair test starts as it does alone. The DRAM

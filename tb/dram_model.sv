@@ -83,7 +83,22 @@ module dram_model
       t.t_rl = 8'(MIN_T_RL);
     if (t.t_wl < 8'(MIN_T_WL))
       t.t_wl = 8'(MIN_T_WL);
+    t.t_refi = 16'(refresh_interval(t));
     return t;
+  endfunction
+
+  // Refresh interval in force
+  // A written tREFI below tRFC + 2 + W / 8 acts as that floor, where W bounds
+  // the wait of a due REF: 32 INIT writes at the column spacing, then tRCD,
+  // tRAS, tRC, tRP, tRTP, tRL, tRTW, tWL + 2 + tWR and 16 pipeline cycles.
+  function automatic int refresh_interval(timing_t t);
+    int spacing = int'(t.t_ccd) > 2 ? int'(t.t_ccd) : 2;
+    int wait_bound;
+    int least;
+    wait_bound = 32 * spacing + int'(t.t_rcd) + int'(t.t_ras) + int'(t.t_rc) + int'(t.t_rp) +
+                 int'(t.t_rtp) + int'(t.t_rl) + int'(t.t_rtw) + int'(t.t_wl) + 2 + int'(t.t_wr) + 16;
+    least = int'(t.t_rfc) + 2 + wait_bound / 8;
+    return int'(t.t_refi) > least ? int'(t.t_refi) : least;
   endfunction
 
   function automatic void fail(longint cycle, string text);
@@ -341,7 +356,7 @@ module dram_model
   function automatic void tick(longint cycle);
     timing_t t = current();
     longint  due;
-    if (!running || self_refresh || t.t_refi == 0)
+    if (!running || self_refresh)
       return;
     due = (cycle - refresh_base) / longint'(t.t_refi);
     if (due - refresh_count > 9 && !refresh_late_reported) begin

@@ -2302,6 +2302,11 @@ module hbm_dcc_tb;
   // below the registers' minimum acts as that minimum.
   int short_latency_requests = 2000;
 
+  // A tREFI below the interval that the other fields of the set allow acts as
+  // that interval, in the block and in the DRAM model.
+  int short_refresh_values [$] = '{9, 0};
+  int short_refresh_requests   = 300;
+
   task automatic check_first_write(string what);
     timing_t t = u_phy.u_dram.current();
     if (u_phy.first_wr < 0 || u_phy.first_wr_enable < 0)
@@ -2364,6 +2369,29 @@ module hbm_dcc_tb;
     u_noc.gap_percent   = 20;
     u_noc.stall_percent = 25;
     random_traffic(short_latency_requests, 12, 0);
+    wait_quiet();
+
+    for (int k = 0; k < short_refresh_values.size(); k++)
+      short_refresh(short_refresh_values[k]);
+  endtask
+
+  task automatic short_refresh(int written);
+    timing_t t;
+    int      refreshes;
+    step($sformatf("bench timing set with tREFI written as %0d, INIT and random requests", written));
+    bench_timing();
+    timing_a.t_refi  = 16'(written);
+    u_phy.read_delay = 2;
+    ctl_pulse();
+    configure(0);
+    refreshes = u_phy.u_dram.count_ref;
+    init_rows(5, 7);
+    pick_units(16, 5, 3, 16);
+    random_traffic(short_refresh_requests, 12, 0);
+    wait_quiet();
+    t = u_phy.u_dram.current();
+    $display("short_latency: tREFI written %0d, interval in force %0d, %0d REF since CONTROL",
+             written, t.t_refi, u_phy.u_dram.count_ref - refreshes);
   endtask
 
   // ==========================================================================
