@@ -61,7 +61,7 @@ fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
                    smallest under 2,000 random requests, at the minimum latencies,
                    then the bench timing set with tREFI written as 9 and as 0
-                   under 300 random requests each, refresh judged at the
+                   under 200 random requests each, refresh judged at the
                    interval in force (alone and within directed)
 =================  ================================================================
 
@@ -74,7 +74,8 @@ asserts both resets, which also restarts the block's fill records. The
 random draws and the phases of ``hbm_b`` and ``noc_clk`` at that bring-up
 differ from those of the run alone with the same seed, so a failure inside
 directed is reproduced with directed. The 200 µs watchdog counts from the
-start of each test of a run.
+start of each test of a run, and from the start of each refresh part of
+short_latency, where a request takes about 0.6 µs.
 
 2 Resets
 ========

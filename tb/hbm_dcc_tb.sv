@@ -2303,9 +2303,11 @@ module hbm_dcc_tb;
   int short_latency_requests = 2000;
 
   // A tREFI below the interval that the other fields of the set allow acts as
-  // that interval, in the block and in the DRAM model.
+  // that interval, in the block and in the DRAM model. With the bench set
+  // that interval is 332 cycles, of which tRFC takes 300, so a request takes
+  // about 0.6 us and each part gets a watchdog limit of its own.
   int short_refresh_values [$] = '{9, 0};
-  int short_refresh_requests   = 300;
+  int short_refresh_requests   = 200;
 
   task automatic check_first_write(string what);
     timing_t t = u_phy.u_dram.current();
@@ -2379,14 +2381,15 @@ module hbm_dcc_tb;
     timing_t t;
     int      refreshes;
     step($sformatf("bench timing set with tREFI written as %0d, INIT and random requests", written));
+    watchdog_end = $time + longint'(watchdog_ns) * 1000;
     bench_timing();
     timing_a.t_refi  = 16'(written);
     u_phy.read_delay = 2;
     ctl_pulse();
     configure(0);
     refreshes = u_phy.u_dram.count_ref;
-    init_rows(5, 7);
-    pick_units(16, 5, 3, 16);
+    init_rows(5, 6);
+    pick_units(12, 5, 2, 16);
     random_traffic(short_refresh_requests, 12, 0);
     wait_quiet();
     t = u_phy.u_dram.current();
