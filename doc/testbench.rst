@@ -54,12 +54,15 @@ early_request      One READ, then eight, ahead of CONTROL, and a READ held at th
                    (alone and within directed)
 writeback_stream   A partial WRITE inside a stream of 2,400 row-hit READs, its WR
                    within 41 cycles of its RD (alone and within directed)
-fill_across_reset  A FILL held across ``ctl_rst_n`` that answers a notice from
-                   before it, dropped after a write of its line (alone and
-                   within directed)
+fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
+                   ``ctl_rst_n`` and ``noc_rst_n`` 1 ns apart in either order,
+                   that answers a notice from before them, dropped after a write
+                   of its line (alone and within directed)
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
-                   smallest under 2,000 random requests, at the minimum latencies
-                   (alone and within directed)
+                   smallest under 2,000 random requests, at the minimum latencies,
+                   then the bench timing set with tREFI written as 9 and as 0
+                   under 200 random requests each, refresh judged at the
+                   interval in force (alone and within directed)
 =================  ================================================================
 
 Within directed, every repair test starts as it does alone. The DRAM
@@ -71,7 +74,8 @@ asserts both resets, which also restarts the block's fill records. The
 random draws and the phases of ``hbm_b`` and ``noc_clk`` at that bring-up
 differ from those of the run alone with the same seed, so a failure inside
 directed is reproduced with directed. The 200 µs watchdog counts from the
-start of each test of a run.
+start of each test of a run, and from the start of each refresh part of
+short_latency, where a request takes about 0.6 µs.
 
 2 Resets
 ========
