@@ -164,9 +164,9 @@ set_max_delay 500 -ignore_clock_latency -from [get_ports ctl_rst_n]
 # Hold is dropped on the ctl_rst_n paths bounded above.
 set_false_path -hold -from [get_ports ctl_rst_n]
 
-# noc_rst_n reaches only the noc_clk reset synchronizer and the ctl_clk one
-# that tells the fill records of a reset of both domains, and is bounded like
-# ctl_rst_n.
+# noc_rst_n reaches only the noc_clk reset synchronizer and, through an OR
+# with ctl_rst_n, the ctl_clk one that tells the fill records of both resets
+# together, and is bounded like ctl_rst_n.
 set_max_delay 500 -ignore_clock_latency -from [get_ports noc_rst_n]
 # Hold is dropped on the noc_rst_n paths bounded above.
 set_false_path -hold -from [get_ports noc_rst_n]

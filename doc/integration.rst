@@ -139,6 +139,11 @@ both leg synchronizers and gates, and the ctl data synchronizers
 release and needs no action from the chip. In the timing views each reset is
 held to 500 ps from its pin to its synchronizers, with no hold check.
 
+At power-up both resets must be low at the same time. Only then do the fill
+records start at record 0 and generation 1 (Specification, section 6); with
+the two resets apart, the records keep the unknown values of power-up, which
+no FILL matches but which the notices then carry.
+
 ``noc_rst_n`` must also reset the router port attached to the block, at the
 same time. Both ends then drop their partial packets, and neither end sees
 half a packet afterwards. The promise that no NoC packet is cut holds for
@@ -161,7 +166,8 @@ ctl_rst_n         The NoC side learns of the reset through a synchronizer, so
                   must be timed out or replayed by the requester. The DRAM
                   cache is empty and untrusted until CONTROL and INIT have
                   been written, and its dirty lines are lost. A FILL sent before
-                  the reset is dropped.
+                  the reset is dropped within the capacity side's bound of
+                  256 notices (section 5).
 noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
                   are kept. VICTIM packets not reported sent are sent again in
                   their original order, so a VICTIM may arrive twice. A VICTIM
@@ -191,7 +197,10 @@ After ``ctl_rst_n`` the configuration agent sends, on the request port:
 Requests sent before step 2 completes wait in the block's buffers and are
 served once the DFI initialization has completed, on DRAM contents that INIT
 has not yet covered. The CONTROL of step 2 must follow at most 32 such
-requests, or it may never be taken (Specification, section 7). A later
+requests, or it never takes effect (Specification, section 7). After
+``ctl_rst_n`` in traffic nothing in the block stops the requesters, so they
+must hold their requests until the configuration agent has started the DFI,
+or send at most 32 between them. A later
 CONTROL with a new rate switches the rate under traffic.
 
 After ``noc_rst_n`` the configuration agent writes again every CONFIG that may
@@ -254,9 +263,10 @@ because the block's ordering rules rely on it.
   before it leaves the block). A FILL that it has already sent cannot be
   discarded, so this bound is on the time that a FILL spends between the
   capacity side and the block.
-* It delivers no FILL after ``ctl_rst_n`` and ``noc_rst_n`` asserted together
-  that it sent before them, since that reset starts the records' generations
-  again. Either reset alone keeps them.
+* It delivers no FILL after ``ctl_rst_n`` and ``noc_rst_n`` low at the same
+  time, however briefly, that it sent before them, since that reset starts
+  the records' generations again. Either reset alone keeps them, also when
+  the other follows it at once.
 
 The bound of 256 notices is needed because a record and its 4-bit generation
 repeat after 256 notices. A FILL older than that can find its record live for

@@ -218,7 +218,7 @@ TIMING_x1    [31:24]  tWTR   8        6        0 to 255
 TIMING_x1    [39:32]  tRTW   10       8        0 to 255
 TIMING_x1    [51:40]  tRFC   280      210      0 to 4095
 TIMING_x1    [63:52]  tXS    300      225      0 to 4095
-TIMING_x2    [15:0]   tREFI  3120     2340     9 to 65535
+TIMING_x2    [15:0]   tREFI  3120     2340     0 to 65535
 TIMING_x2    [63:16]  none   0        0
 ===========  =======  =====  =======  =======  =========
 
@@ -229,12 +229,9 @@ tRL and tWL start at 2 because the first write beat leaves two cycles after
 its WR at the earliest, and the write-data word of a fused write reaches the
 merge stage in time only for read beats two or more cycles after the RD. A
 tCCD below 2 still spaces column commands 2 cycles apart, the length of a
-burst. tREFI starts at 9 because a REF that falls due while INIT has two
-banks open waits for their 32 writes, about 71 cycles, which is within the 8
-intervals of the Specification, section 8.4, only from 9 cycles up. That
-bound holds with every other field at its smallest. With a longer tRFC the
-interval must also cover tRFC, since a REF blocks the DRAM for tRFC, so the
-part's own tREFI should be used.
+burst. tREFI is stored as written, and the block refreshes at the larger of
+tREFI and a floor that the other fields of the set give (Specification,
+section 8.4), so every value is served.
 
 4.3 CONTROL and INIT
 --------------------
@@ -267,7 +264,7 @@ enable 0                       stored, no other effect
 INIT with go set writes the all-zero unit into every unit (all 16 slots) of
 rows first to last of every bank, and later requests start once the last unit
 is written. If first is greater than last, no unit is written. INIT with go 0
-only stores the fields.
+only stores the fields, and so does an INIT before the DFI has started.
 
 5 DFI timing
 ============
@@ -420,7 +417,7 @@ CONTROL rate switch                            as CONFIG. The request port keeps
 requests before the DFI initialization has     a CONFIG takes effect at once, ahead of them.
 completed                                      They wait in the miss-status file and start
                                                once it has completed. A CONTROL behind more
-                                               than 32 of them may never be taken.
+                                               than 32 of them never takes effect.
 =============================================  ===============================================
 
 6.3 Resets

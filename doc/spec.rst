@@ -314,9 +314,12 @@ takes effect at once, ahead of earlier requests. Those requests enter the
 miss-status file and the bank queues and wait there, and the scheduler starts
 them once the DFI initialization has completed. The miss-status file takes at
 least 32 of them, so a CONTROL sent behind at most 32 other requests always
-takes effect. Behind more, ``noc_req_ready`` falls when the buffers fill and
-the CONTROL is never taken. CONTROL is accepted before the DFI initialization,
-so a 4.8 Gb/s part is initialized directly at its own rate.
+takes effect. Behind more, the next request waits at the decoder for a free
+entry, which no request frees before the DFI has started, and the CONTROL
+behind it never takes effect, even if the request port has taken it. CONTROL
+is accepted before the DFI initialization, so a 4.8 Gb/s part is initialized
+directly at its own rate. An INIT that takes effect before the DFI has started
+is acknowledged with no effect.
 
 INIT with go set writes the all-zero unit into every unit of rows first to
 last of every bank. Rows left open by earlier traffic are first closed with
@@ -417,9 +420,17 @@ allows, in every bank alike.
 8.4 Refresh
 -----------
 
-One REF is due every tREFI. A REF may be postponed while a write-back is
-pending, by at most 8 intervals. With the defaults, refresh takes 280 of every
-3120 cycles, or 9.0% of the DRAM time.
+One REF is due every refresh interval, which is the larger of tREFI and the
+floor tRFC + 2 + W / 8 (integer division), with W = 32 max(tCCD, 2) + tRCD +
+tRAS + tRC + tRP + tRTP + tRL + tRTW + tWL + tWR + 18, all of the set in use.
+W bounds the wait of a due REF behind INIT's 32 writes of two open banks, the
+row and latency rules and the last write's recovery, taken one after another,
+so no REF is postponed by more than 8 intervals and a backlog of REFs drains,
+for every value that the registers can hold. A REF may be postponed while a
+write-back is pending, by at most 8 intervals. With the defaults the floor is
+310 cycles for set A and 235 for set B, so tREFI applies, and refresh takes
+280 of every 3120 cycles, or 9.0% of the DRAM time. An interval near the floor with a long tRFC
+leaves little DRAM time for requests.
 
 9 Initialization and rate switch
 ================================
@@ -507,8 +518,11 @@ noc_rst_n alone   The noc ports drop partial packets, and the router port
                   sent again in their original order, and their last flits
                   have been taken by the NoC before noc_req_ready rises.
                   Dirty data in DRAM is kept.
-Both together     Both of the above. The DRAM contents are lost, and the
-                  fill records start again at record 0 (section 6).
+Both together     Both pins low at the same time. Both of the above, the
+                  DRAM contents are lost, and the fill records start again
+                  at record 0 (section 6). An overlap of 20 ns or more
+                  counts as together, and one shorter than a flop's setup
+                  and removal time may count either way.
 ================  ===========================================================
 
 The promise that no NoC packet is cut holds for ``ctl_rst_n`` alone.
