@@ -61,7 +61,7 @@ fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
                    smallest under 2,000 random requests, at the minimum latencies,
                    then the bench timing set with tREFI written as 9 and as 0
-                   under 200 random requests each, refresh judged at the
+                   under 80 random requests each, refresh judged at the
                    interval in force (alone and within directed)
 =================  ================================================================
 

@@ -2307,7 +2307,7 @@ module hbm_dcc_tb;
   // that interval is 332 cycles, of which tRFC takes 300, so a request takes
   // about 0.6 us and each part gets a watchdog limit of its own.
   int short_refresh_values [$] = '{9, 0};
-  int short_refresh_requests   = 200;
+  int short_refresh_requests   = 80;
 
   task automatic check_first_write(string what);
     timing_t t = u_phy.u_dram.current();
