@@ -34,7 +34,9 @@ again on the released layout. The run of ``make signoff`` on 275b985
 (runs/README.rst, section 2.17) rebuilt the same layout and passed again.
 The seed regression is not part of either run.
 Rows R2 and R7 stay open, because the check passes at a conservative load
-and the kit gives no current limits, and neither is a failing item.
+and the kit gives no current limits, and neither is a failing item. Row
+H13-3 stays open, because a CONTROL behind more than 32 requests before the
+DFI start still never takes effect, which the documents now forbid.
 
 2 Findings
 ==========
@@ -668,6 +670,100 @@ findings, their fixes and their coverage are listed below.
        figures in run E4
        (runs/README.rst, sections 2.22 and 2.23)
      - covered
+
+2.4 Review of the repairs of release 1.3
+----------------------------------------
+
+Release 1.3 repairs five defects of release 1.2: the 4.8 Gb/s
+initialization ran its handshake on ``hbm_a``, a request ahead of CONTROL
+blocked the DFI start, a write-back waited behind a row-hit READ stream, a
+FILL sent before ``ctl_rst_n`` could install old data, and tRL or tWL of 1
+corrupted a fused write. A reviewer with no part in the repairs read the
+requirements, the specification, interface and integration notes as
+changed, the defect report, the RTL and constraint changes with their
+commit messages and the testbench changes, and ran scratch tests of its own
+on the RTL in the four-state simulator, one seed each. It did not run the
+regressions, Verilator, layout, sign-off or the Murphi models. It returned
+rows H13-1 to H13-6, and found no fault in the mux move before a 4.8 Gb/s
+initialization, the hold of RDs behind a ready write-back or the tRL and tWL
+minimums.
+
+The rows are covered by the release run of 1.3 (runs/README.rst, section
+2.26), whose sign-off bench runs the twelve runs of the design file with
+the repair tests inside the directed run. The findings, their fixes and
+their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H13-1
+     - ``ctl_rst_n`` low for 20 ns, then ``noc_rst_n`` low for 20 ns from
+       1 ns after ``ctl_rst_n`` rises. The fill records' generations and
+       pointer were cleared, because each reset synchronizer's output stays
+       asserted for two ``ctl_clk`` edges after its pin, and a FILL held
+       across the two resets installed old data over a later write.
+     - medium
+     - Generations and pointer are cleared only while both reset pins are
+       low at the same time, through one reset synchronizer whose input is
+       the OR of the two pins (a5c7c00). Specification 10.1 says when
+       resets count as together.
+     - fill_across_reset with the two resets 1 ns apart in either order,
+       alone and in the directed run (5e98e58)
+     - covered
+   * - H13-2
+     - The bench's timing set (tRFC 300) with tREFI 9: REFs were postponed
+       by more than 8 intervals during INIT, the 4-bit owed count wrapped and
+       no RD issued afterwards. The write-time minimum of 9 for tREFI did not
+       cover the other fields.
+     - medium
+     - The scheduler refreshes at the larger of tREFI and a floor from the
+       set in use, and the owed count saturates (319e7db). Specification 8.4
+       gives the floor, and tREFI accepts every value.
+     - short_latency with the bench set and tREFI written as 9 and as 0,
+       refresh judged by the DRAM model at the interval in force (a7e13f5,
+       68ef59f)
+     - covered
+   * - H13-3
+     - 33 READs after power-up, then CONTROL. The port takes the CONTROL,
+       but it never takes effect and nothing is served. After
+       ``ctl_rst_n`` in traffic nothing tells the requesters to stop.
+     - medium
+     - Specification 7 and Integration notes 4.1 state the bound of 32
+       requests ahead of CONTROL and that requesters must hold their
+       requests after ``ctl_rst_n`` until the DFI has started. The block is
+       not changed.
+     - fixed in documents. The hang beyond 32 requests stays, and the
+       README lists it.
+     - open
+   * - H13-4
+     - ``noc_rst_n`` and then ``ctl_rst_n`` 10 ns apart at power-up, from a
+       four-state start: the record generations and pointer stay unknown.
+     - minor
+     - Integration notes 3.1 require both resets low together at power-up.
+     - fixed in documents
+     - fixed
+   * - H13-5
+     - INIT with go set before CONTROL writes nothing. Specification 7 said
+       that a CONFIG takes effect at once before the DFI start.
+     - minor
+     - Specification 7 and Interface 4.3 say that an INIT before the DFI
+       start has no effect.
+     - fixed in documents
+     - fixed
+   * - H13-6
+     - Integration notes 3.2 said that a FILL sent before ``ctl_rst_n`` is
+       dropped, without the capacity side's bound.
+     - minor
+     - The bound of 256 notices is added.
+     - fixed in documents
+     - fixed
 
 3 Bench cases from the model
 ============================
