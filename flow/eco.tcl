@@ -63,6 +63,14 @@ if {[llength $recovered]} {
 }
 puts [format "eco: %d hold buffers on setup-critical paths taken out" [llength $recovered]]
 
+# Setup repair
+# The ends below ECO_SETUP_MARGIN are sized or buffered on the extraction,
+# and the changed cells are legalized before the rest is locked.
+set cells_before_setup [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+puts [format "eco: setup repair added %d cells" [expr {[llength [$block getInsts]] - $cells_before_setup}]]
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
