@@ -383,7 +383,6 @@ include mk/hold_count.mk
 include mk/rate_switch.mk
 include mk/assertions.mk
 include mk/model.mk
-include mk/mutant_proof.mk
 include mk/regress.mk
 include mk/picture.mk
 

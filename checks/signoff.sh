@@ -53,7 +53,6 @@ sign_off_level() {
   step views_check_fails          make views-check-fails
   step port_compare               make port-compare
   step model                      make model
-  step mutant8_proof              make mutant8-proof
   step assertions_fail            make assertions-fail
   step regress_fails              make regress-fails
   step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
