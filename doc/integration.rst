@@ -26,6 +26,11 @@ release 1.1's figures where they name its run, and section 11.4 lists
 release 1.2's against them; scan chains 8, 10 and 11 are shorter in
 release 1.2 (section 11.2).
 
+Release 1.3, which repairs five defects of release 1.2, is being laid out
+again from synthesis on the same outline, floorplan, power grid and clock
+structure. It has not yet passed its release run, so its views are not handed
+off. Section 12 lists what it changes for the chip.
+
 Release 1.1 was released from commit 54ad6de, on release 1.0's
 outline, RTL and testbench. Its release run, ``make signoff`` from a clean
 checkout of that commit, rebuilt the layout of run 20 and gave SIGNOFF PASS
@@ -767,3 +772,47 @@ the hold time of ``dfi_rddata[136]`` in func_6400 at SS, as in release 1.1
 (section 7.3). The pin order of the netlist, LEF and every Liberty model
 is the RTL's (``make views-check``), and the LEF check passed its 15 items
 with the pins, outline, notch and M9 straps of release 1.1.
+
+12 Release 1.3 against release 1.2
+==================================
+
+12.1 Behaviour
+--------------
+
+Release 1.3 changes the behaviour at the ports as listed below. Everything
+else, the write-back of unchanged units of release 1.2 included, is as
+before.
+
+==========================================  ====================================================
+Case                                        Release 1.3
+==========================================  ====================================================
+First CONTROL at 4.8 Gb/s                   the mux moves to ``hbm_b`` before ``dfi_frequency``
+                                            and ``dfi_init_start`` change, and the whole DFI
+                                            handshake runs on ``hbm_b`` (Specification,
+                                            section 9.1)
+Requests ahead of CONTROL                   wait in the miss-status file, and the CONTROL takes
+                                            effect behind up to 32 of them (section 4.1)
+Partial WRITE inside a row-hit READ stream  RDs wait while its write-back is ready, so its WR
+                                            follows within tRTW (Specification, section 8.3)
+FILL sent before ``ctl_rst_n``              dropped, since the fill records' generations run on
+                                            through a reset of one domain (section 5)
+tRL, tWL below 2                            stored as 2 (Interface specification, section 4.2)
+Small tREFI                                 refresh at a floor from the timing set
+                                            (Specification, section 8.4)
+==========================================  ====================================================
+
+12.2 Layout and views
+---------------------
+
+The layout of release 1.3 is made from synthesis by the flow of the earlier
+releases, with two changes in the routed ECO stage, which takes out hold
+buffers on paths with little setup slack and repairs setup on the
+extraction before its hold repair (runs/README.rst, sections 2.25 and 2.26).
+The outline, notch, pin order, pin placement, power grid and clock pins come
+from the same scripts and settings, and ``make views-check`` checks the
+LEF's outline, notch, obstructions and pins and the pin order of every view.
+The netlist, SPEF, timing models and GDS are new and will replace release
+1.2's, the scan chains are stitched again, and the spare cells of release
+1.2, which ECO 1 seeded on release 1.1's layout, are not in this layout.
+ECO 1's scripts and patches stay in eco/ and flow/ and run at commit
+81c84e1.

@@ -98,6 +98,11 @@ run), none at a mux leg gate, a port register or elsewhere. On run 11
 (the runs at commit 5ad23a0) the same table gave 608.2 ps as the shortest
 phase.
 
+The release runs of 1.1 and 1.2 ran the same checks on their own layouts,
+whose clock tree differs from release 1.0's, and both gave 603.2 ps at SS as
+the shortest leaf phase (runs/README.rst, sections 2.20 and 2.24), the
+figure of the released version 1.2, whose run gave 616.2 ps at FF.
+
 4 Mux gate enables
 ==================
 
