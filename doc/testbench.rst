@@ -57,7 +57,9 @@ writeback_stream   A partial WRITE inside a stream of 2,400 row-hit READs, its W
 fill_across_reset  A FILL held across ``ctl_rst_n`` alone, and across
                    ``ctl_rst_n`` and ``noc_rst_n`` 1 ns apart in either order,
                    that answers a notice from before them, dropped after a write
-                   of its line (alone and within directed)
+                   of its line. The first MISS after the second and third
+                   bring-up must name record 0, generation 1 (alone and within
+                   directed)
 short_latency      tWL 1 at bring-up, then tRL 1 and every other field at its
                    smallest under 2,000 random requests, at the minimum latencies,
                    then the bench timing set with tREFI written as 9 and as 0

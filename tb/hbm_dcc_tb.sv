@@ -2231,6 +2231,7 @@ module hbm_dcc_tb;
     int           record;
     int           generation;
     int           epoch;
+    int           notices;
     logic [25:0]  meta;
     logic [511:0] data;
     int           status;
@@ -2240,11 +2241,25 @@ module hbm_dcc_tb;
     bring_up(0, 1, 1);
 
     step("1: READ X misses");
+    notices = u_ref.miss_records.size();
     read(x);
     wait_quiet();
     record     = u_ref.miss_records[u_ref.miss_records.size() - 1];
     generation = u_ref.record_generation[record];
     epoch      = u_ref.record_epoch[record];
+
+    // Records restart at both resets
+    // The passes before this one have handed out records, so a block that
+    // kept its pointer or generations names another record here.
+    if (order > 0) begin
+      if (u_ref.miss_records.size() == notices)
+        fail("no MISS or WMISS after both resets of the bring-up");
+      else if (u_ref.miss_records[notices] != 0 ||
+               u_ref.record_generation[u_ref.miss_records[notices]] != 1)
+        fail($sformatf("the first MISS after both resets of the bring-up names record %0d generation %0d, expected record 0 generation 1",
+                       u_ref.miss_records[notices],
+                       u_ref.record_generation[u_ref.miss_records[notices]]));
+    end
 
     step("2: the capacity side reads X and sends its FILL, which the NoC holds");
     old_data = u_ref.capacity_read(x);
