@@ -617,8 +617,15 @@ the mux is common to both rates, so the 20 ps match between the ``hbm_a`` and
 tree serves both rates and shift, so hold is repaired and checked in all three
 modes at the fast corner.
 
-The tree is built from SLVT buffers, and the mux legs, the test muxes and the
-clock gates are SLVT cells too. No other cell may be SLVT. In LVT the latest
+The tree is built from SLVT buffers, BUFx6f to BUFx16f, each sized by its
+load, and the mux legs and the test muxes are SLVT cells too. No other cell
+may be SLVT except clock gates. Most leaves drive a BUFx6f's load: with
+BUFx12 as the smallest cell every leaf was a BUFx12f, and the clock network
+drew 4.50 mW at TT in release run 1.3c against 4.16 mW in run 23a. The tree
+builder gives each clock gate its size and threshold. A gate whose enable
+keeps less than 20 ps of setup slack after the repair at the tree takes the
+SLVT flavour of its size: the LVT gate of the NoC response egress has 83 ps
+of setup time at SS against 63 ps (run 23a). In LVT the latest
 ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
 (run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). The
 legs (ICGx4), their OR (OR2x6) and both test muxes are sized before the tree
@@ -628,13 +635,15 @@ the ctl_clk test mux stays beside them.
 In scan shift, ``scan_clk`` is one domain over both trees, and the 80 ps skew
 holds over all its sinks. The ctl_clk tree is the deeper of the two (run 11:
 scan_clk reached the noc_clk flops from 291 ps and the ctl_clk flops from
-319 ps at SS, a spread of 97 ps over both). Two BUFx2 buffers stand ahead of
-the noc_clk test mux's scan input, where no functional clock passes, and take
-that tree later in shift only (34 ps at FF on the clock path of a noc_clk
-flop in the release 1.0 layout). A third was tried for release 1.1 and
-dropped (run 18b): the NoC input ports in shift are timed from the mean
-arrival of all scan flops, which lie mostly on the ctl_clk tree, so every
-NoC input register then needed about 12 ps more hold delay.
+319 ps at SS, a spread of 97 ps over both). One BUFx2 buffer stands ahead of
+the noc_clk test mux's scan input, where no functional clock passes, and takes
+that tree later in shift only. Releases 1.0 to 1.2 had two (34 ps at FF on the
+clock path of a noc_clk flop in the release 1.0 layout). On release 1.3's
+layout two made the noc_clk tree the later one by 24 ps at SS, and scan_clk
+spread over 73.7 ps (run 1.3c); one gave 50.5 ps (run 23). A third was tried
+for release 1.1 and dropped (run 18b): the NoC input ports in shift are timed
+from the mean arrival of all scan flops, which lie mostly on the ctl_clk tree,
+so every NoC input register then needed about 12 ps more hold delay.
 
 The macro clock pins are taken off the tree builder's macro tree and each
 gets a buffer of its own beside the macro, driven from the nearest branch

@@ -245,6 +245,8 @@ detailed_placement
 # ctl_clk tree, which is deeper (run 11: 291 to 345 ps against 319 to 388 ps
 # at SS, a spread of 97 ps over both). Buffers ahead of the noc_clk test
 # mux's scan input take that branch later; they carry no functional clock.
+# Two of them made the noc_clk tree the later one by 24 ps at SS in release
+# run 1.3c (73.7 ps over both trees); one gave 50.5 ps in run 23.
 set noc_mux [$block findInst u_noc_clock_mux.u_scan_mux]
 $noc_mux setDoNotTouch 0
 set scan_input [get_pins u_noc_clock_mux.u_scan_mux/B1]
@@ -283,6 +285,29 @@ foreach mode $::env(MODES) {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The tree builder picks each clock gate's threshold with its size, and gave
+# the gate of the NoC response egress, whose enable comes from noc_rsp_ready
+# through five gates, the LVT flavour in run 23a: 83 ps of setup time at SS
+# against 63 ps, and 6 ps of slack after repair. A gate whose enable keeps
+# less setup slack than CTS_GATE_SETUP_SLACK after repair takes the SLVT
+# flavour of its own size, which has the same footprint, ahead of hold repair.
+set gates_swapped {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICG[^_]+_ASAP7_75t)_(R|L)$} [[$inst getMaster] getName] -> size]} continue
+  set slack ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} { set slack [get_property $pin slack_max] }
+  }
+  if {$slack eq ""} { error "cts.tcl: clock gate [$inst getName] has no ENA pin" }
+  if {$slack < $::env(CTS_GATE_SETUP_SLACK)} {
+    $inst swapMaster [$db findMaster ${size}_SL]
+    lappend gates_swapped [$inst getName]
+  }
+}
+puts [format "clock gates: %d on enables under %s ps of setup slack take the SLVT flavour: %s" \
+  [llength $gates_swapped] $::env(CTS_GATE_SETUP_SLACK) $gates_swapped]
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
