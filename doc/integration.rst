@@ -21,24 +21,26 @@ write-back of units that an access leaves unchanged and adds spare cells
 (section 11). It was released from commit 49b7199, whose release run gave
 SIGNOFF PASS with every project check passed (runs/README.rst, section
 2.24), and the views and figures of 1.2 below are that run's. Its pins,
-outline, power grid and clock pins are release 1.1's. Sections 2 to 9 give
-release 1.1's figures where they name its run, and section 11.4 lists
-release 1.2's against them; scan chains 8, 10 and 11 are shorter in
-release 1.2 (section 11.2).
+outline, power grid and clock pins are release 1.1's. Section 11.4 lists
+release 1.2's figures against release 1.1's, and section 11.2 gives the scan
+chains that it shortened.
 
 Release 1.3, which repairs five defects of release 1.2, is being laid out
 again from synthesis on the same outline, floorplan, power grid and clock
-structure. It has not yet passed its release run, so its views are not handed
-off. Section 12 lists what it changes for the chip.
+structure, with one scan delay buffer in place of two (section 2.2). It has
+not yet passed its release run, so its views are not handed off. Sections 2
+to 9 give the figures of its layout where they name the release 1.3 run, and
+release 1.1's where they name that run. Section 12 lists what it changes for
+the chip.
 
 Release 1.1 was released from commit 54ad6de, on release 1.0's
 outline, RTL and testbench. Its release run, ``make signoff`` from a clean
 checkout of that commit, rebuilt the layout of run 20 and gave SIGNOFF PASS
 with the sign-off command's release bars (runs/README.rst, section 2.20).
 Release 1.1 carries 3,176 hold buffers in place of 8,053, and its clock tree
-hangs the macro clock pins on more branches, so the timing views and the
-clock figures below differ from release 1.0's; the pins, the outline and the
-power grid do not. The clock figures come from ``make clock-check`` on the
+hangs the macro clock pins on more branches, so its timing views and clock
+figures differ from release 1.0's; the pins, the outline and the power grid
+do not. The clock figures come from ``make clock-check`` on the
 parasitics that the sign-off command extracted, and the port figures from
 ``make port-compare`` on the views. The power and static IR figures and the
 rate-switch figures come from the release run. Each table names its run and
@@ -75,35 +77,34 @@ runs on ``scan_clk``.
 The insertion delay runs from the clock pin to the registers and macros of
 its tree, through the mux for ctl_clk. The figures below are the earliest and
 the latest arrival at SS and FF with 5% OCV, from extracted parasitics and one
-corner per timing session (``make clock-check``, release 1.1 run, in ps). Skew
-is the
-larger spread of early or of late arrivals over the sinks of the row.
+corner per timing session (``make clock-check``, release 1.3 run, in ps). Skew
+is the larger spread of early or of late arrivals over the sinks of the row.
 
 ==========  =====================  ==============  ==============  =====  =====
 Mode        Clock pin, tree        SS insertion    FF insertion    Skew   Skew
                                    early, late     early, late     SS     FF
 ==========  =====================  ==============  ==============  =====  =====
-func_6400   hbm_a, ctl_clk         247.3, 344.5    164.7, 237.7    46.4   43.9
-func_6400   noc_clk                164.4, 250.2    104.8, 170.5    52.7   46.0
-func_4800   hbm_b, ctl_clk         247.2, 344.0    165.0, 237.8    46.4   43.9
-func_4800   noc_clk                164.4, 250.2    104.8, 170.5    52.7   46.0
-scan_shift  scan_clk, both trees   300.0, 408.4    194.7, 288.5    57.6   62.8
-scan_shift  scan_clk, ctl tree     304.9, 408.4    210.4, 288.5    46.4   43.9
-scan_shift  scan_clk, noc tree     300.0, 403.4    194.7, 271.6    52.7   46.0
+func_6400   hbm_a, ctl_clk         262.7, 351.8    170.5, 230.0    42.3   31.0
+func_6400   noc_clk                222.0, 328.7    149.2, 225.7    65.0   50.2
+func_4800   hbm_b, ctl_clk         263.0, 351.6    170.9, 230.1    42.4   30.9
+func_4800   noc_clk                222.0, 328.7    149.2, 225.7    65.0   50.2
+scan_shift  scan_clk, both trees   295.1, 410.6    198.2, 280.4    65.0   50.2
+scan_shift  scan_clk, ctl tree     307.7, 400.8    207.1, 269.9    42.4   31.0
+scan_shift  scan_clk, noc tree     295.1, 410.6    198.2, 280.4    65.0   50.2
 ==========  =====================  ==============  ==============  =====  =====
 
 The limits are 420 ps from either PHY pin and 350 ps on noc_clk, and 80 ps
 of skew in every domain. scan_clk has no insertion limit. In scan_shift,
 scan_clk is one domain over both trees and is judged over all its sinks,
 because shift also times the capture paths between the trees. The rows of
-the two trees are given for reference. Two buffers ahead of the noc_clk test
-mux's scan input delay the noc tree in shift only.
+the two trees are given for reference. One buffer ahead of the noc_clk test
+mux's scan input delays the noc tree in shift only.
 
 The latest arrivals are at macro clock pins. At SS the latest register comes
-0.6 ps earlier on ctl_clk and 32.3 ps earlier on noc_clk. The two legs of the
+6.6 ps earlier on ctl_clk and 28.0 ps earlier on noc_clk. The two legs of the
 mux also clock their own enable and reset synchronizers straight from the
-pins, 261.2 to 294.3 ps after ``hbm_a`` and 279.4 to 315.1 ps after ``hbm_b``
-at SS (``make port-compare``, release 1.1 run).
+pins, 281.5 to 316.7 ps after ``hbm_a`` and 280.5 to 315.7 ps after ``hbm_b``
+at SS (``make clock-check``, release 1.3 run).
 
 2.3 Latency match at the DFI registers
 --------------------------------------
@@ -112,23 +113,24 @@ The PHY's DFI timing assumes one clock latency, so the latency from ``hbm_a``
 in func_6400 and from ``hbm_b`` in func_4800 must be matched within 20 ps at
 every DFI port register. Each of the 615 registers is compared with itself,
 early against early and late against late, and the worst is named below
-(``make clock-check``, release 1.1 run, in ps).
+(``make clock-check``, release 1.3 run, in ps).
 
 ======  ==========================================  ============  ============  =====
 Corner  Worst register                              hbm_a early,  hbm_b early,  Gap
                                                     late          late
 ======  ==========================================  ============  ============  =====
-SS      ``u_merge_path.dfi_wrdata[105]$_DFF_P_``    260.9, 304.7  260.9, 304.2  0.50
-FF      ``u_merge_path.dfi_wrdata[146]$_DFF_P_``    171.4, 197.9  171.8, 198.0  0.35
+SS      ``u_merge_path.dfi_wrdata[186]$_DFF_P_``    271.9, 318.1  272.2, 318.0  0.34
+FF      ``u_merge_path.dfi_wrdata[100]$_DFF_P_``    177.9, 205.3  178.3, 205.4  0.43
 ======  ==========================================  ============  ============  =====
 
-The gap of the means over all 615 registers is 0.5 ps at SS and 0.3 ps at
+The gap of the means over all 615 registers is 0.3 ps at SS and 0.4 ps at
 FF. The read data, write data and command registers arrive together: their
-group means lie within 2.2 ps of each other at SS and 1.2 ps at FF in both
-functional modes. Everything after the mux is shared by both rates, so the gap is the
-difference of the two legs and is nearly the same at every register. The two
-clock pins must still be driven with matched delay from the PHY's clock
-generator, because the block cannot absorb a difference ahead of its pins.
+group means lie within 1.7 ps of each other at SS and 2.8 ps at FF in both
+functional modes. Everything after the mux is shared by both rates, so the gap
+is the difference of the two legs and is nearly the same at every register.
+The two clock pins must still be driven with matched delay from the PHY's
+clock generator, because the block cannot absorb a difference ahead of its
+pins.
 
 3 Resets
 ========
@@ -288,9 +290,8 @@ READ of the line misses again.
 
 The outline is an L, a bounding box with the PHY's clock generator and
 calibration block in its south-east notch. It was frozen at RTL freeze. Its
-figures are listed below, from the LEF of the release 1.1 run (``make views``,
-byte-identical to release 1.0's), the DIEAREA of its final DEF and the LEF
-check of ``make views-check``.
+figures are listed below, from the LEF of the release 1.3 run (``make views``),
+the DIEAREA of its final DEF and the LEF check of ``make views-check``.
 
 ===========================  ==================================================
 Item                         Value
@@ -316,10 +317,9 @@ notch on any layer, so the notch is free for the PHY on every layer.
 
 Every signal pin is a 24 x 200 nm rectangle at the outline, on M5 on the
 north and south edges and on M4 on the west edge. The groups and their places
-along each edge are listed below, from the LEF of the release 1.1 run
-(``make views``).
-An extent runs from the lower edge of the first pin to the upper edge of the
-last, and a single pin is given by its lower edge.
+along each edge are listed below, from the LEF of the release 1.3 run
+(``make views``). An extent runs from the lower edge of the first pin to the
+upper edge of the last, and a single pin is given by its lower edge.
 
 =====  ==============================================  =====  ====================  =====
 Edge   Pins, west to east or south to north            Count  Extent (um)           Layer
@@ -346,8 +346,8 @@ to 0.432 um and the west pins at 1.344 to 1.392 um. The pins of the LEF, the
 Liberty models and the netlist are in the RTL's port order, buses from the
 left index of their range, and the supply pins follow the signal pins.
 ``make views-check`` holds all views to that order (1,318 signal pins in each
-of the eight views of the release 1.1 run), and the LEF to the outline, the notch, the
-layers and the edges above.
+of the eight views of the release 1.3 run), and the LEF to the outline, the
+notch, the layers and the edges above.
 
 6.3 Layers, power and bumps
 ---------------------------
@@ -383,15 +383,15 @@ Instances in a column likewise need at least 200 um for the 150.66 um height.
 Abutted instances would not keep the field.
 
 The power below is that of the sign-off command's power check in the release
-1.1 run, at its typical corner, in func_6400, over the testbench's sustained
+1.3 run, at its typical corner, in func_6400, over the testbench's sustained
 workload of 24.1 us.
 
 ==========================  ============  =================================
 Figure                      Value         Note
 ==========================  ============  =================================
-Total power                 116.0 mW
+Total power                 115.9 mW
 Clock tree                  4.2 mW
-Sequential cells            3.6 mW
+Sequential cells            3.7 mW
 Combinational cells         0.4 mW        hold buffers 0.03 mW
 Macros                      107.7 mW      estimate, 89.1 mW from Liberty
                                           and 18.6 mW specified
@@ -402,16 +402,16 @@ The sign-off counts both their own Liberty power and the specified 2.0, 1.0
 and 0.7 mW per macro, so the drop rests on a pessimistic total.
 
 The static drop below is that of the sign-off command's ir check in the
-release run, on the grid and bump field above (runs/README.rst,
-section 2.13). That check loaded the block with 116 mW, the total above.
+release 1.3 run, on the grid and bump field above. That check loaded the
+block with 116 mW, the total above.
 
 ==========================  ============  =================================
 Rail                        Drop          Worst point
 ==========================  ============  =================================
-VDD                         1.93%         13.5 mV, limit 3%, macro clock
-                                          buffer at (15.07, 142.29) um
-VSS                         2.36%         16.5 mV, limit 3%, north-west
-                                          corner at (15.15, 142.02) um
+VDD                         2.31%         16.1 mV, limit 3%, macro clock
+                                          buffer at (106.97, 142.29) um
+VSS                         2.37%         16.6 mV, limit 3%, north-west
+                                          corner at (15.07, 142.02) um
 ==========================  ============  =================================
 
 The drop figures are static, with ideal supplies at the bump points above,
@@ -441,9 +441,9 @@ NoC outputs     500 ps outside the block
 
 In the block's own constraints the port delays count from the mean clock
 arrival at its port registers. For the DFI that is the one latency which the
-PHY's DFI timing assumes, 263.2 ps early and 307.6 ps late after ``hbm_a`` at
-SS in the release 1.1 run (``make clock-check``). The figures of section 7.2 are stated at
-the pins instead.
+PHY's DFI timing assumes, 271.6 ps early and 318.0 ps late after ``hbm_a`` at
+SS in the release 1.3 run (``make clock-check``). The figures of section 7.2
+are stated at the pins instead.
 
 7.2 Timing at the pins
 ----------------------
@@ -545,38 +545,37 @@ at 1 shifts the chains, and at 0 the flops capture. In function both
 scan flop has an inverting output only, so some chains deliver their input
 inverted.
 
-The chains of the release 1.1 run, the same as release 1.0's, are listed below. ``make final`` stitches them after
-the clock tree and lists them in its clock tree log, and ``make scan-shift``
-traced and shifted every chain of the routed netlist with the same lengths
-and polarities, 16 of 16 passing.
+The chains of the release 1.3 run are listed below. ``make final`` stitches
+them after the clock tree and lists them in its clock tree log, and ``make
+scan-shift`` traced and shifted every chain of the routed netlist with the
+same lengths and polarities, 16 of 16 passing.
 
 =====  ===============  ================  ====  =====  ========
 Chain  Input            Output            Tree  Flops  Output
                                                        polarity
 =====  ===============  ================  ====  =====  ========
-0      ``scan_in[0]``   ``scan_out[0]``   ctl   1,508  direct
-1      ``scan_in[1]``   ``scan_out[1]``   ctl   1,509  inverted
-2      ``scan_in[2]``   ``scan_out[2]``   ctl   1,508  direct
-3      ``scan_in[3]``   ``scan_out[3]``   ctl   1,509  inverted
-4      ``scan_in[4]``   ``scan_out[4]``   ctl   1,508  direct
-5      ``scan_in[5]``   ``scan_out[5]``   ctl   1,509  inverted
-6      ``scan_in[6]``   ``scan_out[6]``   ctl   1,508  direct
-7      ``scan_in[7]``   ``scan_out[7]``   ctl   1,509  inverted
-8      ``scan_in[8]``   ``scan_out[8]``   ctl   1,508  direct
-9      ``scan_in[9]``   ``scan_out[9]``   ctl   1,509  inverted
-10     ``scan_in[10]``  ``scan_out[10]``  ctl   1,508  direct
-11     ``scan_in[11]``  ``scan_out[11]``  ctl   1,509  inverted
-12     ``scan_in[12]``  ``scan_out[12]``  ctl   1,508  direct
-13     ``scan_in[13]``  ``scan_out[13]``  ctl   1,509  inverted
+0      ``scan_in[0]``   ``scan_out[0]``   ctl   1,472  direct
+1      ``scan_in[1]``   ``scan_out[1]``   ctl   1,472  direct
+2      ``scan_in[2]``   ``scan_out[2]``   ctl   1,473  inverted
+3      ``scan_in[3]``   ``scan_out[3]``   ctl   1,472  direct
+4      ``scan_in[4]``   ``scan_out[4]``   ctl   1,472  direct
+5      ``scan_in[5]``   ``scan_out[5]``   ctl   1,473  inverted
+6      ``scan_in[6]``   ``scan_out[6]``   ctl   1,472  direct
+7      ``scan_in[7]``   ``scan_out[7]``   ctl   1,472  direct
+8      ``scan_in[8]``   ``scan_out[8]``   ctl   1,473  inverted
+9      ``scan_in[9]``   ``scan_out[9]``   ctl   1,472  direct
+10     ``scan_in[10]``  ``scan_out[10]``  ctl   1,472  direct
+11     ``scan_in[11]``  ``scan_out[11]``  ctl   1,473  inverted
+12     ``scan_in[12]``  ``scan_out[12]``  ctl   1,472  direct
+13     ``scan_in[13]``  ``scan_out[13]``  ctl   1,473  inverted
 14     ``scan_in[14]``  ``scan_out[14]``  noc   1,417  inverted
 15     ``scan_in[15]``  ``scan_out[15]``  noc   1,418  direct
 =====  ===============  ================  ====  =====  ========
 
-Release 1.2 shortens chains 8, 10 and 11 and changes the polarity of 10
-and 11 (section 11.2). The 23,954 scanned flops of release 1.1 take 1,509
-shift cycles to load, 15.09 us at 100 MHz, and so do release 1.2's 23,416. Fourteen flops of the netlist are not scanned: the four enable
-synchronizer flops of the two mux legs, which run on the PHY pins, and the
-ten flops of the five reset synchronizers.
+The 23,448 scanned flops of release 1.3 take 1,473 shift cycles to load,
+14.73 us at 100 MHz. Fourteen flops of the netlist are not scanned: the four
+enable synchronizer flops of the two mux legs, which run on the PHY pins, and
+the ten flops of the five reset synchronizers.
 
 9 Hand-off views
 ================
@@ -673,7 +672,9 @@ build/hbm_dcc_eco1/src/, and ``make final LEVEL=hbm_dcc_eco1`` rebuilds
 release 1.1 from rtl/, checks its final DEF and netlist against release
 1.1's digests (eco/eco1/base.sha256) and runs the ECO session
 (flow/eco1.tcl) on that database. The sign-off level of release 1.2 is
-``hbm_dcc_eco1`` (signoff/hbm_dcc_eco1.toml).
+``hbm_dcc_eco1`` (signoff/hbm_dcc_eco1.toml). These steps run at commit
+81c84e1, the last before the patches were folded into rtl/ and tb/, and the
+figures of this section are release 1.2's.
 
 The gate change takes the raw leg of the write-back select from the
 corrected payload registers, since the decoder flips no payload bit of an
@@ -730,11 +731,11 @@ tree.
 The groups lie on a grid of about 27 x 25 um over the standard-cell rows,
 with groups added where a macro or the notch leaves a corner uncovered, so
 that every standard-cell site is within 30 um of a whole group (the worst
-29.05 um). The 448 spare cells are 0.53% of the placed standard cells.
-``make spare-check LEVEL=hbm_dcc_eco1`` (checks/spare_check.py) measures
-the distance from the routed DEF and checks the mix, the ties and the open
-outputs; ``make spare-check-fails`` shows that it fails when one group is
-taken out.
+29.05 um). The 448 spare cells are 0.53% of release 1.2's placed standard
+cells. ``make spare-check LEVEL=hbm_dcc_eco1`` (checks/spare_check.py)
+measures the distance from the routed DEF and checks the mix, the ties and
+the open outputs; ``make spare-check-fails`` shows that it fails when one
+group is taken out.
 
 A later ECO that uses spares changes metal only if it reconnects the
 spare cells' pins to its new nets and leaves the base layers alone. The
