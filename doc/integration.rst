@@ -454,47 +454,46 @@ of the clock at its pin (``hbm_a`` in func_6400, ``hbm_b`` in func_4800,
 before that edge until its hold time after it, and a negative setup time lets
 it change after the edge. An output changes no earlier than its early figure
 and settles no later than its late figure after the edge. The worst port of
-each group is given (``make port-compare``, release 1.1 run, in ps, the model
+each group is given (``make port-compare``, release 1.3 run, in ps, the model
 columns).
 
 ===========  =========  ==========  ==========  ==========  ==========
 Ports        Figure     func_6400   func_6400   func_4800   func_4800
                         SS          FF          SS          FF
 ===========  =========  ==========  ==========  ==========  ==========
-DFI inputs   setup      -22.8       -59.5       -22.7       -59.9
-DFI inputs   hold       186.0       138.6       185.5       138.6
-DFI outputs  late       638.2       354.8       637.7       354.8
-DFI outputs  early      369.3       226.7       369.3       227.1
-NoC inputs   setup      162.0       70.8        162.0       70.8
-NoC inputs   hold       122.5       93.6        122.5       93.6
-NoC outputs  late       485.8       262.6       485.8       262.6
-NoC outputs  early      315.4       182.7       315.4       182.7
+DFI inputs   setup      -43.1       -62.1       -43.5       -62.5
+DFI inputs   hold       195.5       149.3       195.3       149.4
+DFI outputs  late       675.0       368.1       674.8       368.2
+DFI outputs  early      386.4       234.7       386.8       235.1
+NoC inputs   setup      103.7       26.2        103.7       26.2
+NoC inputs   hold       162.2       132.1       162.2       132.1
+NoC outputs  late       549.4       312.5       549.4       312.5
+NoC outputs  early      366.2       228.3       366.2       228.3
 ===========  =========  ==========  ==========  ==========  ==========
 
-The DFI read data must therefore be stable at the pins from 22.8 ps after
-until 186 ps after the clock edge at SS, because the DFI registers are
-clocked about 307 ps after the pin and the path from the pin to them is
-shorter. Release 1.0 asked for 4.9 ps before until 167 ps after: release
-1.1 builds the input hold delay from fewer, slower cells, and its pin paths
-are shorter. The PHY's launch must allow for this. In scan_shift every port is
-timed against ``scan_clk``, and the model gives the figures below
-(``make port-compare``, release 1.1 run, in ps).
+The DFI read data must therefore be stable at the pins from 43.1 ps after
+until 195.5 ps after the clock edge at SS, because the DFI registers are
+clocked about 318 ps after the pin and the path from the pin to them is
+shorter. Release 1.1 asked for 22.8 ps after until 186 ps after, with its DFI
+registers clocked about 10 ps earlier. The PHY's launch must allow for this.
+In scan_shift every port is timed against ``scan_clk``, and the model gives
+the figures below (``make port-compare``, release 1.3 run, in ps).
 
 ============  =========  ==========  ==========
 Ports         Figure     SS          FF
 ============  =========  ==========  ==========
-DFI inputs    setup      -80.5       -105.3
-DFI inputs    hold       249.9       189.3
-DFI outputs   late       702.1       405.5
-DFI outputs   early      427.1       272.4
-NoC inputs    setup      26.5        -19.0
-NoC inputs    hold       275.5       194.6
-NoC outputs   late       638.8       363.7
-NoC outputs   early      450.9       272.4
-Scan inputs   setup      1638.8      725.0
-Scan inputs   hold       236.9       185.3
-Scan outputs  late       753.9       448.6
-Scan outputs  early      481.9       302.9
+DFI inputs    setup      -88.2       -98.7
+DFI inputs    hold       244.5       189.2
+DFI outputs   late       724.0       407.9
+DFI outputs   early      431.5       271.2
+NoC inputs    setup      31.2        -22.6
+NoC inputs    hold       243.5       186.4
+NoC outputs   late       630.8       366.8
+NoC outputs   early      438.8       277.0
+Scan inputs   setup      1863.1      891.8
+Scan inputs   hold       250.2       185.1
+Scan outputs  late       753.0       444.3
+Scan outputs  early      496.0       301.2
 ============  =========  ==========  ==========
 
 The scan inputs include ``scan_en``, whose buffer tree sets their setup time.
@@ -506,28 +505,31 @@ bound of section 3.1.
 
 ``make port-compare`` times every port of the flat block, from the hand-off
 netlist and SPEF with 5% OCV, and the same port on each model as the one cell
-of a top level, with the same drivers, loads and derates. On the release 1.1
-run the two agree within 2.1 ps at every port, mode and corner (the largest
-is the hold time of ``dfi_rddata[136]`` in func_6400 at SS). This holds on one condition:
-the models' delay arcs carry no OCV derate, while their setup and hold arcs
-already carry the block's, so the chip must apply its 5% derate to the
-models' delays as to any cell, and no derate to their checks. Without it, the
-models' late output figures come early and their early figures late by the
+of a top level, with the same drivers, loads and derates. On the release 1.3
+run the two agree within 2.8 ps at every port except ``noc_rsp_ready``, in
+every mode and corner (the largest difference is the hold time of
+``noc_req_data[71]`` in scan_shift at SS). At ``noc_rsp_ready`` the models ask
+for up to 4.4 ps more setup time and 8.7 ps more hold time than the block, the
+most at SS, so they err on the safe side there. The agreement holds on one
+condition: the models' delay arcs carry no OCV derate, while their setup and
+hold arcs already carry the block's, so the chip must apply its 5% derate to
+the models' delays as to any cell, and no derate to their checks. Without it,
+the models' late output figures come early and their early figures late by the
 derate of the path.
 
 The insertion delay that the models state (``max_clock_tree_path`` and
 ``min_clock_tree_path``) is neither derated nor inclusive of the macros, and
-differs from the block's as listed below (``make port-compare``, release 1.1
+differs from the block's as listed below (``make port-compare``, release 1.3
 run, in ps, SS).
 
 ==========  ===========  =============  =============
 Mode        Clock pin    Block          Model
                          early, late    early, late
 ==========  ===========  =============  =============
-func_6400   hbm_a        247.3, 344.5   260.4, 328.5
-func_4800   hbm_b        247.2, 344.0   260.4, 328.0
-both        noc_clk      164.4, 250.2   173.1, 213.6
-scan_shift  scan_clk     300.0, 408.4   315.7, 389.3
+func_6400   hbm_a        262.7, 351.8   276.5, 332.0
+func_4800   hbm_b        263.0, 351.6   276.9, 331.9
+both        noc_clk      222.0, 328.7   234.2, 286.2
+scan_shift  scan_clk     295.1, 410.6   310.6, 378.7
 ==========  ===========  =============  =============
 
 A chip tree balanced against the block's clock pins must use the block
@@ -769,10 +771,10 @@ Static IR drop, worst rail                 2.35%             2.35%
 
 ``make port-compare`` on release 1.2's views found block and models in
 agreement within 2.1 ps at every port, mode and corner, the largest again
-the hold time of ``dfi_rddata[136]`` in func_6400 at SS, as in release 1.1
-(section 7.3). The pin order of the netlist, LEF and every Liberty model
-is the RTL's (``make views-check``), and the LEF check passed its 15 items
-with the pins, outline, notch and M9 straps of release 1.1.
+the hold time of ``dfi_rddata[136]`` in func_6400 at SS, as in release 1.1.
+The pin order of the netlist, LEF and every Liberty model is the RTL's
+(``make views-check``), and the LEF check passed its 15 items with the pins,
+outline, notch and M9 straps of release 1.1.
 
 12 Release 1.3 against release 1.2
 ==================================
@@ -807,13 +809,18 @@ Small tREFI                                 refresh at a floor from the timing s
 
 The layout of release 1.3 is made from synthesis by the flow of the earlier
 releases, with two changes in the routed ECO stage, which takes out hold
-buffers on paths with little setup slack and repairs setup on the
-extraction before its hold repair (runs/README.rst, sections 2.25 and 2.26).
-The outline, notch, pin order, pin placement, power grid and clock pins come
-from the same scripts and settings, and ``make views-check`` checks the
-LEF's outline, notch, obstructions and pins and the pin order of every view.
-The netlist, SPEF, timing models and GDS are new and will replace release
-1.2's, the scan chains are stitched again, and the spare cells of release
-1.2, which ECO 1 seeded on release 1.1's layout, are not in this layout.
-ECO 1's scripts and patches stay in eco/ and flow/ and run at commit
-81c84e1.
+buffers on paths with little setup slack and repairs setup on the extraction
+before its hold repair (runs/README.rst, sections 2.25 and 2.26). The clock
+tree changes too (Specification, section 11): its leaf buffers are sized from
+BUFx6f up, one scan delay buffer ahead of the noc_clk test mux takes the place
+of two, and a clock gate whose enable keeps less than 20 ps of setup slack
+takes the SLVT flavour. In release 1.3 the noc_clk tree has 65.0 ps of skew
+and 328.7 ps of late insertion at SS (section 2.2), against 52.7 and 250.2 ps
+in release 1.2 and limits of 80 and 350 ps. The outline, notch, pin order, pin
+placement, power grid and clock pins come from the same scripts and settings,
+and ``make views-check`` checks the LEF's outline, notch, obstructions and
+pins and the pin order of every view. The netlist, SPEF, timing models and GDS
+are new and will replace release 1.2's, the scan chains are stitched again,
+and the spare cells of release 1.2, which ECO 1 seeded on release 1.1's
+layout, are not in this layout. ECO 1's scripts and patches stay in eco/ and
+flow/ and run at commit 81c84e1.
