@@ -25,13 +25,13 @@ outline, power grid and clock pins are release 1.1's. Section 11.4 lists
 release 1.2's figures against release 1.1's, and section 11.2 gives the scan
 chains that it shortened.
 
-Release 1.3, which repairs five defects of release 1.2, is being laid out
-again from synthesis on the same outline, floorplan, power grid and clock
-structure, with one scan delay buffer in place of two (section 2.2). It has
-not yet passed its release run, so its views are not handed off. Sections 2
-to 9 give the figures of its layout where they name the release 1.3 run, and
-release 1.1's where they name that run. Section 12 lists what it changes for
-the chip.
+Release 1.3, which repairs five defects of release 1.2, is laid out again
+from synthesis on the same outline, floorplan, power grid and clock
+structure, with one scan delay buffer in place of two (section 2.2). Its
+release run, ``make signoff`` from a clean checkout of commit 0752c7b, gave
+SIGNOFF PASS with every project check passed. Sections 2 to 9 give the
+figures of its layout where they name the release 1.3 run. Section 12 lists
+what it changes for the chip.
 
 Release 1.1 was released from commit 54ad6de, on release 1.0's
 outline, RTL and testbench. Its release run, ``make signoff`` from a clean

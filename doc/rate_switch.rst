@@ -48,8 +48,8 @@ only makes the setup of the DFI inputs harder.
 2 Layout
 ========
 
-The runs below are those of the release run: ``make signoff`` at commit
-2b06866 from a clean checkout, whose layout is byte-identical to run 17.
+The runs below are those of the release 1.3 run: ``make signoff`` at commit
+0752c7b from a clean checkout, whose layout is byte-identical to run 23b.
 The timed runs and the enable timing take the sign-off command's parasitics
 of that run (build/signoff/hbm_dcc/parasitics), written after the command
 had ended, and the zero-delay runs use the same netlist (build/hbm_dcc/final.v).
@@ -57,27 +57,28 @@ had ended, and the zero-delay runs use the same netlist (build/hbm_dcc/final.v).
 3 Results
 =========
 
-The runs of the release run are listed below. Phases are in ps. The minimum
-phases are the lowest over the runs of a row, and the run that gave each is
-named in the text. Request counts are responses checked by the reference
-model, attributed to the side of the switch on which the request was sent.
+The runs of the release 1.3 run are listed below. Phases are in ps. The
+minimum phases are the lowest over the runs of a row, and the run that gave
+each is named in the text. Request counts are responses checked by the
+reference model, attributed to the side of the switch on which the request was
+sent.
 
 =====================  ====  ========  ==========  ==============  ==============  =======
 Design and delays      Runs  Switches  Requests,   Mux output      Leaf            Verdict
                                        lines       high / low      high / low
 =====================  ====  ========  ==========  ==============  ==============  =======
 RTL                    8     32        4189, 2074  625.0 / 625.0   625.0 / 625.0   pass
-Run 17, no delays      4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
-Run 17, SS late        4     16        2072, 997   632.0 / 614.2   643.2 / 603.0   pass
-Run 17, FF early       4     16        2072, 997   625.1 / 622.7   631.2 / 616.6   pass
+Run 23b, no delays     4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
+Run 23b, SS late       4     16        2072, 997   632.0 / 614.3   641.2 / 605.0   pass
+Run 23b, FF early      4     16        2072, 997   625.1 / 622.7   630.8 / 617.0   pass
 =====================  ====  ========  ==========  ==============  ==============  =======
 
-The shortest ctl_clk phase is therefore 603.0 ps, a low phase at the leaf
-(``u_scheduler.all_wait[0]``, 7 repeaters below the mux) in the SS run with
+The shortest ctl_clk phase is therefore 605.0 ps, a low phase at the leaf
+(``u_scheduler.all_wait[0]``, 8 repeaters below the mux) in the SS run with
 seed 1 and an ``hbm_b`` offset of 159.170 ps. It lies between two 625 ps
 phases of ``hbm_a`` and comes from the different rise and fall delays of the
 tree, not from a switch. The low phase that spans a switch was never shorter
-than 2220.0 ps in the timed runs (1693.5 ps in the RTL runs). In every run at
+than 2116.7 ps in the timed runs (1689.7 ps in the RTL runs). In every run at
 least 58 requests and 10 data lines were checked on each side of every
 switch. The counts of the SS run with seed 1 are listed below.
 
@@ -91,17 +92,18 @@ Switch  To              Requests  Requests  Lines before  Lines after
 4       6.4 Gb/s        79        80        21            22
 ======  ==============  ========  ========  ============  ===========
 
-In the SS run with seed 1 the DFI outputs settled at least 58.5 ps before
-the PHY capture, and 253.5 ps in the FF run with seed 1. The only
-timing-check violations were at synchronizer first stages (2 to 296 in a
+In the SS run with seed 1 the DFI outputs settled at least 68.2 ps before
+the PHY capture, and 260.0 ps in the FF run with seed 1. The only
+timing-check violations were at synchronizer first stages (0 to 190 in a
 run), none at a mux leg gate, a port register or elsewhere. On run 11
 (the runs at commit 5ad23a0) the same table gave 608.2 ps as the shortest
 phase.
 
-The release runs of 1.1 and 1.2 ran the same checks on their own layouts,
-whose clock tree differs from release 1.0's, and both gave 603.2 ps at SS as
-the shortest leaf phase (runs/README.rst, sections 2.20 and 2.24), the
-figure of the released version 1.2, whose run gave 616.2 ps at FF.
+The release run of 1.0, on run 17's layout, gave 603.0 ps at SS as the
+shortest leaf phase. The release runs of 1.1 and 1.2 ran the same checks on
+their own layouts, whose clock tree differs from release 1.0's, and both gave
+603.2 ps at SS (runs/README.rst, sections 2.20 and 2.24), the figure of the
+released version 1.2, whose run gave 616.2 ps at FF.
 
 4 Mux gate enables
 ==================
@@ -116,35 +118,35 @@ enable moves during a switch. Each enable is launched and checked on its own
 PHY clock, so the slacks do not depend on the mode. The test mux select is
 the constant ``scan_mode`` in both modes and has no enable to time, so the
 check requires the functional side held at 1 and the scan side at 0. The
-slacks of the release run are listed below in ps.
+slacks of the release 1.3 run are listed below in ps.
 
 ================  ===========  ==========  ===========  ==========
 Pin               Setup SS     Hold SS     Setup FF     Hold FF
 ================  ===========  ==========  ===========  ==========
-u_icg_a/ENA       +559.71      +533.69     +835.37      +308.69
-u_icg_b/ENA       +938.82      +555.79     +1222.84     +321.99
+u_icg_a/ENA       +547.82      +548.40     +832.84      +314.32
+u_icg_b/ENA       +940.90      +557.49     +1232.16     +318.12
 ================  ===========  ==========  ===========  ==========
 
 Both functional modes gave these figures, and ``u_scan_mux`` A2 was 1 and
-B2 was 0 in all four sessions. With at least 308 ps of hold slack and
-559 ps of setup slack, neither enable can change near the rising edge at
+B2 was 0 in all four sessions. With at least 314 ps of hold slack and
+547 ps of setup slack, neither enable can change near the rising edge at
 which its gate's latch closes, so each leg starts and stops only on whole
 phases.
 
 5 Bad cases
 ===========
 
-Each check failed on its kept bad case in the release run, as listed below.
+Each check failed on its kept bad case in the release 1.3 run, as listed below.
 
 ==========================  ============================  =================================
 Target                      Case                          Result
 ==========================  ============================  =================================
 rate-switch-fails           rate_switch_no_handoff.sed    8 of 8 runs fail, low phase
-                                                          down to 14.8 ps
+                                                          down to 10.9 ps
 rate-switch-timed-fails     rate_switch_slow_rise.sed     4 of 4 runs fail, high phase
-                                                          455.7 ps at the mux, 466.9 ps
+                                                          455.5 ps at the mux, 464.8 ps
                                                           at the leaf
-rate-switch-enables-fails   rate_switch_late_enable.tcl   u_icg_a setup -362.25 ps, no
+rate-switch-enables-fails   rate_switch_late_enable.tcl   u_icg_a setup -380.79 ps, no
                                                           setup or hold check on u_icg_b
 ==========================  ============================  =================================
 
