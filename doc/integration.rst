@@ -29,9 +29,10 @@ Release 1.3, which repairs five defects of release 1.2, is laid out again
 from synthesis on the same outline, floorplan, power grid and clock
 structure, with one scan delay buffer in place of two (section 2.2). Its
 release run, ``make signoff`` from a clean checkout of commit 0752c7b, gave
-SIGNOFF PASS with every project check passed. Sections 2 to 9 give the
-figures of its layout where they name the release 1.3 run. Section 12 lists
-what it changes for the chip.
+SIGNOFF PASS with every project check passed (runs/README.rst, section
+2.28), and its views, made by ``make views``, are the ones handed off.
+Sections 2 to 9 give the figures of its layout where they name the release
+1.3 run. Section 12 lists what it changes for the chip.
 
 Release 1.1 was released from commit 54ad6de, on release 1.0's
 outline, RTL and testbench. Its release run, ``make signoff`` from a clean

@@ -68,9 +68,9 @@ Design and delays      Runs  Switches  Requests,   Mux output      Leaf         
                                        lines       high / low      high / low
 =====================  ====  ========  ==========  ==============  ==============  =======
 RTL                    8     32        4189, 2074  625.0 / 625.0   625.0 / 625.0   pass
-Run 23b, no delays     4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
-Run 23b, SS late       4     16        2072, 997   632.0 / 614.3   641.2 / 605.0   pass
-Run 23b, FF early      4     16        2072, 997   625.1 / 622.7   630.8 / 617.0   pass
+R1.3, no delays        4     16        2072, 997   625.0 / 625.0   625.0 / 625.0   pass
+R1.3, SS late          4     16        2072, 997   632.0 / 614.3   641.2 / 605.0   pass
+R1.3, FF early         4     16        2072, 997   625.1 / 622.7   630.8 / 617.0   pass
 =====================  ====  ========  ==========  ==============  ==============  =======
 
 The shortest ctl_clk phase is therefore 605.0 ps, a low phase at the leaf
