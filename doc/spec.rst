@@ -625,7 +625,7 @@ drew 4.50 mW at TT in release run 1.3c against 4.16 mW in run 23a. The tree
 builder gives each clock gate its size and threshold. A gate whose enable
 keeps less than 20 ps of setup slack after the repair at the tree takes the
 SLVT flavour of its size: the LVT gate of the NoC response egress has 83 ps
-of setup time at SS against 63 ps (run 23a). In LVT the latest
+of setup time at SS against 65 ps (sign-off of runs 23a and 23b). In LVT the latest
 ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
 (run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). The
 legs (ICGx4), their OR (OR2x6) and both test muxes are sized before the tree
