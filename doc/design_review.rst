@@ -753,8 +753,9 @@ their coverage are listed below.
      - INIT with go set before CONTROL writes nothing. Specification 7 said
        that a CONFIG takes effect at once before the DFI start.
      - minor
-     - Specification 7 and Interface 4.3 say that an INIT before the DFI
-       start has no effect.
+     - Specification 7 and Interface 4.3 say that an INIT that takes
+       effect before any CONTROL has started the DFI initialization has no
+       effect.
      - fixed in documents
      - fixed
    * - H13-6

@@ -143,7 +143,11 @@ Both resets are active low and may be asserted asynchronously. Each must stay
 asserted for at least 20 ns, and both clocks of the block must run while it is
 asserted. The figure is twelve ``hbm_b`` cycles, which clear the mux select,
 both leg synchronizers and gates, and the ctl data synchronizers
-(Specification, section 10.2). The handshake between the domains runs after
+(Specification, section 10.2). With a PHY that ``ctl_rst_n`` does not reset,
+``ctl_rst_n`` must also stay asserted until the read beats of every RD issued
+before it have arrived, tRL + 1 cycles after the last RD, which 20 ns covers
+for a tRL of up to 20 ns. A beat that arrives after the release is taken as
+part of the next burst. The handshake between the domains runs after
 release and needs no action from the chip. In the timing views each reset is
 held to 500 ps from its pin to its synchronizers, with no hold check.
 
@@ -187,7 +191,10 @@ noc_rst_n         Requests not yet issued to DRAM get no response. Dirty lines
 handshake is done. After ``noc_rst_n`` it also waits until the router has
 taken every resent VICTIM, so a response port held not ready delays it.
 After ``ctl_rst_n`` no other request is served until the DFI initialization
-has completed, and CONFIG packets take effect ahead of the requests that wait.
+has completed. Until a CONTROL has started the DFI initialization, a CONFIG
+takes effect at once, ahead of the requests that wait. A CONFIG sent behind
+that CONTROL takes effect once the initialization and every request ahead of
+it have completed.
 
 4 Bring-up and rate switch
 ==========================
@@ -200,7 +207,8 @@ After ``ctl_rst_n`` the configuration agent sends, on the request port:
 1. TIMING_A0 to TIMING_B2, where the reset defaults do not fit the part.
 2. CONTROL with the part's rate and enable set. A 4.8 Gb/s part is initialized
    directly at its own rate.
-3. INIT over the rows in use.
+3. INIT over the rows in use. Sent behind the CONTROL, it takes effect once
+   the DFI initialization and the requests ahead of it have completed.
 
 Requests sent before step 2 completes wait in the block's buffers and are
 served once the DFI initialization has completed, on DRAM contents that INIT
@@ -641,7 +649,8 @@ The chip must provide the items listed below.
 
 * ``hbm_a`` and ``hbm_b`` from the PHY, matched, running in both modes.
 * ``noc_clk`` at 1.0 GHz from the fabric.
-* ``ctl_rst_n`` and ``noc_rst_n``, each at least 20 ns, and a reset of the
+* ``ctl_rst_n`` and ``noc_rst_n``, each at least 20 ns, ``ctl_rst_n`` longer
+  where the read beats in flight need it (section 3.1), and a reset of the
   router port together with ``noc_rst_n``.
 * A router port that follows the valid/ready rules of the Interface
   specification, section 3.1.

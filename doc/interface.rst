@@ -264,7 +264,10 @@ enable 0                       stored, no other effect
 INIT with go set writes the all-zero unit into every unit (all 16 slots) of
 rows first to last of every bank, and later requests start once the last unit
 is written. If first is greater than last, no unit is written. INIT with go 0
-only stores the fields, and so does an INIT before the DFI has started.
+only stores the fields, and so does an INIT that takes effect before any
+CONTROL has started the DFI initialization. An INIT sent behind that CONTROL
+takes effect once the initialization and every request ahead of it have
+completed (section 6.2).
 
 5 DFI timing
 ============
@@ -293,8 +296,10 @@ Read beats that arrive while ``ctl_rst_n`` is asserted are ignored. The block
 takes every other beat with ``dfi_rddata_valid`` set as part of the next burst,
 whether or not an RD is outstanding, so a PHY that is not reset with the block
 must return the beats of RDs issued before ``ctl_rst_n`` while the reset is
-still asserted. At the reset's 20 ns minimum this holds for a tRL of up to
-20 ns, which covers the reset values of both timing sets.
+still asserted, until tRL + 1 cycles after the last RD. The reset's 20 ns
+minimum covers a tRL of up to 20 ns, which includes the reset values of both
+timing sets. A longer tRL needs a longer ``ctl_rst_n`` (Specification,
+section 10.2).
 
 The WR of a read-modify-write carries its unit in the same beat order. A unit
 that the request leaves unchanged is written as the Specification, section
@@ -406,18 +411,23 @@ response buffer, write-data buffer, victim     a full buffer stalls the request 
 buffer or miss-status file full                (noc_req_ready low), no request is lost
 response port stalled                          responses wait, DRAM reads that need a slot
                                                wait, the request port fills and stalls
-CONFIG among other requests, DFI started       earlier requests complete, then the CONFIG
-                                               takes effect, then later requests start
+CONFIG among other requests, after a CONTROL   the DFI initialization and earlier requests
+has started the DFI                            complete, then the CONFIG takes effect, then
+                                               later requests start
 INIT among other requests                      as CONFIG, later requests wait for its last
                                                write
 INIT with rows left open by earlier traffic    one PREA closes them before INIT opens a bank.
                                                Refresh keeps its interval during INIT.
 CONTROL rate switch                            as CONFIG. The request port keeps accepting
                                                into the buffers.
-requests before the DFI initialization has     a CONFIG takes effect at once, ahead of them.
-completed                                      They wait in the miss-status file and start
-                                               once it has completed. A CONTROL behind more
-                                               than 32 of them never takes effect.
+requests before the DFI initialization has     they wait in the miss-status file and start
+completed                                      once it has completed. Until a CONTROL has
+                                               started the DFI initialization, a CONFIG takes
+                                               effect at once, ahead of them. A CONFIG sent
+                                               behind that CONTROL takes effect once the
+                                               initialization and every request ahead of it
+                                               have completed. A CONTROL behind more than 32
+                                               of them never takes effect.
 =============================================  ===============================================
 
 6.3 Resets

@@ -309,24 +309,28 @@ taken effect. CONFIG sends no response.
 
 After ``ctl_rst_n`` the timing sets hold their defaults (section 8.2), and the
 controller waits for CONTROL with enable set before it starts the DFI. Until
-the DFI initialization has completed, no DRAM command issues and a CONFIG
-takes effect at once, ahead of earlier requests. Those requests enter the
-miss-status file and the bank queues and wait there, and the scheduler starts
-them once the DFI initialization has completed. The miss-status file takes at
-least 32 of them, so a CONTROL sent behind at most 32 other requests always
-takes effect. Behind more, the next request waits at the decoder for a free
-entry, which no request frees before the DFI has started, and the CONTROL
-behind it never takes effect, even if the request port has taken it. CONTROL
-is accepted before the DFI initialization, so a 4.8 Gb/s part is initialized
-directly at its own rate. An INIT that takes effect before the DFI has started
-is acknowledged with no effect.
+the DFI initialization has completed, no DRAM command issues. Until a CONTROL
+has started the DFI initialization, a CONFIG takes effect at once, ahead of
+earlier requests. Those requests enter the miss-status file and the bank
+queues and wait there, and the scheduler starts them once the DFI
+initialization has completed. A CONFIG sent behind that CONTROL takes effect
+once the initialization and every request ahead of it have completed. The
+miss-status file takes at least 32 of the waiting requests, so a CONTROL sent
+behind at most 32 other requests always takes effect. Behind more, the next
+request waits at the decoder for a free entry, which no request frees before
+the DFI has started, and the CONTROL behind it never takes effect, even if the
+request port has taken it. CONTROL is accepted before the DFI initialization,
+so a 4.8 Gb/s part is initialized directly at its own rate. An INIT that takes effect before any CONTROL has
+started the DFI initialization is acknowledged with no effect.
 
 INIT with go set writes the all-zero unit into every unit of rows first to
 last of every bank. Rows left open by earlier traffic are first closed with
 one PREA, and refresh keeps running while INIT proceeds. The DRAM contents
-are not trusted after ``ctl_rst_n`` until INIT has covered them. The normal bring-up is therefore: write the timing
-sets if the defaults do not fit the part, write CONTROL with the part's rate
-and enable set, then write INIT over the rows in use.
+are not trusted after ``ctl_rst_n`` until INIT has covered them. The normal
+bring-up is therefore: write the timing sets if the defaults do not fit the
+part, write CONTROL with the part's rate and enable set, then write INIT over
+the rows in use. That INIT, sent behind the CONTROL, takes effect once the
+initialization and the requests ahead of it have completed.
 
 8 DRAM interface
 ================
@@ -568,6 +572,12 @@ latched clear request, two for its data synchronizers and one for the unknown
 phase make 4 cycles, and the same 20 ns figure
 (20 cycles) is specified so that one length serves both resets. A shorter
 reset is not supported.
+
+With a PHY that ``ctl_rst_n`` does not reset, ``ctl_rst_n`` must also stay
+asserted until the read beats of every RD issued before it have arrived,
+tRL + 1 cycles after the last RD, which 20 ns covers for a tRL of up to
+20 ns (Interface specification, section 5.1). A beat that arrives after the
+release is taken as part of the next burst.
 
 11 Clocking
 ===========
