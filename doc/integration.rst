@@ -207,8 +207,7 @@ After ``ctl_rst_n`` the configuration agent sends, on the request port:
 1. TIMING_A0 to TIMING_B2, where the reset defaults do not fit the part.
 2. CONTROL with the part's rate and enable set. A 4.8 Gb/s part is initialized
    directly at its own rate.
-3. INIT over the rows in use. Sent behind the CONTROL, it takes effect once
-   the DFI initialization and the requests ahead of it have completed.
+3. INIT over the rows in use.
 
 Requests sent before step 2 completes wait in the block's buffers and are
 served once the DFI initialization has completed, on DRAM contents that INIT

@@ -265,9 +265,7 @@ INIT with go set writes the all-zero unit into every unit (all 16 slots) of
 rows first to last of every bank, and later requests start once the last unit
 is written. If first is greater than last, no unit is written. INIT with go 0
 only stores the fields, and so does an INIT that takes effect before any
-CONTROL has started the DFI initialization. An INIT sent behind that CONTROL
-takes effect once the initialization and every request ahead of it have
-completed (section 6.2).
+CONTROL has started the DFI initialization (section 6.2).
 
 5 DFI timing
 ============

@@ -320,8 +320,9 @@ behind at most 32 other requests always takes effect. Behind more, the next
 request waits at the decoder for a free entry, which no request frees before
 the DFI has started, and the CONTROL behind it never takes effect, even if the
 request port has taken it. CONTROL is accepted before the DFI initialization,
-so a 4.8 Gb/s part is initialized directly at its own rate. An INIT that takes effect before any CONTROL has
-started the DFI initialization is acknowledged with no effect.
+so a 4.8 Gb/s part is initialized directly at its own rate. An INIT that takes
+effect before any CONTROL has started the DFI initialization is acknowledged
+with no effect.
 
 INIT with go set writes the all-zero unit into every unit of rows first to
 last of every bank. Rows left open by earlier traffic are first closed with
@@ -329,8 +330,7 @@ one PREA, and refresh keeps running while INIT proceeds. The DRAM contents
 are not trusted after ``ctl_rst_n`` until INIT has covered them. The normal
 bring-up is therefore: write the timing sets if the defaults do not fit the
 part, write CONTROL with the part's rate and enable set, then write INIT over
-the rows in use. That INIT, sent behind the CONTROL, takes effect once the
-initialization and the requests ahead of it have completed.
+the rows in use.
 
 8 DRAM interface
 ================
@@ -635,8 +635,8 @@ drew 4.50 mW at TT in release run 1.3c against 4.16 mW in run 23a. The tree
 builder gives each clock gate its size and threshold. A gate whose enable
 keeps less than 20 ps of setup slack after the repair at the tree takes the
 SLVT flavour of its size: the LVT gate of the NoC response egress has 83 ps
-of setup time at SS against 65 ps (sign-off of runs 23a and 23b). In LVT the latest
-ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
+of setup time at SS against 65 ps (sign-off of runs 23a and 23b). In LVT the
+latest ctl_clk pin came 423 to 427 ps after the PHY pins at SS, against 420 ps
 (run 6); in SLVT the tree builder's latency fell by about 60 ps (run 8). The
 legs (ICGx4), their OR (OR2x6) and both test muxes are sized before the tree
 is built and kept from every later step, so that the two legs stay alike and
