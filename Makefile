@@ -366,6 +366,25 @@ check:
 	bash checks/ci.sh
 
 # ----------------------------------------------------------------------------
+# Programs of the flow and its checks
+# ----------------------------------------------------------------------------
+# Each program that make signoff runs must be on PATH. One that a Debian
+# package provides is installed when missing (tools/prerequisites.sh).
+.PHONY: prerequisites prerequisites-fails
+
+prerequisites:
+	bash tools/prerequisites.sh
+
+# The bad case asks for a program that no machine has. This target passes
+# only if the lookup fails on it and names it.
+PREREQUISITES_BAD := hbm_dcc_missing_program
+
+prerequisites-fails:
+	@mkdir -p $(RESULT_DIR)
+	! bash tools/prerequisites.sh $(PREREQUISITES_BAD) > $(RESULT_DIR)/prerequisites_bad.log 2>&1
+	grep -x 'FAIL prerequisites: $(PREREQUISITES_BAD) is not on PATH' $(RESULT_DIR)/prerequisites_bad.log
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Rebuilds the design, where its inputs changed, to the GDS and the hand-off

@@ -23,7 +23,7 @@ if [ -f build/hbm_dcc/placed.def ]; then
   step equivalence make equivalence
   step early make early
   step floorplan_check make floorplan-check
-  step floorplan_check_fails make floorplan-check-fails
+  bad_case floorplan_check_fails make floorplan-check-fails
 else
   for name in equivalence early floorplan_check floorplan_check_fails; do
     echo "FAIL $name (no placed design)"
@@ -35,9 +35,14 @@ fi
 # Four-state reset simulation and SLVT share
 # ----------------------------------------------------------------------------
 step fourstate make fourstate
-step fourstate_fails make fourstate-fails
+bad_case fourstate_fails make fourstate-fails
 step slvt_check make slvt-check
-step slvt_check_fails make slvt-check-fails
+bad_case slvt_check_fails make slvt-check-fails
+
+# ----------------------------------------------------------------------------
+# Lookup of the programs that make signoff runs, on its bad case
+# ----------------------------------------------------------------------------
+bad_case prerequisites_fails make prerequisites-fails
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

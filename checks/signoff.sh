@@ -14,6 +14,7 @@ base=hbm_dcc
 
 source checks/steps.sh
 mkdir -p build/signoff
+BAD_CASE_LOGS=build/signoff/bad_cases
 
 # ----------------------------------------------------------------------------
 # One level: sign-off command and own checks
@@ -36,40 +37,40 @@ sign_off_level() {
   signoff_pid=$!
   export CPUS=$check_cpus
 
-  step scan_shift                 make scan-shift
-  step scan_shift_fails           make scan-shift-fails
-  step rate_switch                make rate-switch
-  step rate_switch_netlist        make rate-switch-netlist
-  step rate_switch_fails          make rate-switch-fails
-  step slvt_check                 make slvt-check
-  step slvt_check_fails           make slvt-check-fails
-  step fourstate                  make fourstate
-  step fourstate_fails            make fourstate-fails
-  step floorplan_check            make floorplan-check
-  step floorplan_check_fails      make floorplan-check-fails
-  step floorplan_routed           make floorplan-check-routed
-  step floorplan_routed_fails     make floorplan-check-routed-fails
-  step views_check                make views-check
-  step views_check_fails          make views-check-fails
-  step port_compare               make port-compare
-  step model                      make model
-  step assertions_fail            make assertions-fail
-  step regress_fails              make regress-fails
-  step unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
-  step unit_picture_fails         make unit-picture-fails
-  step signoff                    judge_signoff "$log"
+  step     scan_shift                 make scan-shift
+  bad_case scan_shift_fails           make scan-shift-fails
+  step     rate_switch                make rate-switch
+  step     rate_switch_netlist        make rate-switch-netlist
+  bad_case rate_switch_fails          make rate-switch-fails
+  step     slvt_check                 make slvt-check
+  bad_case slvt_check_fails           make slvt-check-fails
+  step     fourstate                  make fourstate
+  bad_case fourstate_fails            make fourstate-fails
+  step     floorplan_check            make floorplan-check
+  bad_case floorplan_check_fails      make floorplan-check-fails
+  step     floorplan_routed           make floorplan-check-routed
+  bad_case floorplan_routed_fails     make floorplan-check-routed-fails
+  step     views_check                make views-check
+  bad_case views_check_fails          make views-check-fails
+  step     port_compare               make port-compare
+  step     model                      make model
+  bad_case assertions_fail            make assertions-fail
+  bad_case regress_fails              make regress-fails
+  step     unit_picture               make unit-picture UNIT_PICTURE_RUN="make signoff at commit $(git rev-parse --short HEAD)"
+  bad_case unit_picture_fails         make unit-picture-fails
+  step     signoff                    judge_signoff "$log"
 
   # These read the SPEF and power that the command writes, so they wait for
   # its end.
   export CPUS=$cpus
-  step clock_check                make clock-check
-  step clock_check_fails          make clock-check-fails
-  step hold_count                 make hold-count
-  step hold_count_fails           make hold-count-fails
-  step rate_switch_timed          make rate-switch-timed
-  step rate_switch_timed_fails    make rate-switch-timed-fails
-  step rate_switch_enables        make rate-switch-enables
-  step rate_switch_enables_fails  make rate-switch-enables-fails
+  step     clock_check                make clock-check
+  bad_case clock_check_fails          make clock-check-fails
+  step     hold_count                 make hold-count
+  bad_case hold_count_fails           make hold-count-fails
+  step     rate_switch_timed          make rate-switch-timed
+  bad_case rate_switch_timed_fails    make rate-switch-timed-fails
+  step     rate_switch_enables        make rate-switch-enables
+  bad_case rate_switch_enables_fails  make rate-switch-enables-fails
   step_level=
 }
 
@@ -85,10 +86,13 @@ judge_signoff() {
 # ----------------------------------------------------------------------------
 # hbm_dcc
 # ----------------------------------------------------------------------------
-# The layout and the hand-off views are built before the command starts, so
-# that no check rebuilds them under it.
+# Every program of the run is looked up first, and a missing Debian package
+# is installed, so that no step stops on one after the layout. The layout
+# and the hand-off views are built before the command starts, so that no
+# check rebuilds them under it.
 export CPUS=$cpus
-if step "$base/layout" make final LEVEL=$base THREADS="$threads" &&
+if step prerequisites make prerequisites &&
+   step "$base/layout" make final LEVEL=$base THREADS="$threads" &&
    step "$base/views" make views LEVEL=$base THREADS="$threads"; then
   sign_off_level $base
 fi

@@ -19,7 +19,7 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
-	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
+	@bash tools/prerequisites.sh $(RUMUR)
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering $< --output $@
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
