@@ -407,6 +407,7 @@ signoff:
 include mk/views.mk
 include mk/scan_shift.mk
 include mk/clock_check.mk
+include mk/netlist_models.mk
 include mk/hold_count.mk
 include mk/rate_switch.mk
 include mk/assertions.mk

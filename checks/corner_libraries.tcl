@@ -27,12 +27,43 @@ proc read_corner_libraries {tag} {
   }
 }
 
+# Routed netlist, linked. The platform gives its tap cell (TAP_CELL) a
+# layout view only, and a tap has no pin, so the linker takes each tap as a
+# black box with no pin and warns once (message 198). That warning is
+# taken as read for the tap cell alone; any other cell without a timing
+# model, and a tap with a pin, fail the session.
+proc read_linked_netlist {netlist} {
+  if {![info exists ::env(TAP_CELL)]} { fail "TAP_CELL is not set" }
+  if {![file exists $netlist]} { fail "netlist $netlist is missing" }
+  sta::redirect_string_begin
+  set unlinked [catch {
+    read_verilog $netlist
+    link_design hbm_dcc
+  } message]
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^Warning 198: .* module (\S+) not found\.} $line -> module] && $module eq $::env(TAP_CELL)} continue
+    if {$line ne ""} { puts $line }
+  }
+  if {$unlinked || ![llength [get_cells -quiet *]]} { fail "hbm_dcc does not link: $message" }
+
+  set taps 0
+  foreach cell [get_cells *] {
+    if {[get_property $cell liberty_cell] ne "NULL"} continue
+    set module [get_property $cell ref_name]
+    set pins [llength [get_pins -quiet -of_objects $cell]]
+    if {$module ne $::env(TAP_CELL) || $pins} {
+      fail "[get_full_name $cell] of $module has no timing model ($pins pins)"
+    }
+    incr taps
+  }
+  puts "netlist: $netlist linked, $taps $::env(TAP_CELL) tap cells with no pin and no timing model left untimed"
+}
+
 # Netlist and its extracted parasitics. Returns the loaded drivers without
 # parasitics and the count of partly annotated ones.
 proc read_routed_netlist {netlist spef} {
-  if {![file exists $netlist]} { fail "netlist $netlist is missing" }
-  read_verilog $netlist
-  if {[catch {link_design hbm_dcc} message] || ![llength [get_cells -quiet *]]} { fail "hbm_dcc does not link: $message" }
+  read_linked_netlist $netlist
   if {![file exists $spef]} { fail "parasitics $spef are missing" }
 
   # A reroute can keep every net name, so parasitics older than the netlist

@@ -53,6 +53,8 @@ sign_off_level() {
   step     views_check                make views-check
   bad_case views_check_fails          make views-check-fails
   step     port_compare               make port-compare
+  step     netlist_models             make netlist-models
+  bad_case netlist_models_fails       make netlist-models-fails
   step     model                      make model
   bad_case assertions_fail            make assertions-fail
   bad_case regress_fails              make regress-fails
