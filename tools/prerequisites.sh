@@ -10,15 +10,20 @@
 # Exits 1, naming each program still missing, where any is.
 set -uo pipefail
 
-# Program and the Debian package that provides it; - where none does and
-# the machine must have it on PATH.
-declare -A package=(
-  [signoff]=-   [gatesyn]=-   [laypnr]=-    [poppy]=-
-  [openroad]=-  [sta]=-       [klayout]=-   [verilator]=-
-  [rumur]=rumur [cc]=gcc      [python3]=python3 [tclsh]=tcl
-  [taskset]=util-linux        [timeout]=coreutils [git]=git
+# PROGRAM:PACKAGE, with the Debian package that provides the program, or -
+# where none does and the machine must have it on PATH.
+programs=(
+  signoff:-     gatesyn:-     laypnr:-       poppy:-
+  openroad:-    sta:-         klayout:-      verilator:-
+  rumur:rumur   cc:gcc        python3:python3 tclsh:tcl
+  taskset:util-linux          timeout:coreutils git:git
 )
-all=(signoff gatesyn laypnr poppy openroad sta klayout verilator rumur cc python3 tclsh taskset timeout git)
+declare -A package
+all=()
+for entry in "${programs[@]}"; do
+  package[${entry%%:*}]=${entry#*:}
+  all+=("${entry%%:*}")
+done
 
 wanted=("$@")
 [ ${#wanted[@]} -eq 0 ] && wanted=("${all[@]}")
@@ -28,8 +33,8 @@ installable=()
 for program in "${wanted[@]}"; do
   command -v "$program" > /dev/null && continue
   missing+=("$program")
-  source=${package[$program]:--}
-  [ "$source" != - ] && installable+=("$source")
+  provider=${package[$program]:--}
+  [ "$provider" != - ] && installable+=("$provider")
 done
 
 if [ ${#installable[@]} -gt 0 ]; then
@@ -51,11 +56,11 @@ fi
 
 if [ ${#missing[@]} -gt 0 ]; then
   for program in "${missing[@]}"; do
-    source=${package[$program]:--}
-    if [ "$source" = - ]; then
+    provider=${package[$program]:--}
+    if [ "$provider" = - ]; then
       echo "FAIL prerequisites: $program is not on PATH"
     else
-      echo "FAIL prerequisites: $program is not on PATH (Debian package $source)"
+      echo "FAIL prerequisites: $program is not on PATH (Debian package $provider)"
     fi
   done
   exit 1
