@@ -147,9 +147,14 @@ both leg synchronizers and gates, and the ctl data synchronizers
 ``ctl_rst_n`` must also stay asserted until the read beats of every RD issued
 before it have arrived, tRL + 1 cycles after the last RD, which 20 ns covers
 for a tRL of up to 20 ns. A beat that arrives after the release is taken as
-part of the next burst. The handshake between the domains runs after
-release and needs no action from the chip. In the timing views each reset is
-held to 500 ps from its pin to its synchronizers, with no hold check.
+part of the next burst. It must also stay asserted until the PHY has finished
+any initialization or frequency change that ``dfi_init_start`` started before
+the reset, with ``dfi_init_complete`` high, because after the release the
+block takes ``dfi_init_complete`` low as the acknowledgement of its next
+``dfi_init_start`` (Interface specification, section 5.3). The handshake
+between the domains runs after release and needs no action from the chip. In
+the timing views each reset is held to 500 ps from its pin to its
+synchronizers, with no hold check.
 
 At power-up both resets must be low at the same time. Only then do the fill
 records start at record 0 and generation 1 (Specification, section 6); with
@@ -649,8 +654,8 @@ The chip must provide the items listed below.
 * ``hbm_a`` and ``hbm_b`` from the PHY, matched, running in both modes.
 * ``noc_clk`` at 1.0 GHz from the fabric.
 * ``ctl_rst_n`` and ``noc_rst_n``, each at least 20 ns, ``ctl_rst_n`` longer
-  where the read beats in flight need it (section 3.1), and a reset of the
-  router port together with ``noc_rst_n``.
+  where the read beats in flight or a handshake in flight need it
+  (section 3.1), and a reset of the router port together with ``noc_rst_n``.
 * A router port that follows the valid/ready rules of the Interface
   specification, section 3.1.
 * A configuration agent that performs the bring-up of section 4.

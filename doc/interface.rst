@@ -332,6 +332,10 @@ Step   Pins
 5      the PHY raises dfi_init_complete on the new clock
 =====  ==========================================================================
 
+A PHY that ``ctl_rst_n`` does not reset must have finished a handshake that
+the reset cuts short, with ``dfi_init_complete`` high, before ``ctl_rst_n`` is
+released (Specification, section 10.2).
+
 For an initialization at 4.8 Gb/s the clock mux is moved to ``hbm_b`` before
 step 1, so every step runs on the clock of the selected rate. In a rate switch
 steps 1 to 3 run on the old clock, between SRE and SRX, with every bank

@@ -577,7 +577,13 @@ With a PHY that ``ctl_rst_n`` does not reset, ``ctl_rst_n`` must also stay
 asserted until the read beats of every RD issued before it have arrived,
 tRL + 1 cycles after the last RD, which 20 ns covers for a tRL of up to
 20 ns (Interface specification, section 5.1). A beat that arrives after the
-release is taken as part of the next burst.
+release is taken as part of the next burst. It must also stay asserted until
+the PHY has finished any initialization or frequency change that
+``dfi_init_start`` started before the reset, with ``dfi_init_complete`` high
+(Interface specification, section 5.3). After the release the block takes
+``dfi_init_complete`` low as the acknowledgement of its next
+``dfi_init_start`` (section 9.1), so a handshake that the reset cut short
+would be taken for the acknowledgement and completion of the next one.
 
 11 Clocking
 ===========
